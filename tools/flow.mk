@@ -1,0 +1,11 @@
+# tools of the flow
+export OPENROAD_EXE := /usr/local/bin/laypnr
+SYNTHESIS := gatesyn
+
+# $(call synthesize,TOP,FILES,SDC,MACRO_LIBS,MACRO_LEFS,OUT)
+define synthesize
+	@mkdir -p $(6)
+	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_MACRO_LIBS="$(4)" SYNTH_MACRO_LEFS="$(5)" \
+	SYNTH_OUT=$(6) NUM_CORES=$(NUM_CORES) \
+	$(SYNTHESIS) tools/synth.tcl > $(6)/synth.log 2>&1 || { tail -30 $(6)/synth.log; exit 1; }
+endef
