@@ -1,0 +1,76 @@
+include tools/flow.mk
+
+NUM_CORES := 8
+export FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: FORCE
+FORCE:
+
+# $(call stamp,FILE,INPUTS,WORDS): rewrites FILE only when the inputs' content changes
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call write_def,ODB,DEF)
+define write_def
+	STAGE_DB=$(1) STAGE_DEF=$(2) $(OPENROAD_EXE) -exit -no_init flow/common/write_def.tcl > $(basename $(2)).log 2>&1
+endef
+
+# data quadrant
+QUAD := build/llc_quad
+QUAD_RTL ?= $(wildcard rtl/common/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/quad/*.sv)
+export QUAD_RTL
+QUAD_MACROS := fakeram_256x128 fakeram_256x64
+QUAD_LIBS := $(foreach macro,$(QUAD_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+QUAD_LEFS := $(foreach macro,$(QUAD_MACROS),$(KIT)/lef/$(macro).lef)
+QUAD_RESULTS := $(QUAD)/results/asap7/llc_quad/base
+QUAD_REPORTS := $(QUAD)/reports/asap7/llc_quad/base
+QUAD_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_quad/config.mk \
+  WORK_HOME=$(QUAD) NUM_CORES=$(NUM_CORES)
+
+.PHONY: quad-synth quad-floorplan quad-place quad-report quad-image quad-early
+quad-synth: $(QUAD)/synth/llc_quad.v
+quad-floorplan: $(QUAD)/llc_quad_floorplan.def
+quad-place: $(QUAD)/llc_quad_place.def
+
+$(QUAD)/synth.sum: FORCE
+	$(call stamp,$@,$(QUAD_RTL) constraints/llc_quad_func.sdc tools/synth.tcl tools/flow.mk,$(QUAD_LIBS) $(QUAD_LEFS))
+
+$(QUAD)/synth/llc_quad.v: $(QUAD)/synth.sum
+	$(call synthesize,llc_quad,$(QUAD_RTL),constraints/llc_quad_func.sdc,$(QUAD_LIBS),$(QUAD_LEFS),$(QUAD)/synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(QUAD)/synth/results.rpt
+
+$(QUAD)/floorplan.sum: $(QUAD)/synth/llc_quad.v FORCE
+	$(call stamp,$@,$< constraints/llc_quad_func.sdc flow/llc_quad/config.mk flow/llc_quad/floorplan.mk \
+	  flow/llc_quad/pins.tcl flow/llc_quad/macros.tcl flow/llc_quad/tapcell.tcl flow/llc_quad/pdn.tcl \
+	  flow/common/scan_swap.tcl flow/common/dont_use.tcl,$(NUM_CORES))
+
+$(QUAD)/llc_quad_floorplan.def: $(QUAD)/floorplan.sum
+	$(QUAD_FLOW) do-yosys do-1_synth do-floorplan
+	$(call write_def,$(QUAD_RESULTS)/2_floorplan.odb,$@)
+
+$(QUAD)/place.sum: $(QUAD)/floorplan.sum FORCE
+	$(call stamp,$@,$< flow/llc_quad/place.mk flow/llc_quad/global_place.tcl \
+	  flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/dont_use.tcl,)
+
+$(QUAD)/llc_quad_place.def: $(QUAD)/place.sum $(QUAD)/llc_quad_floorplan.def
+	$(QUAD_FLOW) do-place do-3_6_place_repair_timing
+	$(call write_def,$(QUAD_RESULTS)/3_6_place_repair_timing.odb,$@)
+
+quad-report: $(QUAD)/llc_quad_place.def
+	$(QUAD_FLOW) run RUN_SCRIPT=flow/common/report_place.tcl
+	@cat $(QUAD_REPORTS)/place_summary.rpt
+	python3 scripts/utilization.py $< $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(QUAD_LEFS)
+
+quad-image: doc/images/llc_quad_place.png
+doc/images/llc_quad_place.png: $(QUAD)/llc_quad_place.def flow/common/image.tcl
+	@mkdir -p $(QUAD)/xdg && chmod 700 $(QUAD)/xdg
+	IMAGE_DEF=$< IMAGE_LEFS="$(QUAD_LEFS)" IMAGE_PNG=$@ XDG_RUNTIME_DIR=$(QUAD)/xdg QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -gui flow/common/image.tcl > $(QUAD)/image.log 2>&1
+
+quad-early: $(QUAD)/llc_quad_place.def
+	signoff run signoff/llc_quad.toml --early $< --out build/signoff/llc_quad.early
+include flow/llc_tag/rules.mk flow/llc_bank/rules.mk

@@ -1,0 +1,8 @@
+source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
+
+# The soft and partial blockages only steer global placement, and a DEF
+# reader takes no blockage with two such properties, so they go here.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}

@@ -1,0 +1,88 @@
+# The array macros stand in columns of two under the north edge, pin edges
+# facing a logic channel. A lane slice (words 2k and 2k+1 of the four ways) is
+# one pair of columns, ways 0 and 1 west of its channel and ways 2 and 3 east
+# of it. The check bytes of all words form the last column, whose pins face the
+# east strip. Every macro is turned upside down (R180 or MX), so that its
+# address and enable pins lie at its lower end, nearer the band below the
+# columns where the address trees start.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+set data_master fakeram_256x128
+set check_master fakeram_256x64
+# u_way<way>.u_data<first word><second word>, u_way<way>.u_check
+set data_path {u_way(\d)\.u_data(\d)\d\.}
+set check_path {u_way(\d)\.u_check\.}
+
+proc find_macros {block master pattern} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set groups [regexp -inline -- $pattern [string map {\\ {}} [$inst getName]]]
+    if {$groups eq ""} { error "macro [$inst getName] has no way in its path" }
+    lappend found [list $inst {*}[lrange $groups 1 end]]
+  }
+  return $found
+}
+
+# sizes and grid
+set data_width [expr {double([[[ord::get_db] findMaster $data_master] getWidth]) / $dbu}]
+set data_height [expr {double([[[ord::get_db] findMaster $data_master] getHeight]) / $dbu}]
+set check_height [expr {double([[[ord::get_db] findMaster $check_master] getHeight]) / $dbu}]
+set channel 16.2
+# Flipped macros sit half an M4 pitch above the pitch grid, so their pins fall on tracks.
+proc on_grid {value} { expr {floor($value / 0.048 + 1e-6) * 0.048 + 0.024} }
+proc up_to_grid {value} { expr {ceil($value / 0.048 - 1e-6) * 0.048} }
+set column_top [expr {[on_grid $core_top] - 0.048}]
+
+# column origins from the west edge: four pairs facing their channels, then the check column
+set columns {}
+set x 0.0
+for {set column 0} {$column < 9} {incr column} {
+  set x [up_to_grid $x]
+  lappend columns $x
+  set x [expr {$x + $data_width + ($column % 2 == 0 && $column < 8 ? $channel : 0)}]
+}
+
+# data macros
+foreach entry [find_macros $block $data_master $data_path] {
+  lassign $entry inst way word
+  set slice [expr {$word / 2}]
+  set side [expr {$way / 2}]
+  set tier [expr {$way % 2}]
+  set x [lindex $columns [expr {2 * $slice + $side}]]
+  set y [expr {$column_top - ($tier + 1) * $data_height}]
+  set orient [expr {$side == 0 ? "R180" : "MX"}]
+  place_macro -macro_name [$inst getName] -location [list $x [on_grid $y]] -orientation $orient
+}
+
+# check macros
+set check_x [lindex $columns 8]
+foreach entry [find_macros $block $check_master $check_path] {
+  lassign $entry inst way
+  set y [expr {$column_top - ($way + 1) * $check_height}]
+  place_macro -macro_name [$inst getName] -location [list $check_x [on_grid $y]] -orientation R180
+}
+
+# Partial blockages keep the placer from packing the channels, the edge under
+# the columns, where the slices' wires turn east towards the pins, and the
+# strip before the check column's pins.
+proc partial_blockage {block box density} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setMaxDensity $density
+  $blockage setSoft
+}
+
+set column_bottom [expr {$column_top - 2 * $data_height}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set left [expr {[lindex $columns [expr {2 * $pair}]] + $data_width}]
+  set right [lindex $columns [expr {2 * $pair + 1}]]
+  partial_blockage $block [list $left $column_bottom $right $column_top] 50
+}
+partial_blockage $block [list 0 [expr {$column_bottom - 8}] [expr {$check_x + $data_width}] $column_bottom] 20
+partial_blockage $block [list [expr {$check_x + $data_width}] $column_bottom [expr {$check_x + $data_width + 6}] $column_top] 40

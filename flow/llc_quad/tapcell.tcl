@@ -1,0 +1,7 @@
+# Rows stop 1 um short of every macro. The channels are 16.2 um wide, so no
+# row beside a macro is shorter than 14 um and each one gets its taps.
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
