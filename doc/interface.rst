@@ -820,7 +820,7 @@ Test ports
 
 In function ``scan_en`` and ``scan_mode`` are 0. In shift both are 1 and both
 clocks run at 100 MHz. ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends
-it. Chains 0 to 4 are in ``u_quad0``, 5 to 9 in ``u_quad1``, 10 to 14 in
-``u_quad2``, 15 to 19 in ``u_quad3``, 20 to 37 in ``u_tag`` and 38 to 47 in
+it. Chains 0 to 2 are in ``u_quad0``, 3 to 5 in ``u_quad1``, 6 to 8 in
+``u_quad2``, 9 to 11 in ``u_quad3``, 12 to 31 in ``u_tag`` and 32 to 47 in
 the top, where chain 47 holds the ``axi_clk`` domain. While ``scan_mode`` is
 1 the internal resets follow the reset pins directly.

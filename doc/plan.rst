@@ -786,38 +786,45 @@ the chains are stitched by location after global placement. The RTL ties
 ``scan_out`` low. The 48 chains of the bank are shared among the levels by
 flip-flop count so that no chain is longer than about 1,000 flip-flops.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains (first synthesis)
    :header-rows: 1
 
    * - Chains
      - Level
      - Clock
-   * - 0 to 4
-     - ``u_quad0`` (``QUAD_CHAINS`` = 5)
+     - Flip-flops per chain
+   * - 0 to 2
+     - ``u_quad0`` (``QUAD_CHAINS`` = 3)
      - ``clk``
-   * - 5 to 9
+     - about 1,005
+   * - 3 to 5
      - ``u_quad1``
      - ``clk``
-   * - 10 to 14
+     - about 1,005
+   * - 6 to 8
      - ``u_quad2``
      - ``clk``
-   * - 15 to 19
+     - about 1,005
+   * - 9 to 11
      - ``u_quad3``
      - ``clk``
-   * - 20 to 37
-     - ``u_tag`` (``TAG_CHAINS`` = 18)
+     - about 1,005
+   * - 12 to 31
+     - ``u_tag`` (``TAG_CHAINS`` = 20)
      - ``clk``
-   * - 38 to 46
+     - about 918
+   * - 32 to 46
      - top
      - ``clk``
+     - about 980
    * - 47
      - top, the AXI4-Lite slave
      - ``axi_clk``
+     - the AXI domain only
 
-The tag partition's queue and dirty array alone hold about 14,300
-flip-flops, about 800 for each of its 18 chains before the pipeline registers
-are added. The split is confirmed from the flip-flop counts of the first
-synthesis.
+The first synthesis gave 3,016 flip-flops in a quadrant, 18,341 in the tag
+partition and about 14,800 in the top, 45,200 in all, or about 940 for each
+of the 48 chains. The split above keeps every chain near 1,000.
 
 Timing budgets
 --------------

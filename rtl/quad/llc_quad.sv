@@ -1,5 +1,5 @@
 module llc_quad #(
-  localparam int QUAD_CHAINS = 5,
+  localparam int QUAD_CHAINS = 3,
   localparam int LANES = 8
 ) (
   input  logic                   clk,

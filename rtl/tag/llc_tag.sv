@@ -1,5 +1,5 @@
 module llc_tag #(
-  localparam int TAG_CHAINS = 18
+  localparam int TAG_CHAINS = 20
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

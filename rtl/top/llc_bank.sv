@@ -60,9 +60,9 @@ module llc_bank (
   output logic [1:0]   axi_rresp
 );
 
-  // scan chains: quadrant q takes 5q to 5q+4, the tag 20 to 37, the top 38 to 47 (47 on axi_clk)
-  localparam int QUAD_CHAINS = 5;
-  localparam int TAG_CHAINS = 18;
+  // scan chains: quadrant q takes 3q to 3q+2, the tag 12 to 31, the top 32 to 47 (47 on axi_clk)
+  localparam int QUAD_CHAINS = 3;
+  localparam int TAG_CHAINS = 20;
   localparam int TAG_CHAIN_FIRST = 4 * QUAD_CHAINS;
   localparam int TOP_CHAIN_FIRST = TAG_CHAIN_FIRST + TAG_CHAINS;
 

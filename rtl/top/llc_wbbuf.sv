@@ -344,11 +344,18 @@ module llc_wbbuf (
     if (out_from_spare) begin
       wb_data <= spare_data;
       wb_poison <= spare_poison;
-      wb_last <= spare_last;
     end else begin
       wb_data <= push_data;
       wb_poison <= push_poison;
-      wb_last <= push_last;
+    end
+  end
+
+  // last beat flag on the free clock with a reset, so that it is never unknown
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_last <= 1'b0;
+    end else if (load_out) begin
+      wb_last <= out_from_spare ? spare_last : push_last;
     end
   end
 
