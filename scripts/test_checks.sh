@@ -1,0 +1,125 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+cases=tests/cases
+out=$(mktemp -d)
+trap 'rm -rf "$out"' EXIT
+passed=0
+failed=0
+
+# expect NAME CODE PATTERN... -- COMMAND...: the exit code and each line pattern
+expect() {
+  local name=$1 code=$2
+  shift 2
+  local patterns=()
+  while [ "$1" != "--" ]; do
+    patterns+=("$1")
+    shift
+  done
+  shift
+  "$@" > "$out/$name.txt" 2>&1
+  local actual=$?
+  local problem=""
+  if [ "$actual" -ne "$code" ]; then
+    problem="exit code $actual, expected $code"
+  fi
+  for pattern in "${patterns[@]}"; do
+    if ! grep -Eq -- "$pattern" "$out/$name.txt"; then
+      problem="${problem:+$problem; }no line matches '$pattern'"
+    fi
+  done
+  if [ -z "$problem" ]; then
+    echo "ok      $name"
+    passed=$((passed + 1))
+  else
+    echo "FAILED  $name: $problem"
+    sed 's/^/        /' "$out/$name.txt"
+    failed=$((failed + 1))
+  fi
+}
+
+floorplan() {
+  python3 scripts/check_floorplan.py "$@" --lef $cases/tech.lef $cases/cells.lef
+}
+
+# floorplan check
+expect quad_pass 0 '^check_floorplan llc_quad: 15 passed, 0 failed$' \
+  -- floorplan llc_quad --def $cases/quad_pass.def --config $cases/quad.mk
+expect quad_frozen 1 '^FAIL  utilization: 14\.5% .* against 62% \+/- 2 points' \
+  -- floorplan llc_quad --def $cases/quad_pass.def --config $cases/quad.mk --frozen
+expect quad_fail 1 \
+  '^FAIL  outline: .*DIE_AREA is 100\.000 x 45\.000' \
+  '^FAIL  macro_count: 1 fakeram7_64x256' \
+  '^FAIL  macro_placement: u_way2\.u_data3\.u_ram overlaps u_way3\.u_data3\.u_ram' \
+  '^FAIL  macro_orientation: u_way1\.u_data0\.u_ram \(FS\) has its west pin edge' \
+  '^FAIL  halo: .*_stray_ inside the halo of u_way0\.u_check\.u_ram' \
+  '^FAIL  pin_strip: .* 24\.000 um deep' \
+  '^FAIL  pins_all: .*rd_valid at y 30\.012 um, scan_out\[4\] on the north' \
+  '^FAIL  routing_layers: .*MAX_ROUTING_LAYER M6' \
+  '^FAIL  pin_layers: .*rd_code\[0\] on M6' \
+  '^FAIL  signal_wires: .*rd_valid on M6' \
+  '^FAIL  scan_chains: .*chain 2 from scan_in\[2\] ends at scan_out\[3\]' \
+  '^FAIL  scan_coverage: 10 of 11 .*u_ctrl\.state' \
+  '^FAIL  scan_ends: chain 4 ends on u_core_sync\.meta' \
+  -- floorplan llc_quad --def $cases/quad_fail.def --config $cases/quad_fail.mk
+expect quad_netlist 1 '^PASS  scan_chains: 5 chains .* in the netlist' '^FAIL  signal_wires: .*no NETS section' \
+  -- floorplan llc_quad --def $cases/quad_nonets.def --config $cases/quad.mk --synth $cases/quad_netlist.v
+expect quad_missing 1 '^FAIL  inputs: cannot read DEF' \
+  -- floorplan llc_quad --def $cases/absent.def --config $cases/quad.mk
+head -n 60 $cases/quad_pass.def > "$out/quad_cut.def"
+expect quad_cut 1 '^FAIL  inputs: .*no END DESIGN' \
+  -- floorplan llc_quad --def "$out/quad_cut.def" --config $cases/quad.mk
+expect bank_pass 0 '^PASS  m7_reservation: the M7 TRACKS leave out' '^check_floorplan llc_bank: 25 passed, 0 failed$' \
+  -- floorplan llc_bank --def $cases/bank_pass.def --config $cases/bank.mk
+expect bank_fail 1 \
+  '^FAIL  outline: .*width over height 1\.202' \
+  '^FAIL  quadrant_corners: u_quad3 is N, not FN' \
+  '^FAIL  tag_centre: u_tag centre \+8\.000 um' \
+  '^FAIL  channels: quadrant channels u_quad0/u_quad2 14\.000 um' \
+  '^FAIL  pins_req: .*req_addr\[0\]' \
+  '^FAIL  pins_axi: .*axi_awvalid on the south' \
+  '^FAIL  pins_clk: ' \
+  '^FAIL  m7_reservation: M7 routing blockages cover 6 of 651' \
+  '^FAIL  m7_shapes: .*VDD at x 0\.208 um' \
+  '^FAIL  scan_chains: .*chain 21 enters u_tag at scan_in\[1\] and has no scan_out\[1\]' \
+  '^FAIL  scan_ends: chain 47 ends on u_reset\.u_axi_sync\.meta' \
+  -- floorplan llc_bank --def $cases/bank_fail.def --config $cases/bank.mk
+
+# gate
+floorplan llc_quad --def $cases/quad_pass.def --config $cases/quad.mk > "$out/quad_pass.fp" 2>&1
+floorplan llc_quad --def $cases/quad_fail.def --config $cases/quad_fail.mk > "$out/quad_fail.fp" 2>&1
+expect gate_pass 0 '^ci_gate llc_quad: 22 passed, 0 pending, 0 failed$' \
+  -- python3 scripts/ci_gate.py llc_quad --timing $cases/timing_clean.rpt --floorplan "$out/quad_pass.fp" \
+     --setup $cases/setup_clean.rpt --log $cases/sdc_clean.log --placement $cases/placement_clean.rpt \
+     --route $cases/route_clean.log --pending $cases/pending_hold
+expect gate_slack 1 '^FAIL +slack:setup  worst slack -18\.62' \
+  -- python3 scripts/ci_gate.py llc_quad --timing $cases/timing_negative.rpt --pending $cases/pending_hold
+expect gate_slack_pending 0 '^PENDING +slack:setup  worst slack -18\.62.*listed: llc_quad:slack:setup' \
+  -- python3 scripts/ci_gate.py llc_quad --timing $cases/timing_negative.rpt --pending $cases/pending_setup
+expect gate_slack_other_level 1 '^FAIL +slack:setup' \
+  -- python3 scripts/ci_gate.py llc_tag --timing $cases/timing_negative.rpt --pending $cases/pending_setup
+expect gate_timing_unparsed 1 '^FAIL +slack:report  .* holds no slack figure' '^FAIL +slack:setup  no setup figure' \
+  -- python3 scripts/ci_gate.py llc_quad --timing $cases/timing_unreadable.rpt --pending $cases/pending_setup
+expect gate_unconstrained 1 '^FAIL +constrained:endpoints  unconstrained endpoints: 2' \
+  -- python3 scripts/ci_gate.py llc_quad --setup $cases/setup_unconstrained.rpt --pending $cases/pending_setup
+expect gate_sdc 1 "^FAIL +sdc:rd_vld  STA-0366 port 'rd_vld' not found" '^FAIL +sdc:STA-0471' \
+  -- python3 scripts/ci_gate.py llc_quad --log $cases/sdc_missing.log --pending $cases/pending_setup
+expect gate_placement 1 '^FAIL +placement:site_aligned  instances: 1, u_way3\.u_check\.u_ram' \
+  -- python3 scripts/ci_gate.py llc_quad --placement $cases/placement_illegal.rpt --pending $cases/pending_setup
+expect gate_route 1 '^FAIL +routing:drc  router DRC violations: 7' '^FAIL +routing:unrouted  the design has unrouted nets' \
+  -- python3 scripts/ci_gate.py llc_quad --route $cases/route_drc.log --pending $cases/pending_setup
+expect gate_floorplan 1 '^FAIL +floorplan:pin_strip' '^PASS +floorplan:utilization' \
+  -- python3 scripts/ci_gate.py llc_quad --floorplan "$out/quad_fail.fp" --pending $cases/pending_setup
+expect gate_floorplan_pending 0 '^PENDING +floorplan:pin_strip .*listed: llc_quad:floorplan' \
+  -- python3 scripts/ci_gate.py llc_quad --floorplan "$out/quad_fail.fp" --pending $cases/pending_floorplan
+floorplan llc_quad --def $cases/absent.def --config $cases/quad.mk > "$out/quad_missing.fp" 2>&1
+expect gate_floorplan_unmeasured 1 '^FAIL +floorplan:inputs  cannot read DEF' \
+  -- python3 scripts/ci_gate.py llc_quad --floorplan "$out/quad_missing.fp" --pending $cases/pending_floorplan
+expect gate_missing 1 '^FAIL +slack:report  cannot read' \
+  -- python3 scripts/ci_gate.py llc_quad --timing $cases/absent.rpt --pending $cases/pending_setup
+expect gate_no_input 1 '^FAIL +gate:inputs  no report given' \
+  -- python3 scripts/ci_gate.py llc_quad --pending $cases/pending_setup
+
+echo "checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

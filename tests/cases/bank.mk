@@ -1,0 +1,5 @@
+export DIE_AREA = 0 0 125 100
+export CORE_AREA = 0 0 125 100
+export MACRO_PLACE_HALO = 1.0 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,6 @@
+export DIE_AREA = 0 0 100 45
+export CORE_AREA = $(DIE_AREA)
+export MACRO_PLACE_HALO = 1.0 1.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export SCAN_CHAINS = 4

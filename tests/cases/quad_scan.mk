@@ -1,0 +1,1 @@
+export SCAN_CHAINS = 5
