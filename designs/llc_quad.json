@@ -62,11 +62,11 @@
       "rtl/top/llc_wbus.sv",
       "rtl/top/llc_wordlog.sv",
       "model/llc_ref_pkg.sv",
-      "tb/llc_tb_pkg.sv",
-      "tb/llc_axi_master.sv",
+      "tb/llc_bank_env_pkg.sv",
       "tb/llc_bank_tb.sv",
       "tb/llc_mem_fabric.sv",
-      "tb/llc_mesh_stop.sv"
+      "tb/llc_mesh_stop.sv",
+      "tb/llc_reg_master.sv"
     ],
     "inc": [],
     "data": [],

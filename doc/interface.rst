@@ -709,15 +709,17 @@ request is replayed and answers later than cycle 11.
    * - Case
      - Outcome
    * - Two reads of one line, back to back
-     - Both hit and answer in cycles 11 and 12 after the first acceptance,
-       with the same data. When the first read copies the line to the near
+     - Both hit with the same data. The second issues only after the first
+       has left the compare stage, so it answers in cycle 13 after the first
+       acceptance, 12 cycles after its own. When the first read copies the line to the near
        way, the second is a near hit served from the home way.
    * - Two full-line writes of one line, back to back
-     - Both answer in cycles 11 and 12 and land in order. The line holds the
-       second write's data.
+     - Both answer, in cycles 11 and 13 after the first acceptance, and land
+       in order. The line holds the second write's data.
    * - Partial write, then full-line write
-     - Both answer in cycles 11 and 12. The full-line write lands after the
-       partial write, and the line holds its data.
+     - Both answer, in cycles 11 and 13 after the first acceptance. The
+       full-line write lands after the partial write, and the line holds its
+       data.
    * - Any write, then a partial write of the same line
      - The partial write is squashed until the first write has landed, then
        merges into its result.

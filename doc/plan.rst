@@ -262,8 +262,10 @@ a tag row or a step of the reset sweep.
 The request queue holds 16 requests with their write data and byte
 enables. Every accepted request holds an entry until it commits a hit or an
 opcode error. A request does not issue while an older request to the same
-line is in the queue, a waiting miss included, so requests to one line keep
-their order. Among the others the oldest ready request issues. A request that
+line is in the queue or in T0 or T1, a waiting miss included, so requests to
+one line keep their order. A request that follows another to its line by
+one cycle therefore issues one cycle later and answers 12 cycles after its
+acceptance. Among the others the oldest ready request issues. A request that
 finds no older request to its line goes to issue in cycle 1 without waiting
 in the queue. Scrubs and installs issue ahead of lookups, and the sweep runs
 alone.
@@ -275,9 +277,10 @@ cycle 1. In cycle 2 (T0) the tag row, the state word and the dirty bits of
 its set are read. In cycle 3 (T1) the tag compares all 16 entries, computes
 their syndromes, picks the hit way or the victim, updates the pseudo-LRU,
 near state and dirty bits, checks for conflicts, and commits or squashes the
-operation. The state word and dirty bits are written at the end of T1. In
-cycle 4 (T2) the command is registered, and installs, scrubs and sweep steps
-write the tag row. The command crosses the trunk in cycle 5. Home and near
+operation. In cycle 4 (T2) the command is registered, the state word and
+dirty bits are written (so that a tag error found late in T1 can still
+cancel the update), and installs, scrubs and sweep steps write the tag
+row. The command crosses the trunk in cycle 5. Home and near
 reads sample their address at the end of cycle 6 (T1 + 3), the way is
 selected in cycle 7 and corrected in cycle 8. In cycle 9 the north
 quadrants' lines pass the trunk station and the others the alignment
@@ -297,13 +300,13 @@ The pipeline has these bypasses:
   in cycle 1.
 
 * State word. The operation in T1 compares its state-word address
-  (``set >> 1``) with that of the operation one cycle ahead. On a match it
-  takes that operation's whole 64-bit word, with the new half merged, and
-  ignores the register file's output. Updates from two or more cycles ahead
-  are already in the register file.
+  (``set >> 1``) with those of the operations one and two cycles ahead. On a
+  match it takes the newer matching operation's whole 64-bit word, with the
+  new half merged, and ignores the register file's output. Updates from
+  three or more cycles ahead are already in the register file.
 
-* Dirty bits. They are forwarded from the operation one cycle ahead when the
-  set matches, in the same way as the state word.
+* Dirty bits. They are forwarded from the operations one and two cycles
+  ahead when the set matches, in the same way as the state word.
 
 * Tag row. The operation in T1 takes the row that the operation in T2
   writes when the set matches. No operation is in T0 while a row is written,

@@ -19,7 +19,7 @@ RUNS = [
     "+test=random +seed=2",
 ]
 
-BENCH = ["model/llc_ref_pkg.sv", "tb/llc_tb_pkg.sv"]
+BENCH = ["model/llc_ref_pkg.sv", "tb/llc_bank_env_pkg.sv"]
 
 
 def rtl(folder):
@@ -71,7 +71,7 @@ def main():
     everything = common + quad + tag + top
     outputs = {
         "design.json": design("llc_bank", everything, [], None,
-                              ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"], "llc_bank"),
+                              ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64", "llc_quad", "llc_tag"], "llc_bank"),
         "designs/llc_quad.json": design("llc_quad", common + quad, tag + top, "dut.u_quad0",
                                         ["fakeram_256x128", "fakeram_256x64"], "llc_quad"),
         "designs/llc_tag.json": design("llc_tag", common + tag, quad + top, "dut.u_tag",
