@@ -55,15 +55,15 @@ expect quad_fail 1 \
   '^FAIL  macro_orientation: u_way1\.u_data0\.u_ram \(FS\) has its west pin edge' \
   '^FAIL  halo: .*_stray_ inside the halo of u_way0\.u_check\.u_ram' \
   '^FAIL  pin_strip: .* 24\.000 um deep' \
-  '^FAIL  pins_all: .*rd_valid at y 30\.012 um, scan_out\[4\] on the north' \
+  '^FAIL  pins_all: .*rd_valid at y 30\.012 um, scan_out\[2\] on the north' \
   '^FAIL  routing_layers: .*MAX_ROUTING_LAYER M6' \
   '^FAIL  pin_layers: .*rd_code\[0\] on M6' \
   '^FAIL  signal_wires: .*rd_valid on M6' \
   '^FAIL  scan_chains: .*chain 2 from scan_in\[2\] ends at scan_out\[3\]' \
-  '^FAIL  scan_coverage: 10 of 11 .*u_ctrl\.state' \
-  '^FAIL  scan_ends: chain 4 ends on u_core_sync\.meta' \
+  '^FAIL  scan_coverage: 6 of 7 .*u_ctrl\.state' \
+  '^FAIL  scan_ends: chain 2 ends on u_core_sync\.meta' \
   -- floorplan llc_quad --def $cases/quad_fail.def --config $cases/quad_fail.mk
-expect quad_netlist 1 '^PASS  scan_chains: 5 chains .* in the netlist' '^FAIL  signal_wires: .*no NETS section' \
+expect quad_netlist 1 '^PASS  scan_chains: 3 chains .* in the netlist' '^FAIL  signal_wires: .*no NETS section' \
   -- floorplan llc_quad --def $cases/quad_nonets.def --config $cases/quad.mk --synth $cases/quad_netlist.v
 expect quad_missing 1 '^FAIL  inputs: cannot read DEF' \
   -- floorplan llc_quad --def $cases/absent.def --config $cases/quad.mk
@@ -82,7 +82,7 @@ expect bank_fail 1 \
   '^FAIL  pins_clk: ' \
   '^FAIL  m7_reservation: M7 routing blockages cover 6 of 651' \
   '^FAIL  m7_shapes: .*VDD at x 0\.208 um' \
-  '^FAIL  scan_chains: .*chain 21 enters u_tag at scan_in\[1\] and has no scan_out\[1\]' \
+  '^FAIL  scan_chains: .*chain 13 enters u_tag at scan_in\[1\] and has no scan_out\[1\]' \
   '^FAIL  scan_ends: chain 47 ends on u_reset\.u_axi_sync\.meta' \
   -- floorplan llc_bank --def $cases/bank_fail.def --config $cases/bank.mk
 
@@ -120,6 +120,11 @@ expect gate_missing 1 '^FAIL +slack:report  cannot read' \
   -- python3 scripts/ci_gate.py llc_quad --timing $cases/absent.rpt --pending $cases/pending_setup
 expect gate_no_input 1 '^FAIL +gate:inputs  no report given' \
   -- python3 scripts/ci_gate.py llc_quad --pending $cases/pending_setup
+
+printf 'COMPONENTS 2 ;\n- u_a BUFx2_ASAP7_75t_L ;\n- u_b INVx1_ASAP7_75t_R ;\nEND COMPONENTS\n' > "$out/vt_mixed.def"
+expect vt_pass 0 '^PASS vt_mix: SLVT 0\.0%' -- python3 scripts/vt_mix.py "$out/vt_mixed.def"
+expect vt_slvt 1 '^FAIL vt_mix: SLVT 100\.0%' -- python3 scripts/vt_mix.py $cases/vt_all_slvt.def
+expect vt_unparsed 1 '^FAIL vt_mix: no COMPONENTS section' -- python3 scripts/vt_mix.py $cases/quad.mk
 
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

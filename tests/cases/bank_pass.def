@@ -508,76 +508,76 @@ NETS 100 ;
     - scan_out[1] ( u_quad0 scan_out[1] ) ( PIN scan_out[1] ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( u_quad0 scan_in[2] ) + USE SIGNAL ;
     - scan_out[2] ( u_quad0 scan_out[2] ) ( PIN scan_out[2] ) + USE SIGNAL ;
-    - scan_in[3] ( PIN scan_in[3] ) ( u_quad0 scan_in[3] ) + USE SIGNAL ;
-    - scan_out[3] ( u_quad0 scan_out[3] ) ( PIN scan_out[3] ) + USE SIGNAL ;
-    - scan_in[4] ( PIN scan_in[4] ) ( u_quad0 scan_in[4] ) + USE SIGNAL ;
-    - scan_out[4] ( u_quad0 scan_out[4] ) ( PIN scan_out[4] ) + USE SIGNAL ;
-    - scan_in[5] ( PIN scan_in[5] ) ( u_quad1 scan_in[0] ) + USE SIGNAL ;
-    - scan_out[5] ( u_quad1 scan_out[0] ) ( PIN scan_out[5] ) + USE SIGNAL ;
-    - scan_in[6] ( PIN scan_in[6] ) ( u_quad1 scan_in[1] ) + USE SIGNAL ;
-    - scan_out[6] ( u_quad1 scan_out[1] ) ( PIN scan_out[6] ) + USE SIGNAL ;
-    - scan_in[7] ( PIN scan_in[7] ) ( u_quad1 scan_in[2] ) + USE SIGNAL ;
-    - scan_out[7] ( u_quad1 scan_out[2] ) ( PIN scan_out[7] ) + USE SIGNAL ;
-    - scan_in[8] ( PIN scan_in[8] ) ( u_quad1 scan_in[3] ) + USE SIGNAL ;
-    - scan_out[8] ( u_quad1 scan_out[3] ) ( PIN scan_out[8] ) + USE SIGNAL ;
-    - scan_in[9] ( PIN scan_in[9] ) ( u_quad1 scan_in[4] ) + USE SIGNAL ;
-    - scan_out[9] ( u_quad1 scan_out[4] ) ( PIN scan_out[9] ) + USE SIGNAL ;
-    - scan_in[10] ( PIN scan_in[10] ) ( u_quad2 scan_in[0] ) + USE SIGNAL ;
-    - scan_out[10] ( u_quad2 scan_out[0] ) ( PIN scan_out[10] ) + USE SIGNAL ;
-    - scan_in[11] ( PIN scan_in[11] ) ( u_quad2 scan_in[1] ) + USE SIGNAL ;
-    - scan_out[11] ( u_quad2 scan_out[1] ) ( PIN scan_out[11] ) + USE SIGNAL ;
-    - scan_in[12] ( PIN scan_in[12] ) ( u_quad2 scan_in[2] ) + USE SIGNAL ;
-    - scan_out[12] ( u_quad2 scan_out[2] ) ( PIN scan_out[12] ) + USE SIGNAL ;
-    - scan_in[13] ( PIN scan_in[13] ) ( u_quad2 scan_in[3] ) + USE SIGNAL ;
-    - scan_out[13] ( u_quad2 scan_out[3] ) ( PIN scan_out[13] ) + USE SIGNAL ;
-    - scan_in[14] ( PIN scan_in[14] ) ( u_quad2 scan_in[4] ) + USE SIGNAL ;
-    - scan_out[14] ( u_quad2 scan_out[4] ) ( PIN scan_out[14] ) + USE SIGNAL ;
-    - scan_in[15] ( PIN scan_in[15] ) ( u_quad3 scan_in[0] ) + USE SIGNAL ;
-    - scan_out[15] ( u_quad3 scan_out[0] ) ( PIN scan_out[15] ) + USE SIGNAL ;
-    - scan_in[16] ( PIN scan_in[16] ) ( u_quad3 scan_in[1] ) + USE SIGNAL ;
-    - scan_out[16] ( u_quad3 scan_out[1] ) ( PIN scan_out[16] ) + USE SIGNAL ;
-    - scan_in[17] ( PIN scan_in[17] ) ( u_quad3 scan_in[2] ) + USE SIGNAL ;
-    - scan_out[17] ( u_quad3 scan_out[2] ) ( PIN scan_out[17] ) + USE SIGNAL ;
-    - scan_in[18] ( PIN scan_in[18] ) ( u_quad3 scan_in[3] ) + USE SIGNAL ;
-    - scan_out[18] ( u_quad3 scan_out[3] ) ( PIN scan_out[18] ) + USE SIGNAL ;
-    - scan_in[19] ( PIN scan_in[19] ) ( u_quad3 scan_in[4] ) + USE SIGNAL ;
-    - scan_out[19] ( u_quad3 scan_out[4] ) ( PIN scan_out[19] ) + USE SIGNAL ;
-    - scan_in[20] ( PIN scan_in[20] ) ( u_tag scan_in[0] ) + USE SIGNAL ;
-    - scan_out[20] ( u_tag scan_out[0] ) ( PIN scan_out[20] ) + USE SIGNAL ;
-    - scan_in[21] ( PIN scan_in[21] ) ( u_tag scan_in[1] ) + USE SIGNAL ;
-    - scan_out[21] ( u_tag scan_out[1] ) ( PIN scan_out[21] ) + USE SIGNAL ;
-    - scan_in[22] ( PIN scan_in[22] ) ( u_tag scan_in[2] ) + USE SIGNAL ;
-    - scan_out[22] ( u_tag scan_out[2] ) ( PIN scan_out[22] ) + USE SIGNAL ;
-    - scan_in[23] ( PIN scan_in[23] ) ( u_tag scan_in[3] ) + USE SIGNAL ;
-    - scan_out[23] ( u_tag scan_out[3] ) ( PIN scan_out[23] ) + USE SIGNAL ;
-    - scan_in[24] ( PIN scan_in[24] ) ( u_tag scan_in[4] ) + USE SIGNAL ;
-    - scan_out[24] ( u_tag scan_out[4] ) ( PIN scan_out[24] ) + USE SIGNAL ;
-    - scan_in[25] ( PIN scan_in[25] ) ( u_tag scan_in[5] ) + USE SIGNAL ;
-    - scan_out[25] ( u_tag scan_out[5] ) ( PIN scan_out[25] ) + USE SIGNAL ;
-    - scan_in[26] ( PIN scan_in[26] ) ( u_tag scan_in[6] ) + USE SIGNAL ;
-    - scan_out[26] ( u_tag scan_out[6] ) ( PIN scan_out[26] ) + USE SIGNAL ;
-    - scan_in[27] ( PIN scan_in[27] ) ( u_tag scan_in[7] ) + USE SIGNAL ;
-    - scan_out[27] ( u_tag scan_out[7] ) ( PIN scan_out[27] ) + USE SIGNAL ;
-    - scan_in[28] ( PIN scan_in[28] ) ( u_tag scan_in[8] ) + USE SIGNAL ;
-    - scan_out[28] ( u_tag scan_out[8] ) ( PIN scan_out[28] ) + USE SIGNAL ;
-    - scan_in[29] ( PIN scan_in[29] ) ( u_tag scan_in[9] ) + USE SIGNAL ;
-    - scan_out[29] ( u_tag scan_out[9] ) ( PIN scan_out[29] ) + USE SIGNAL ;
-    - scan_in[30] ( PIN scan_in[30] ) ( u_tag scan_in[10] ) + USE SIGNAL ;
-    - scan_out[30] ( u_tag scan_out[10] ) ( PIN scan_out[30] ) + USE SIGNAL ;
-    - scan_in[31] ( PIN scan_in[31] ) ( u_tag scan_in[11] ) + USE SIGNAL ;
-    - scan_out[31] ( u_tag scan_out[11] ) ( PIN scan_out[31] ) + USE SIGNAL ;
-    - scan_in[32] ( PIN scan_in[32] ) ( u_tag scan_in[12] ) + USE SIGNAL ;
-    - scan_out[32] ( u_tag scan_out[12] ) ( PIN scan_out[32] ) + USE SIGNAL ;
-    - scan_in[33] ( PIN scan_in[33] ) ( u_tag scan_in[13] ) + USE SIGNAL ;
-    - scan_out[33] ( u_tag scan_out[13] ) ( PIN scan_out[33] ) + USE SIGNAL ;
-    - scan_in[34] ( PIN scan_in[34] ) ( u_tag scan_in[14] ) + USE SIGNAL ;
-    - scan_out[34] ( u_tag scan_out[14] ) ( PIN scan_out[34] ) + USE SIGNAL ;
-    - scan_in[35] ( PIN scan_in[35] ) ( u_tag scan_in[15] ) + USE SIGNAL ;
-    - scan_out[35] ( u_tag scan_out[15] ) ( PIN scan_out[35] ) + USE SIGNAL ;
-    - scan_in[36] ( PIN scan_in[36] ) ( u_tag scan_in[16] ) + USE SIGNAL ;
-    - scan_out[36] ( u_tag scan_out[16] ) ( PIN scan_out[36] ) + USE SIGNAL ;
-    - scan_in[37] ( PIN scan_in[37] ) ( u_tag scan_in[17] ) + USE SIGNAL ;
-    - scan_out[37] ( u_tag scan_out[17] ) ( PIN scan_out[37] ) + USE SIGNAL ;
+    - scan_in[3] ( PIN scan_in[3] ) ( u_quad1 scan_in[0] ) + USE SIGNAL ;
+    - scan_out[3] ( u_quad1 scan_out[0] ) ( PIN scan_out[3] ) + USE SIGNAL ;
+    - scan_in[4] ( PIN scan_in[4] ) ( u_quad1 scan_in[1] ) + USE SIGNAL ;
+    - scan_out[4] ( u_quad1 scan_out[1] ) ( PIN scan_out[4] ) + USE SIGNAL ;
+    - scan_in[5] ( PIN scan_in[5] ) ( u_quad1 scan_in[2] ) + USE SIGNAL ;
+    - scan_out[5] ( u_quad1 scan_out[2] ) ( PIN scan_out[5] ) + USE SIGNAL ;
+    - scan_in[6] ( PIN scan_in[6] ) ( u_quad2 scan_in[0] ) + USE SIGNAL ;
+    - scan_out[6] ( u_quad2 scan_out[0] ) ( PIN scan_out[6] ) + USE SIGNAL ;
+    - scan_in[7] ( PIN scan_in[7] ) ( u_quad2 scan_in[1] ) + USE SIGNAL ;
+    - scan_out[7] ( u_quad2 scan_out[1] ) ( PIN scan_out[7] ) + USE SIGNAL ;
+    - scan_in[8] ( PIN scan_in[8] ) ( u_quad2 scan_in[2] ) + USE SIGNAL ;
+    - scan_out[8] ( u_quad2 scan_out[2] ) ( PIN scan_out[8] ) + USE SIGNAL ;
+    - scan_in[9] ( PIN scan_in[9] ) ( u_quad3 scan_in[0] ) + USE SIGNAL ;
+    - scan_out[9] ( u_quad3 scan_out[0] ) ( PIN scan_out[9] ) + USE SIGNAL ;
+    - scan_in[10] ( PIN scan_in[10] ) ( u_quad3 scan_in[1] ) + USE SIGNAL ;
+    - scan_out[10] ( u_quad3 scan_out[1] ) ( PIN scan_out[10] ) + USE SIGNAL ;
+    - scan_in[11] ( PIN scan_in[11] ) ( u_quad3 scan_in[2] ) + USE SIGNAL ;
+    - scan_out[11] ( u_quad3 scan_out[2] ) ( PIN scan_out[11] ) + USE SIGNAL ;
+    - scan_in[12] ( PIN scan_in[12] ) ( u_tag scan_in[0] ) + USE SIGNAL ;
+    - scan_out[12] ( u_tag scan_out[0] ) ( PIN scan_out[12] ) + USE SIGNAL ;
+    - scan_in[13] ( PIN scan_in[13] ) ( u_tag scan_in[1] ) + USE SIGNAL ;
+    - scan_out[13] ( u_tag scan_out[1] ) ( PIN scan_out[13] ) + USE SIGNAL ;
+    - scan_in[14] ( PIN scan_in[14] ) ( u_tag scan_in[2] ) + USE SIGNAL ;
+    - scan_out[14] ( u_tag scan_out[2] ) ( PIN scan_out[14] ) + USE SIGNAL ;
+    - scan_in[15] ( PIN scan_in[15] ) ( u_tag scan_in[3] ) + USE SIGNAL ;
+    - scan_out[15] ( u_tag scan_out[3] ) ( PIN scan_out[15] ) + USE SIGNAL ;
+    - scan_in[16] ( PIN scan_in[16] ) ( u_tag scan_in[4] ) + USE SIGNAL ;
+    - scan_out[16] ( u_tag scan_out[4] ) ( PIN scan_out[16] ) + USE SIGNAL ;
+    - scan_in[17] ( PIN scan_in[17] ) ( u_tag scan_in[5] ) + USE SIGNAL ;
+    - scan_out[17] ( u_tag scan_out[5] ) ( PIN scan_out[17] ) + USE SIGNAL ;
+    - scan_in[18] ( PIN scan_in[18] ) ( u_tag scan_in[6] ) + USE SIGNAL ;
+    - scan_out[18] ( u_tag scan_out[6] ) ( PIN scan_out[18] ) + USE SIGNAL ;
+    - scan_in[19] ( PIN scan_in[19] ) ( u_tag scan_in[7] ) + USE SIGNAL ;
+    - scan_out[19] ( u_tag scan_out[7] ) ( PIN scan_out[19] ) + USE SIGNAL ;
+    - scan_in[20] ( PIN scan_in[20] ) ( u_tag scan_in[8] ) + USE SIGNAL ;
+    - scan_out[20] ( u_tag scan_out[8] ) ( PIN scan_out[20] ) + USE SIGNAL ;
+    - scan_in[21] ( PIN scan_in[21] ) ( u_tag scan_in[9] ) + USE SIGNAL ;
+    - scan_out[21] ( u_tag scan_out[9] ) ( PIN scan_out[21] ) + USE SIGNAL ;
+    - scan_in[22] ( PIN scan_in[22] ) ( u_tag scan_in[10] ) + USE SIGNAL ;
+    - scan_out[22] ( u_tag scan_out[10] ) ( PIN scan_out[22] ) + USE SIGNAL ;
+    - scan_in[23] ( PIN scan_in[23] ) ( u_tag scan_in[11] ) + USE SIGNAL ;
+    - scan_out[23] ( u_tag scan_out[11] ) ( PIN scan_out[23] ) + USE SIGNAL ;
+    - scan_in[24] ( PIN scan_in[24] ) ( u_tag scan_in[12] ) + USE SIGNAL ;
+    - scan_out[24] ( u_tag scan_out[12] ) ( PIN scan_out[24] ) + USE SIGNAL ;
+    - scan_in[25] ( PIN scan_in[25] ) ( u_tag scan_in[13] ) + USE SIGNAL ;
+    - scan_out[25] ( u_tag scan_out[13] ) ( PIN scan_out[25] ) + USE SIGNAL ;
+    - scan_in[26] ( PIN scan_in[26] ) ( u_tag scan_in[14] ) + USE SIGNAL ;
+    - scan_out[26] ( u_tag scan_out[14] ) ( PIN scan_out[26] ) + USE SIGNAL ;
+    - scan_in[27] ( PIN scan_in[27] ) ( u_tag scan_in[15] ) + USE SIGNAL ;
+    - scan_out[27] ( u_tag scan_out[15] ) ( PIN scan_out[27] ) + USE SIGNAL ;
+    - scan_in[28] ( PIN scan_in[28] ) ( u_tag scan_in[16] ) + USE SIGNAL ;
+    - scan_out[28] ( u_tag scan_out[16] ) ( PIN scan_out[28] ) + USE SIGNAL ;
+    - scan_in[29] ( PIN scan_in[29] ) ( u_tag scan_in[17] ) + USE SIGNAL ;
+    - scan_out[29] ( u_tag scan_out[17] ) ( PIN scan_out[29] ) + USE SIGNAL ;
+    - scan_in[30] ( PIN scan_in[30] ) ( u_tag scan_in[18] ) + USE SIGNAL ;
+    - scan_out[30] ( u_tag scan_out[18] ) ( PIN scan_out[30] ) + USE SIGNAL ;
+    - scan_in[31] ( PIN scan_in[31] ) ( u_tag scan_in[19] ) + USE SIGNAL ;
+    - scan_out[31] ( u_tag scan_out[19] ) ( PIN scan_out[31] ) + USE SIGNAL ;
+    - scan_in[32] ( PIN scan_in[32] ) ( u_tag scan_in[20] ) + USE SIGNAL ;
+    - scan_out[32] ( u_tag scan_out[20] ) ( PIN scan_out[32] ) + USE SIGNAL ;
+    - scan_in[33] ( PIN scan_in[33] ) ( u_tag scan_in[21] ) + USE SIGNAL ;
+    - scan_out[33] ( u_tag scan_out[21] ) ( PIN scan_out[33] ) + USE SIGNAL ;
+    - scan_in[34] ( PIN scan_in[34] ) ( u_tag scan_in[22] ) + USE SIGNAL ;
+    - scan_out[34] ( u_tag scan_out[22] ) ( PIN scan_out[34] ) + USE SIGNAL ;
+    - scan_in[35] ( PIN scan_in[35] ) ( u_tag scan_in[23] ) + USE SIGNAL ;
+    - scan_out[35] ( u_tag scan_out[23] ) ( PIN scan_out[35] ) + USE SIGNAL ;
+    - scan_in[36] ( PIN scan_in[36] ) ( u_tag scan_in[24] ) + USE SIGNAL ;
+    - scan_out[36] ( u_tag scan_out[24] ) ( PIN scan_out[36] ) + USE SIGNAL ;
+    - scan_in[37] ( PIN scan_in[37] ) ( u_tag scan_in[25] ) + USE SIGNAL ;
+    - scan_out[37] ( u_tag scan_out[25] ) ( PIN scan_out[37] ) + USE SIGNAL ;
     - scan_in[38] ( PIN scan_in[38] ) ( u_regs.event\[0\]$_DFF_P_ SI ) + USE SIGNAL ;
     - scan_out[38] ( u_regs.event\[0\]$_DFF_P_ QN ) ( PIN scan_out[38] ) + USE SIGNAL ;
     - scan_in[39] ( PIN scan_in[39] ) ( u_regs.event\[1\]$_DFF_P_ SI ) + USE SIGNAL ;

@@ -8,7 +8,7 @@ ROW ROW_0 coreSite 0 2160 N DO 1851 BY 1 STEP 54 0 ;
 ROW ROW_1 coreSite 0 2430 FS DO 1851 BY 1 STEP 54 0 ;
 TRACKS X 12 DO 2083 STEP 48 LAYER M5 ;
 TRACKS Y 12 DO 833 STEP 48 LAYER M4 ;
-COMPONENTS 49 ;
+COMPONENTS 39 ;
     - u_way0.u_data0.u_ram fakeram_256x128 + FIXED ( 2000 6000 ) S ;
     - u_way0.u_data1.u_ram fakeram_256x128 + FIXED ( 18000 6000 ) FS ;
     - u_way0.u_data2.u_ram fakeram_256x128 + FIXED ( 24000 6000 ) S ;
@@ -44,22 +44,12 @@ COMPONENTS 49 ;
     - scan_out_buffer_2 BUFx2_ASAP7_75t_L + PLACED ( 68040 4320 ) N ;
     - _102_ INVx1_ASAP7_75t_L + PLACED ( 70038 4320 ) N ;
     - TAP_2 TAPCELL_ASAP7_75t_L + FIXED ( 58050 4320 ) N ;
-    - g_slice\[3\].u_slice.bus\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 60000 5400 ) N ;
-    - g_slice\[3\].u_slice.bus\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 63024 5400 ) N ;
-    - scan_out_buffer_3 BUFx2_ASAP7_75t_L + PLACED ( 68040 5400 ) N ;
-    - _103_ INVx1_ASAP7_75t_L + PLACED ( 70038 5400 ) N ;
-    - TAP_3 TAPCELL_ASAP7_75t_L + FIXED ( 58050 5400 ) N ;
-    - g_slice\[4\].u_slice.bus\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 60000 6480 ) N ;
-    - g_slice\[4\].u_slice.bus\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 63024 6480 ) N ;
-    - scan_out_buffer_4 BUFx2_ASAP7_75t_L + PLACED ( 68040 6480 ) N ;
-    - _104_ INVx1_ASAP7_75t_L + PLACED ( 70038 6480 ) N ;
-    - TAP_4 TAPCELL_ASAP7_75t_L + FIXED ( 58050 6480 ) N ;
     - hold1 BUFx2_ASAP7_75t_L + PLACED ( 72036 4320 ) N ;
     - _200_ BUFx2_ASAP7_75t_L + PLACED ( 74034 2160 ) N ;
     - spare_0_4 DFFHQNx1_ASAP7_75t_L + PLACED ( 80028 2160 ) N ;
     - spare_0_tie TAPCELL_ASAP7_75t_L + PLACED ( 82026 2160 ) N ;
 END COMPONENTS
-PINS 16 ;
+PINS 12 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -84,42 +74,26 @@ PINS 16 ;
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
         + FIXED ( 99958 5808 ) N ;
-    - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 99958 6768 ) N ;
-    - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 99958 7728 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 99958 8688 ) N ;
+        + FIXED ( 99958 6768 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 99958 9648 ) N ;
+        + FIXED ( 99958 7728 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 99958 10608 ) N ;
-    - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 99958 11568 ) N ;
-    - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 99958 12528 ) N ;
+        + FIXED ( 99958 8688 ) N ;
     - rd_valid + NET rd_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 99958 13488 ) N ;
+        + FIXED ( 99958 9648 ) N ;
     - rd_code[0] + NET rd_code[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 99958 14448 ) N ;
+        + FIXED ( 99958 10608 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER M5 ( -60 -20000 ) ( 60 20000 )

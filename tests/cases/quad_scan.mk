@@ -1,1 +1,1 @@
-export SCAN_CHAINS = 5
+export SCAN_CHAINS = 3
