@@ -472,7 +472,10 @@ row is written in T2, ``dirty[v]`` is cleared and v becomes the most
 recently used way. The commit frees the fill buffer entry and wakes the
 requests that wait for the line. Each of them replays, normally hits, and
 answers eight cycles after the replay's T1. A dropped install wakes the
-waiting requests in the same way.
+waiting requests in the same way. An install does not issue while a request
+woken by an earlier install can issue, so that the woken request replays
+before the next victim is chosen. Otherwise each later install could evict
+the line again before the replay, and the request could miss without bound.
 
 Victim lines enter the writeback buffer in cycle 10, in the order in which
 their installs committed. The buffer drains each line north in two beats. A

@@ -76,6 +76,7 @@ module llc_tag #(
   logic         queue_full;
   logic         queue_counted;
   logic         queue_scrubbed;
+  logic         woken_ready;
   logic         lookup_issue;
   logic [45:0]  install_addr;
   logic [15:0]  install_match;
@@ -290,6 +291,8 @@ module llc_tag #(
     .release_line     (t1_entry & {16{t1_valid & ~t1_kill & (t1_error | hit)}}),
     .wake             (t2_valid & t2_install),
     .wake_entries     (t2_wake),
+    .killed_entry     (t1_entry & {16{t1_kill}}),
+    .woken_ready      (woken_ready),
     .data_select      (data_select),
     .qd_data          (qd_data),
     .qd_be            (qd_be)
@@ -307,6 +310,7 @@ module llc_tag #(
     .row_busy            (t2_row_write),
     .replay_hold         (t1_kill),
     .queue_ready         (queue_ready),
+    .woken_ready         (woken_ready),
     .queue_select        (queue_select),
     .queue_addr          (queue_addr),
     .queue_op            (queue_op),

@@ -9,6 +9,7 @@ module llc_tag_issue (
   input  logic        row_busy,
   input  logic        replay_hold,
   input  logic        queue_ready,
+  input  logic        woken_ready,
   input  logic [15:0] queue_select,
   input  logic [45:0] queue_addr,
   input  logic [1:0]  queue_op,
@@ -161,7 +162,10 @@ module llc_tag_issue (
 
   // sweep first, then scrub, install and the oldest ready lookup, and no read while t2 writes the row
   assign scrub_go = ~sweeping & ~row_busy & scrub_pending;
-  assign install_go = ~sweeping & ~row_busy & ~scrub_pending & slot_valid & ~slot_issued & wb_avail_q;
+
+  // an install waits while a request woken by an earlier install can issue, or it could evict
+  // the woken line again before the replay, without bound
+  assign install_go = ~sweeping & ~row_busy & ~scrub_pending & slot_valid & ~slot_issued & wb_avail_q & ~woken_ready;
 
   // no lookup issues while a killed one sits in t1, so a squashed lookup replays before younger ones
   assign lookup_issue = ~sweeping & ~row_busy & ~replay_hold & ~scrub_pending & ~install_go & queue_ready;

@@ -30,6 +30,8 @@ module llc_tag_queue (
   input  logic [15:0]  release_line,
   input  logic         wake,
   input  logic [15:0]  wake_entries,
+  input  logic [15:0]  killed_entry,
+  output logic         woken_ready,
   input  logic [15:0]  data_select,
   output logic [511:0] qd_data,
   output logic [63:0]  qd_be
@@ -39,6 +41,7 @@ module llc_tag_queue (
   logic [15:0]        draining;
   logic [15:0]        issued;
   logic [15:0]        waiting;
+  logic [15:0]        woken;
   logic [15:0]        counted;
   logic [15:0]        scrubbed;
   logic [15:0]        fresh;
@@ -189,6 +192,7 @@ module llc_tag_queue (
       draining <= '0;
       issued <= '0;
       waiting <= '0;
+      woken <= '0;
       counted <= '0;
       scrubbed <= '0;
       fresh <= '0;
@@ -218,6 +222,7 @@ module llc_tag_queue (
           draining[entry] <= 1'b0;
           issued[entry] <= 1'b0;
           waiting[entry] <= 1'b0;
+          woken[entry] <= 1'b0;
           counted[entry] <= 1'b0;
           scrubbed[entry] <= 1'b0;
         end
@@ -240,6 +245,12 @@ module llc_tag_queue (
           else if (wake && wake_entries[entry]) begin
             waiting[entry] <= 1'b0;
           end
+          if (wake && wake_entries[entry] && waiting[entry]) begin
+            woken[entry] <= 1'b1;
+          end
+          else if (update_entry[entry] && update_commit) begin
+            woken[entry] <= 1'b0;
+          end
           if (update_entry[entry] && update_commit && !update_error) begin
             counted[entry] <= 1'b1;
           end
@@ -253,6 +264,11 @@ module llc_tag_queue (
       end
     end
   end
+
+  // a woken entry has issued before, so it is never fresh or blocked and is ready whenever it is
+  // not issued. it also counts while killed in t1 or returning from t2, because an install issued
+  // then would choose its victim ahead of the replay
+  assign woken_ready = |(woken & (~issued | killed_entry | requeue));
 
   // write data of the operation three cycles after its command, entry freed at the same edge
   always_comb begin
