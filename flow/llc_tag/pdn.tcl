@@ -1,0 +1,22 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# M1 and M2 rails, M5 straps as the partition's supply pins
+define_pdn_grid -name core -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The straps cross the macros' M4 supply pins and join them there.
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $macro_masters} { lappend macro_masters [$master getName] }
+}
+define_pdn_grid -name macros -macro -cells $macro_masters -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}

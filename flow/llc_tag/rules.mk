@@ -1,0 +1,65 @@
+# tag partition
+TAG := build/llc_tag
+TAG_RTL ?= $(wildcard rtl/common/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/tag/*.sv)
+export TAG_RTL
+TAG_MACROS := fakeram_256x128 fakeregfile_128x64
+TAG_LIBS := $(foreach macro,$(TAG_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+TAG_LEFS := $(foreach macro,$(TAG_MACROS),$(KIT)/lef/$(macro).lef)
+TAG_RESULTS := $(TAG)/results/asap7/llc_tag/base
+TAG_REPORTS := $(TAG)/reports/asap7/llc_tag/base
+TAG_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_tag/config.mk \
+  WORK_HOME=$(TAG) NUM_CORES=$(NUM_CORES)
+
+.PHONY: tag-synth tag-floorplan tag-place tag-report tag-image tag-early tag-abstract
+tag-synth: $(TAG)/synth/llc_tag.v
+tag-floorplan: $(TAG)/llc_tag_floorplan.def
+tag-place: $(TAG)/llc_tag_place.def
+
+$(TAG)/synth.sum: FORCE
+	$(call stamp,$@,$(TAG_RTL) constraints/llc_tag_func.sdc tools/synth.tcl tools/flow.mk,$(TAG_LIBS) $(TAG_LEFS))
+
+$(TAG)/synth/llc_tag.v: $(TAG)/synth.sum
+	$(call synthesize,llc_tag,$(TAG_RTL),constraints/llc_tag_func.sdc,$(TAG_LIBS),$(TAG_LEFS),$(TAG)/synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(TAG)/synth/results.rpt
+
+$(TAG)/floorplan.sum: $(TAG)/synth/llc_tag.v FORCE
+	$(call stamp,$@,$< constraints/llc_tag_func.sdc flow/llc_tag/config.mk flow/llc_tag/floorplan.mk \
+	  flow/llc_tag/pins.tcl flow/llc_tag/macros.tcl flow/llc_tag/tapcell.tcl flow/llc_tag/pdn.tcl \
+	  flow/common/scan_swap.tcl,$(NUM_CORES))
+
+$(TAG)/llc_tag_floorplan.def: $(TAG)/floorplan.sum
+	$(TAG_FLOW) do-yosys do-1_synth do-floorplan
+	$(call write_def,$(TAG_RESULTS)/2_floorplan.odb,$@)
+
+$(TAG)/place.sum: $(TAG)/floorplan.sum FORCE
+	$(call stamp,$@,$< flow/llc_tag/place.mk flow/llc_tag/global_place.tcl flow/common/scan_stitch.tcl,)
+
+$(TAG)/llc_tag_place.def: $(TAG)/place.sum $(TAG)/llc_tag_floorplan.def
+	$(TAG_FLOW) do-place do-3_6_place_repair_timing
+	$(call write_def,$(TAG_RESULTS)/3_6_place_repair_timing.odb,$@)
+
+tag-report: $(TAG)/llc_tag_place.def
+	$(TAG_FLOW) run RUN_SCRIPT=flow/common/report_place.tcl
+	@cat $(TAG_REPORTS)/place_summary.rpt
+	python3 scripts/utilization.py $< $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(TAG_LEFS)
+
+tag-image: doc/images/llc_tag_place.png
+# A width of 640 pixels and a palette of 32 colours keep the picture small enough for the documents.
+doc/images/llc_tag_place.png: $(TAG)/llc_tag_place.def flow/common/image.tcl
+	IMAGE_DEF=$< IMAGE_LEFS="$(TAG_LEFS)" IMAGE_PNG=$(TAG)/llc_tag_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -gui flow/common/image.tcl > $(TAG)/image.log 2>&1
+	convert $(TAG)/llc_tag_place.png -resize 640x -colors 32 +dither -strip $@
+
+tag-early: $(TAG)/llc_tag_place.def
+	signoff run signoff/llc_tag.toml --early $< --out build/signoff/llc_tag.early
+
+# Views for the top: LEF and a timing view for each corner, each corner in a session of its own.
+# The typical view serves the sign-off command's typical corner.
+TAG_TYPICAL_LIBS := '$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'
+tag-abstract: $(TAG)/views/llc_tag.lef
+$(TAG)/views/llc_tag.lef: $(TAG)/llc_tag_place.def flow/llc_tag/abstract.tcl constraints/llc_tag_func.sdc
+	for corner in slow typical fast; do \
+	  $(TAG_FLOW) run RUN_SCRIPT=flow/llc_tag/abstract.tcl CORNERS=$$corner ABSTRACT_SOURCE=3_6_place_repair_timing \
+	    ABSTRACT_SDC=constraints/llc_tag_func.sdc ABSTRACT_DIR=$(TAG)/views TYPICAL_LIB_FILES=$(TAG_TYPICAL_LIBS) \
+	    > $(TAG)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
