@@ -31,10 +31,14 @@ QUAD_REPORTS := $(QUAD)/reports/asap7/llc_quad/base
 QUAD_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_quad/config.mk \
   WORK_HOME=$(QUAD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: quad-synth quad-floorplan quad-place quad-report quad-image quad-early
+.PHONY: quad-synth quad-floorplan quad-place quad-cts quad-grt quad-route quad-gds quad-abstract quad-report quad-image quad-early
 quad-synth: $(QUAD)/synth/llc_quad.v
 quad-floorplan: $(QUAD)/llc_quad_floorplan.def
 quad-place: $(QUAD)/llc_quad_place.def
+quad-cts: $(QUAD)/llc_quad_cts.def
+quad-grt: $(QUAD)/llc_quad_grt.def
+quad-route: $(QUAD)/llc_quad_final.def
+quad-gds: $(QUAD)/llc_quad_final.gds
 
 $(QUAD)/synth.sum: FORCE
 	$(call stamp,$@,$(QUAD_RTL) constraints/llc_quad_func.sdc tools/synth.tcl tools/flow.mk,$(QUAD_LIBS) $(QUAD_LEFS))
@@ -53,12 +57,48 @@ $(QUAD)/llc_quad_floorplan.def: $(QUAD)/floorplan.sum
 	$(call write_def,$(QUAD_RESULTS)/2_floorplan.odb,$@)
 
 $(QUAD)/place.sum: $(QUAD)/floorplan.sum FORCE
-	$(call stamp,$@,$< flow/llc_quad/place.mk flow/llc_quad/global_place.tcl \
+	$(call stamp,$@,$< flow/llc_quad/place.mk flow/llc_quad/slices.tcl flow/llc_quad/global_place.tcl \
 	  flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/dont_use.tcl,)
 
 $(QUAD)/llc_quad_place.def: $(QUAD)/place.sum $(QUAD)/llc_quad_floorplan.def
 	$(QUAD_FLOW) do-place do-3_6_place_repair_timing
 	$(call write_def,$(QUAD_RESULTS)/3_6_place_repair_timing.odb,$@)
+
+$(QUAD)/cts.sum: $(QUAD)/place.sum FORCE
+	$(call stamp,$@,$< flow/llc_quad/cts.mk flow/llc_quad/pre_cts.tcl flow/llc_quad/post_cts.tcl flow/common/report_summary.tcl,)
+
+$(QUAD)/llc_quad_cts.def: $(QUAD)/cts.sum $(QUAD)/llc_quad_place.def
+	$(QUAD_FLOW) do-cts
+	$(call write_def,$(QUAD_RESULTS)/4_cts.odb,$@)
+
+$(QUAD)/grt.sum: $(QUAD)/cts.sum FORCE
+	$(call stamp,$@,$< flow/llc_quad/route.mk flow/llc_quad/pre_grt.tcl flow/llc_quad/post_grt.tcl flow/common/report_summary.tcl,)
+
+$(QUAD)/llc_quad_grt.def: $(QUAD)/grt.sum $(QUAD)/llc_quad_cts.def
+	$(QUAD_FLOW) do-5_1_grt
+	$(call write_def,$(QUAD_RESULTS)/5_1_grt.odb,$@)
+	@cat $(QUAD_REPORTS)/grt_summary.rpt
+
+# routed, filled and extracted; the flow's final DEF is the routed database's
+$(QUAD)/llc_quad_final.def: $(QUAD)/llc_quad_grt.def
+	$(QUAD_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	cp $(QUAD_RESULTS)/6_final.def $@
+
+$(QUAD)/llc_quad_final.gds: $(QUAD)/llc_quad_final.def
+	$(QUAD_FLOW) do-gds
+	cp $(QUAD_RESULTS)/6_final.gds $@
+
+# Views for the top from the latest database, clock tree or later: the LEF,
+# and a timing view for each corner written in a session with that corner alone.
+QUAD_ABSTRACT = $(QUAD)/abstract
+QUAD_LATEST = $(firstword $(shell cd $(QUAD_RESULTS) 2>/dev/null && ls -t 6_final.odb 5_1_grt.odb 4_cts.odb 2>/dev/null))
+quad-abstract: $(QUAD_ABSTRACT)/llc_quad.lef
+$(QUAD_ABSTRACT)/llc_quad.lef: $(QUAD_RESULTS)/$(QUAD_LATEST) flow/llc_quad/abstract.tcl constraints/llc_quad_func.sdc
+	@mkdir -p $(QUAD_ABSTRACT)
+	for corner in slow fast; do \
+	  $(QUAD_FLOW) run RUN_SCRIPT=flow/llc_quad/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
+	    ABSTRACT_SOURCE=$(basename $(QUAD_LATEST)) ABSTRACT_DIR=$(QUAD_ABSTRACT) > $(QUAD_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
+	done
 
 quad-report: $(QUAD)/llc_quad_place.def
 	$(QUAD_FLOW) run RUN_SCRIPT=flow/common/report_place.tcl
@@ -74,3 +114,7 @@ doc/images/llc_quad_place.png: $(QUAD)/llc_quad_place.def flow/common/image.tcl
 quad-early: $(QUAD)/llc_quad_place.def
 	signoff run signoff/llc_quad.toml --early $< --out build/signoff/llc_quad.early
 include flow/llc_tag/rules.mk flow/llc_bank/rules.mk
+include tools/eq.mk
+include tests/rules.mk
+include model/murphi/model.mk
+include ci.mk
