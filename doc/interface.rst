@@ -272,7 +272,8 @@ A request is a read (``req_op`` = 0) or a write (``req_op`` = 1). Codes 2 and
 3 are unsupported and are answered with an opcode error. The mesh stop holds
 ``req_valid`` and the request stable from the cycle it raises ``req_valid``
 until the request is taken. ``req_ready`` is registered and does not depend on
-``req_valid``. It is low while the request queue is full (16 requests), while
+``req_valid``. It is low while the request queue is full or has one entry
+left (it counts the request that may be in flight), while
 the core domain is in reset, and during the 256-cycle tag sweep that follows
 a core reset.
 

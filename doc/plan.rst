@@ -439,9 +439,10 @@ committed lookup counts, so that a miss and its replay are not counted
 twice, and the limit on the threshold.
 
 The counter is stepped from the tag command (``c_count``, ``c_count_near``)
-in cycle 5 of the counting lookup, and ``cot_on`` is registered at the tag
-at the end of cycle 6. An operation in T1 therefore sees exactly the counts
-of the operations that committed four or more cycles before it.
+in cycle 5 of the counting lookup, and ``cot_on`` is registered at the top
+at the end of cycle 6. The tag registers it once more on arrival, so an
+operation in T1 sees exactly the counts of the operations that committed five
+or more cycles before it.
 
 Misses, fills and writebacks
 ----------------------------

@@ -41,7 +41,7 @@ $(TAG)/llc_tag_place.def: $(TAG)/place.sum $(TAG)/llc_tag_floorplan.def
 tag-report: $(TAG)/llc_tag_place.def
 	$(TAG_FLOW) run RUN_SCRIPT=flow/common/report_place.tcl
 	@cat $(TAG_REPORTS)/place_summary.rpt
-	python3 scripts/utilization.py $< $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(TAG_LEFS)
+	python3 scripts/utilization.py --config flow/llc_tag/config.mk $< $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(TAG_LEFS)
 
 tag-image: doc/images/llc_tag_place.png
 # A width of 640 pixels and a palette of 32 colours keep the picture small enough for the documents.

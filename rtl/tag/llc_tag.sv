@@ -66,6 +66,7 @@ module llc_tag #(
   logic [7:0]   inject_set;
   logic [15:0]  inject_ways;
   logic [45:0]  inject_bits;
+  logic         copy_on_touch;
 
   // queue to issue
   logic         queue_ready;
@@ -256,6 +257,12 @@ module llc_tag #(
     for (int position = 0; position < 46; position++) begin
       inject_bits[position] <= tinj_bit0 == 6'(position) || (tinj_double && tinj_bit1 == 6'(position));
     end
+  end
+
+  // copy-on-touch is registered on arrival as well, so t1 sees the counts of operations that
+  // committed five or more cycles before it
+  always_ff @(posedge clk) begin
+    copy_on_touch <= cot_on;
   end
 
   // request queue
@@ -514,7 +521,7 @@ module llc_tag #(
     .hard               (t1_hard),
     .set_low            (t1_set[0]),
     .tag                (t1_tag),
-    .cot_on             (cot_on),
+    .cot_on             (copy_on_touch),
     .row                (row),
     .scrubbed_row       (scrubbed_row),
     .valid_ways         (valid_ways),

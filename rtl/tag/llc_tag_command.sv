@@ -327,14 +327,24 @@ module llc_tag_command (
     end
   end
 
-  // conflict records of the two operations committed before the one in t2
-  for (genvar way = 0; way < 16; way++) begin : g_record
-    assign record2_ways[way] = q_wr[way / 4] & (q_wr_way == 2'(way % 4));
+  // conflict records of the two operations committed before the one in t2. the first copies
+  // the command registers, so that these drive their pins alone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record2_set <= '0;
+      record2_ways <= '0;
+      record2_near <= 1'b0;
+      record2_copy <= 1'b0;
+    end
+    else begin
+      record2_set <= t2_set;
+      for (int way = 0; way < 16; way++) begin
+        record2_ways[way] <= t2_valid & write_quadrants[way / 4] & (write_local == 2'(way % 4));
+      end
+      record2_near <= t2_near_write;
+      record2_copy <= t2_near_copy;
+    end
   end
-
-  assign record2_set = c_set;
-  assign record2_near = c_near_wr;
-  assign record2_copy = c_near_wr & ~c_near_src;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

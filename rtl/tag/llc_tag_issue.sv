@@ -130,8 +130,10 @@ module llc_tag_issue (
     end
   end
 
+  // the fields load whenever the slot is empty, which inst_ready tells from registers, so that
+  // inst_valid does not gate their enables
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (inst_ready) begin
       install_addr <= inst_addr;
       slot_fid <= inst_fid;
     end

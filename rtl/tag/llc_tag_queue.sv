@@ -38,6 +38,9 @@ module llc_tag_queue (
 );
 
   logic [15:0]        valid;
+  logic [15:0]        stored;
+  logic [15:0]        slot;
+  logic               arrived;
   logic [15:0]        draining;
   logic [15:0]        issued;
   logic [15:0]        waiting;
@@ -51,13 +54,17 @@ module llc_tag_queue (
   logic [1:0]         entry_op [16];
   logic [11:0]        entry_id [16];
   logic [15:0]        entry_full;
+  logic [15:0]        full;
   logic [511:0]       entry_data [16];
   logic [63:0]        entry_be [16];
   logic [15:0]        free_first;
-  logic [15:0]        alloc;
   logic [4:0]         free_count;
   logic [4:0]         free_needed;
+  logic               ready_copy;
+  logic               ready_last;
   logic [45:0]        arrival_addr;
+  logic [63:0]        arrival_be;
+  logic               arrival_full;
   logic [15:0]        same_line;
   logic [15:0]        ready_older;
   logic [15:0]        select_older;
@@ -73,6 +80,25 @@ module llc_tag_queue (
   logic [63:0]        be_next;
   logic               data_clk;
 
+  // a request is written to the lowest free entry as it arrives and marked there from registers a
+  // cycle later, so that rq_valid drives one flip-flop. a free entry takes whatever stands on the
+  // request port, which nothing reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived <= 1'b0;
+    end
+    else begin
+      arrived <= rq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot <= free_first;
+  end
+
+  assign fresh = slot & {16{arrived}};
+  assign valid = stored | fresh;
+
   // allocation at the lowest free entry
   always_comb begin
     free_first = '0;
@@ -84,9 +110,10 @@ module llc_tag_queue (
     end
   end
 
-  assign alloc = free_first & {16{rq_valid}};
-
-  // ready is promised two cycles ahead, for the request in flight and the one accepted now
+  // ready is promised two cycles ahead, for the request in flight and the one accepted now. the
+  // request in flight is assumed whenever ready was high the cycle before, so that no port input
+  // reaches the flag, and one entry too many is held back after a cycle without a request. an
+  // equal register counts the promises, so rq_ready drives its pin alone
   always_comb begin
     free_count = '0;
     for (int entry = 0; entry < 16; entry++) begin
@@ -94,30 +121,33 @@ module llc_tag_queue (
     end
   end
 
-  assign free_needed = 5'd1 + 5'(rq_valid) + 5'(rq_ready);
+  assign free_needed = 5'd1 + 5'(ready_last) + 5'(ready_copy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rq_ready <= 1'b0;
+      ready_copy <= 1'b0;
+      ready_last <= 1'b0;
     end
     else begin
       rq_ready <= accept & (free_count >= free_needed);
+      ready_copy <= accept & (free_count >= free_needed);
+      ready_last <= ready_copy;
     end
   end
 
-  // entry storage, written once at allocation
+  // entry storage
   for (genvar entry = 0; entry < 16; entry++) begin : g_entry
     logic         entry_clk;
     logic [45:0]  addr;
     logic [1:0]   op;
     logic [11:0]  id;
-    logic         full;
     logic [511:0] data;
     logic [63:0]  be;
 
     llc_icg u_gate (
       .clk     (clk),
-      .en      (alloc[entry]),
+      .en      (free_first[entry]),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -126,7 +156,6 @@ module llc_tag_queue (
       addr <= rq_addr;
       op <= rq_op;
       id <= rq_id;
-      full <= &rq_be;
       data <= rq_data;
       be <= rq_be;
     end
@@ -134,7 +163,7 @@ module llc_tag_queue (
     assign entry_addr[entry] = addr;
     assign entry_op[entry] = op;
     assign entry_id[entry] = id;
-    assign entry_full[entry] = full;
+    assign entry_full[entry] = fresh[entry] ? arrival_full : full[entry];
     assign entry_data[entry] = data;
     assign entry_be[entry] = be;
   end
@@ -144,10 +173,27 @@ module llc_tag_queue (
     arrival_addr <= rq_addr;
   end
 
+  // the full-line flag is reduced from the enables a cycle after arrival and stored with the
+  // entry at the end of that cycle. a request that issues in that cycle takes it straight to t1
+  always_ff @(posedge clk) begin
+    arrival_be <= rq_be;
+  end
+
+  assign arrival_full = &arrival_be;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 16; entry++) begin
+      if (fresh[entry]) begin
+        full[entry] <= arrival_full;
+      end
+    end
+  end
+
+  // an entry is stored from the cycle after it is fresh, so stored alone leaves out the newest
   for (genvar entry = 0; entry < 16; entry++) begin : g_match
-    assign same_line[entry] = valid[entry] & ~draining[entry] & ~fresh[entry] & (entry_addr[entry] == arrival_addr);
+    assign same_line[entry] = stored[entry] & ~draining[entry] & (entry_addr[entry] == arrival_addr);
     assign install_match[entry] = valid[entry] & (entry_addr[entry] == install_addr);
-    assign ready_older[entry] = valid[entry] & ~fresh[entry] & ~draining[entry] & ~issued[entry] & ~waiting[entry] & ~|blocked[entry];
+    assign ready_older[entry] = stored[entry] & ~draining[entry] & ~issued[entry] & ~waiting[entry] & ~|blocked[entry];
     assign select_older[entry] = ready_older[entry] & ~|(ready_older & ahead[entry]);
   end
 
@@ -188,19 +234,17 @@ module llc_tag_queue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= '0;
+      stored <= '0;
       draining <= '0;
       issued <= '0;
       waiting <= '0;
       woken <= '0;
       counted <= '0;
       scrubbed <= '0;
-      fresh <= '0;
       blocked <= '0;
       ahead <= '0;
     end
     else begin
-      fresh <= alloc;
       for (int entry = 0; entry < 16; entry++) begin
         blocked[entry] <= (fresh[entry] ? same_line : blocked[entry]) & ~leave;
 
@@ -211,11 +255,11 @@ module llc_tag_queue (
         else begin
           ahead[entry] <= ahead[entry] & ~free_first;
         end
-        if (alloc[entry]) begin
-          valid[entry] <= 1'b1;
+        if (fresh[entry]) begin
+          stored[entry] <= 1'b1;
         end
         else if (done[entry] || data_select[entry]) begin
-          valid[entry] <= 1'b0;
+          stored[entry] <= 1'b0;
         end
 
         if (!valid[entry]) begin
