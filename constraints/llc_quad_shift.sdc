@@ -22,6 +22,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The array macros' tables end at 227 ps of input slew, and their address and
+# enable nets cross the whole quadrant. Liberty's limits hold at the drivers
+# alone, and the repair left those nets unbuffered without this one.
+set_max_transition 200 [current_design]
+
 # A path between two partitions gives 25% of the period to each partition and
 # 50% to the top's wire, and a path between a partition and a register of the
 # top gives 25% to the partition, so every registered quadrant port sees the

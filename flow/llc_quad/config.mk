@@ -28,4 +28,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
-include flow/llc_quad/floorplan.mk flow/llc_quad/place.mk
+include flow/llc_quad/floorplan.mk flow/llc_quad/place.mk flow/llc_quad/cts.mk flow/llc_quad/route.mk

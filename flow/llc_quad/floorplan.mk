@@ -8,13 +8,15 @@ export PRE_FLOORPLAN_TCL = flow/common/dont_use.tcl
 # scan flip-flops
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 
-# macros and pins
+# macros
 export MACRO_PLACEMENT_TCL = flow/llc_quad/macros.tcl
 export MACRO_PLACE_HALO = 1.0 1.0
-export POST_MACRO_PLACE_TCL = flow/llc_quad/pins.tcl
 
 # taps and grid
 export TAPCELL_TCL = flow/llc_quad/tapcell.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = flow/llc_quad/pdn.tcl
+
+# Pins go in after the grid, so that none lands on an M2 rail.
+export POST_PDN_TCL = flow/llc_quad/pins.tcl

@@ -6,3 +6,10 @@ source flow/common/spares.tcl
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
+
+# The registers that registers.tcl held in the channels may move again.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}

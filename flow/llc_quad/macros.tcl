@@ -35,15 +35,16 @@ set check_height [expr {double([[[ord::get_db] findMaster $check_master] getHeig
 set channel 16.2
 # Flipped macros sit half an M4 pitch above the pitch grid, so their pins fall on tracks.
 proc on_grid {value} { expr {floor($value / 0.048 + 1e-6) * 0.048 + 0.024} }
-proc up_to_grid {value} { expr {ceil($value / 0.048 - 1e-6) * 0.048} }
 set column_top [expr {[on_grid $core_top] - 0.048}]
 
-# column origins from the west edge: four pairs facing their channels, then the check column
+# Column origins from the west edge: four pairs facing their channels, then the
+# check column. The pins are horizontal, so only y keeps to the M4 pitch.
+# Rounding each column's x up to the pitch cost the east strip 0.16 um of its
+# 40, so x stays on the nanometre grid.
 set columns {}
 set x 0.0
 for {set column 0} {$column < 9} {incr column} {
-  set x [up_to_grid $x]
-  lappend columns $x
+  lappend columns [expr {round($x * 1000) / 1000.0}]
   set x [expr {$x + $data_width + ($column % 2 == 0 && $column < 8 ? $channel : 0)}]
 }
 

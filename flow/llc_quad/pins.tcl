@@ -1,13 +1,16 @@
-# Every pin sits on M2 or M4 in the lowest quarter of the east edge, which
-# faces the trunk and the response port, level with the band that carries the
+# Every pin sits on M2 or M4 in the lowest 30% of the east edge, which faces
+# the trunk and the response port, level with the band that carries the
 # slices' wires east. Each word's read and write bits are kept together, word 0
 # at the south end, and the command, clock, reset and scan pins lie above them.
+# Each group takes a share of the edge in proportion to its pins. The grid is
+# in by now, so that no M2 pin lands on a rail, which leaves about 20 places
+# per micron.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set height [expr {double([[$block getDieArea] dy]) / $dbu}]
 set low 2.0
-set high [expr {0.27 * $height}]
+set high [expr {0.30 * $height}]
 
 set groups {}
 for {set word 0} {$word < 8} {incr word} {
@@ -25,10 +28,11 @@ foreach pattern {rd_valid cmd_* wr_inj* clk rst_n scan_en scan_in* scan_out*} {
 }
 lappend groups $control
 
-set step [expr {($high - $low) / [llength $groups]}]
+set count 0
+foreach names $groups { incr count [llength $names] }
 set bottom $low
 foreach names $groups {
-  set top [expr {$bottom + $step}]
+  set top [expr {$bottom + ($high - $low) * [llength $names] / $count}]
   set_io_pin_constraint -region right:$bottom-$top -pin_names $names
   set bottom $top
 }

@@ -1,0 +1,13 @@
+# clock tree
+# The tree is bounded to 25 ps of skew, so that the port registers stay
+# within signoff's 30 ps of the mean arrival.
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L -max_skew 25 \
+  -sink_clustering_enable -repair_clock_nets
+export PRE_CTS_TCL = flow/llc_quad/pre_cts.tcl
+export POST_CTS_TCL = flow/llc_quad/post_cts.tcl
+
+# repair behind the tree, in the hook, against port delays taken from it
+export SKIP_CTS_REPAIR_TIMING = 1
+export QUAD_SDC = constraints/llc_quad_func.sdc
+# 5 ps of hold in hand, which flat timing at the top takes back
+export HOLD_SLACK_MARGIN = 5

@@ -1,0 +1,6 @@
+# global route
+export PRE_GLOBAL_ROUTE_TCL = flow/llc_quad/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/llc_quad/post_grt.tcl
+
+# detailed route and GDS; the array macros have no layout of their own
+export GDS_ALLOW_EMPTY = fakeram.*
