@@ -57,7 +57,7 @@ $(QUAD)/llc_quad_floorplan.def: $(QUAD)/floorplan.sum
 	$(call write_def,$(QUAD_RESULTS)/2_floorplan.odb,$@)
 
 $(QUAD)/place.sum: $(QUAD)/floorplan.sum FORCE
-	$(call stamp,$@,$< flow/llc_quad/place.mk flow/llc_quad/slices.tcl flow/llc_quad/global_place.tcl \
+	$(call stamp,$@,$< flow/llc_quad/place.mk flow/llc_quad/registers.tcl flow/llc_quad/global_place.tcl \
 	  flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/dont_use.tcl,)
 
 $(QUAD)/llc_quad_place.def: $(QUAD)/place.sum $(QUAD)/llc_quad_floorplan.def
