@@ -608,7 +608,7 @@ near hit and by -1 otherwise. While copy-on-touch is off, a hit on the set's
 most recently used way also counts +2. Replays after a fill and opcode errors
 do not step it. ``cot_on`` is cleared when the counter is below ``THRESH``,
 set when it is above, and kept when they are equal, and it is 1 after reset.
-A lookup sees every step of the lookups whose compare stage came four or more
+A lookup sees every step of the lookups whose compare stage came five or more
 cycles before its own. The full rule is given in *LLC bank specification* under reuse
 counter.
 
