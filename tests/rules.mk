@@ -59,11 +59,15 @@ define scan_check
 	[ $$traced -eq 0 ] || { echo "SCAN FAIL: $(1): chains broken in the netlist"; exit 1; }
 endef
 
+# chain counts as the flows stitch them
+QUAD_SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS = //p' flow/llc_quad/place.mk)
+TAG_SCAN_CHAINS := $(shell sed -n 's/^export SCAN_CHAINS = //p' flow/llc_tag/place.mk)
+
 quad-scan: $(QUAD_PLACED_NETLIST) $(SIM_CELLS)
-	$(call scan_check,llc_quad,5,$(QUAD_PLACED_NETLIST),)
+	$(call scan_check,llc_quad,$(QUAD_SCAN_CHAINS),$(QUAD_PLACED_NETLIST),)
 
 tag-scan: $(TAG_PLACED_NETLIST) $(SIM_CELLS)
-	$(call scan_check,llc_tag,18,$(TAG_PLACED_NETLIST),)
+	$(call scan_check,llc_tag,$(TAG_SCAN_CHAINS),$(TAG_PLACED_NETLIST),)
 
 bank-scan: $(BANK_PLACED_NETLIST) $(TAG_PLACED_NETLIST) $(QUAD_PLACED_NETLIST) $(SIM_CELLS)
 	$(call scan_check,llc_bank,48,$(BANK_PLACED_NETLIST),$(TAG_PLACED_NETLIST) $(QUAD_PLACED_NETLIST))

@@ -2,7 +2,7 @@
 
 module llc_quad_scan;
 
-  localparam int CHAINS = 5;
+  localparam int CHAINS = 3;
 
   logic              clk = 1'b0;
   logic [CHAINS-1:0] scan_in;

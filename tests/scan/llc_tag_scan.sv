@@ -2,7 +2,7 @@
 
 module llc_tag_scan;
 
-  localparam int CHAINS = 18;
+  localparam int CHAINS = 20;
 
   logic              clk = 1'b0;
   logic [CHAINS-1:0] scan_in;
