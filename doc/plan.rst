@@ -831,7 +831,9 @@ flip-flop count so that no chain is longer than about 1,000 flip-flops.
 
 The first synthesis gave 3,016 flip-flops in a quadrant, 18,341 in the tag
 partition and about 14,800 in the top, 45,200 in all, or about 940 for each
-of the 48 chains. The split above keeps every chain near 1,000.
+of the 48 chains. The split above keeps every chain near 1,000. Moving the
+quadrant's input registers to its pins later brought it to 2,905
+flip-flops, about 968 a chain.
 
 Timing budgets
 --------------

@@ -45,6 +45,15 @@ module llc_quad #(
   logic [7:0]             wr_set10;
   logic [3:0][7:0][71:0]  way_line;
   logic [7:0][71:0]       wr_line;
+  logic                   inj_clk;
+  logic [7:0][63:0]       bus_data;
+  logic [7:0][7:0]        bus_keep;
+  logic [7:0]             bus_poison;
+  logic                   bus_inj;
+  logic [2:0]             bus_inj_word;
+  logic [6:0]             bus_inj_bit0;
+  logic [6:0]             bus_inj_bit1;
+  logic                   bus_inj_double;
 
   assign scan_out = '0;
 
@@ -68,6 +77,41 @@ module llc_quad #(
     .wr_way10      (wr_way10),
     .wr_set10      (wr_set10)
   );
+
+  // Write bus registers beside the pins. The slices' merge and encode read them
+  // across the quadrant in cycle 10. The byte selects are formed ahead of the
+  // register to keep the merge flag out of that cycle.
+  for (genvar word = 0; word < 8; word++) begin : g_bus
+    logic bus_clk;
+
+    llc_icg u_icg_bus (
+      .clk     (clk),
+      .en      (wr_valid9),
+      .scan_en (scan_en),
+      .gclk    (bus_clk)
+    );
+
+    always_ff @(posedge bus_clk) begin
+      bus_data[word] <= wr_data[64*word +: 64];
+      bus_keep[word] <= {8{merge9}} & ~wr_be[8*word +: 8];
+      bus_poison[word] <= wr_poison[word];
+    end
+  end
+
+  llc_icg u_icg_inj (
+    .clk     (clk),
+    .en      (wr_valid9),
+    .scan_en (scan_en),
+    .gclk    (inj_clk)
+  );
+
+  always_ff @(posedge inj_clk) begin
+    bus_inj <= wr_inj;
+    bus_inj_word <= wr_inj_word;
+    bus_inj_bit0 <= wr_inj_bit0;
+    bus_inj_bit1 <= wr_inj_bit1;
+    bus_inj_double <= wr_inj_double;
+  end
 
   // home ways
   llc_quad_way u_way0 (
@@ -125,27 +169,26 @@ module llc_quad #(
     llc_quad_slice #(
       .WORD (word)
     ) u_slice (
-      .clk           (clk),
-      .scan_en       (scan_en),
-      .way_code      (way_code),
-      .rd_way6       (rd_way6),
-      .rd_valid7     (rd_valid7),
-      .rd_valid8     (rd_valid8),
-      .merge8        (merge8),
-      .merge9        (merge9),
-      .rd_code       (rd_code[72*word +: 72]),
-      .rd_ce         (rd_ce[word]),
-      .rd_ue         (rd_ue[word]),
-      .wr_valid9     (wr_valid9),
-      .wr_data       (wr_data[64*word +: 64]),
-      .wr_be         (wr_be[8*word +: 8]),
-      .wr_poison     (wr_poison[word]),
-      .wr_inj        (wr_inj),
-      .wr_inj_word   (wr_inj_word),
-      .wr_inj_bit0   (wr_inj_bit0),
-      .wr_inj_bit1   (wr_inj_bit1),
-      .wr_inj_double (wr_inj_double),
-      .wr_code       (wr_line[word])
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .way_code       (way_code),
+      .rd_way6        (rd_way6),
+      .rd_valid7      (rd_valid7),
+      .rd_valid8      (rd_valid8),
+      .merge8         (merge8),
+      .merge9         (merge9),
+      .rd_code        (rd_code[72*word +: 72]),
+      .rd_ce          (rd_ce[word]),
+      .rd_ue          (rd_ue[word]),
+      .bus_data       (bus_data[word]),
+      .bus_keep       (bus_keep[word]),
+      .bus_poison     (bus_poison[word]),
+      .bus_inj        (bus_inj),
+      .bus_inj_word   (bus_inj_word),
+      .bus_inj_bit0   (bus_inj_bit0),
+      .bus_inj_bit1   (bus_inj_bit1),
+      .bus_inj_double (bus_inj_double),
+      .wr_code        (wr_line[word])
     );
   end
 

@@ -22,56 +22,68 @@ module llc_quad_ctrl (
   output logic [7:0] wr_set10
 );
 
-  logic             rd_valid6;
-  logic [10:6][3:0] wr_way;
-  logic [9:6]       wr_merge;
+  logic             reset_n;
+  logic             cmd_rd6;
+  logic             cmd_wr6;
+  logic             cmd_merge6;
+  logic [7:0]       cmd_set6;
+  logic [1:0]       cmd_rd_way6;
+  logic [1:0]       cmd_wr_way6;
+  logic [10:7][3:0] wr_way;
+  logic [9:7]       wr_merge;
   logic [10:7][7:0] wr_set;
 
-  // command register and read pipeline, named by the cycle in which each value is seen
+  // Input registers beside the pins, with neither a reset nor a load enable
+  // ahead of them. The pipeline below is reset one cycle after the pin.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rd_way6 <= '0;
-      rd_valid6 <= 1'b0;
+    reset_n <= rst_n;
+    cmd_rd6 <= cmd_rd;
+    cmd_wr6 <= cmd_wr;
+    cmd_merge6 <= cmd_merge;
+    cmd_set6 <= cmd_set;
+    cmd_rd_way6 <= cmd_rd_way;
+    cmd_wr_way6 <= cmd_wr_way;
+  end
+
+  // ways addressed in cycle 6, across the quadrant
+  assign rd_way6 = {4{cmd_rd6}} & (4'b0001 << cmd_rd_way6);
+  assign rd_set6 = cmd_set6;
+
+  // read pipeline, named by the cycle in which each value is seen
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       rd_valid7 <= 1'b0;
       rd_valid8 <= 1'b0;
       rd_valid <= 1'b0;
     end
     else begin
-      rd_way6 <= {4{cmd_rd}} & (4'b0001 << cmd_rd_way);
-      rd_valid6 <= cmd_rd;
-      rd_valid7 <= rd_valid6;
+      rd_valid7 <= cmd_rd6;
       rd_valid8 <= rd_valid7;
       rd_valid <= rd_valid8;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cmd_rd | cmd_wr) begin
-      rd_set6 <= cmd_set;
-    end
-  end
-
   // write command, delayed to cycle 10
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       wr_way <= '0;
       wr_merge <= '0;
     end
     else begin
-      wr_way[6] <= {4{cmd_wr}} & (4'b0001 << cmd_wr_way);
-      wr_merge[6] <= cmd_wr & cmd_merge;
-      for (int stage = 7; stage <= 10; stage++) begin
+      wr_way[7] <= {4{cmd_wr6}} & (4'b0001 << cmd_wr_way6);
+      wr_merge[7] <= cmd_wr6 & cmd_merge6;
+      for (int stage = 8; stage <= 10; stage++) begin
         wr_way[stage] <= wr_way[stage - 1];
       end
-      for (int stage = 7; stage <= 9; stage++) begin
+      for (int stage = 8; stage <= 9; stage++) begin
         wr_merge[stage] <= wr_merge[stage - 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|wr_way[6]) begin
-      wr_set[7] <= rd_set6;
+    if (cmd_wr6) begin
+      wr_set[7] <= cmd_set6;
     end
     for (int stage = 8; stage <= 10; stage++) begin
       if (|wr_way[stage - 1]) begin

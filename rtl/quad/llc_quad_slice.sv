@@ -16,15 +16,14 @@ module llc_quad_slice
   output logic             rd_ce,
   output logic             rd_ue,
 
-  input  logic             wr_valid9,
-  input  logic [63:0]      wr_data,
-  input  logic [7:0]       wr_be,
-  input  logic             wr_poison,
-  input  logic             wr_inj,
-  input  logic [2:0]       wr_inj_word,
-  input  logic [6:0]       wr_inj_bit0,
-  input  logic [6:0]       wr_inj_bit1,
-  input  logic             wr_inj_double,
+  input  logic [63:0]      bus_data,
+  input  logic [7:0]       bus_keep,
+  input  logic             bus_poison,
+  input  logic             bus_inj,
+  input  logic [2:0]       bus_inj_word,
+  input  logic [6:0]       bus_inj_bit0,
+  input  logic [6:0]       bus_inj_bit1,
+  input  logic             bus_inj_double,
   output logic [71:0]      wr_code
 );
 
@@ -32,7 +31,6 @@ module llc_quad_slice
   logic          rd_clk;
   logic          raw9_clk;
   logic          merge10_clk;
-  logic          bus_clk;
   logic [3:0]    rd_way7;
   logic [71:0]   selected;
   logic [71:0]   raw8;
@@ -40,13 +38,7 @@ module llc_quad_slice
   ecc72_result_t corrected;
   logic [71:0]   merge10_code;
   logic          merge10_ue;
-  logic [63:0]   bus_data;
-  logic [7:0]    bus_keep;
-  logic          bus_poison;
-  logic          bus_inj;
-  logic [6:0]    bus_inj_bit0;
-  logic [6:0]    bus_inj_bit1;
-  logic          bus_inj_double;
+  logic          inject;
   logic [63:0]   merged;
   logic          poison;
   logic [7:0]    check;
@@ -79,13 +71,6 @@ module llc_quad_slice
     .en      (merge9),
     .scan_en (scan_en),
     .gclk    (merge10_clk)
-  );
-
-  llc_icg u_icg_bus (
-    .clk     (clk),
-    .en      (wr_valid9),
-    .scan_en (scan_en),
-    .gclk    (bus_clk)
   );
 
   // way select, from a local copy of the read way
@@ -124,18 +109,7 @@ module llc_quad_slice
     merge10_ue <= rd_ue;
   end
 
-  // write bus; the byte selects are formed ahead of the register to keep the merge flag off a wide fanout
-  always_ff @(posedge bus_clk) begin
-    bus_data <= wr_data;
-    bus_keep <= {8{merge9}} & ~wr_be;
-    bus_poison <= wr_poison;
-    bus_inj <= wr_inj & (wr_inj_word == 3'(WORD));
-    bus_inj_bit0 <= wr_inj_bit0;
-    bus_inj_bit1 <= wr_inj_bit1;
-    bus_inj_double <= wr_inj_double;
-  end
-
-  // merge, poison and encode
+  // merge, poison and encode, from the write bus registers at the pins
   always_comb begin
     for (int byte_index = 0; byte_index < 8; byte_index++) begin
       merged[8*byte_index +: 8] = bus_keep[byte_index] ? merge10_code[8*byte_index +: 8] : bus_data[8*byte_index +: 8];
@@ -146,9 +120,11 @@ module llc_quad_slice
   assign check = ecc72_encode(merged) ^ (poison ? POISON : 8'h00);
 
   // injected flips
+  assign inject = bus_inj & (bus_inj_word == 3'(WORD));
+
   always_comb begin
     for (int bit_index = 0; bit_index < 72; bit_index++) begin
-      flip[bit_index] = bus_inj & ((bus_inj_bit0 == 7'(bit_index)) | (bus_inj_double & (bus_inj_bit1 == 7'(bit_index))));
+      flip[bit_index] = inject & ((bus_inj_bit0 == 7'(bit_index)) | (bus_inj_double & (bus_inj_bit1 == 7'(bit_index))));
     end
   end
 

@@ -25,13 +25,13 @@ module llc_quad_xcheck;
   logic [6:0]     wr_inj_bit1 = '0;
   logic           wr_inj_double = 1'b0;
   logic           scan_en = 1'b0;
-  logic [4:0]     scan_in = '0;
+  logic [2:0]     scan_in = '0;
 
   logic           rd_valid;
   logic [575:0]   rd_code;
   logic [7:0]     rd_ce;
   logic [7:0]     rd_ue;
-  logic [4:0]     scan_out;
+  logic [2:0]     scan_out;
 
   always #5 clk = ~clk;
 

@@ -29,7 +29,7 @@ module llc_tag_xcheck;
   logic [5:0]     tinj_bit1 = '0;
   logic           tinj_double = 1'b0;
   logic           scan_en = 1'b0;
-  logic [17:0]    scan_in = '0;
+  logic [19:0]    scan_in = '0;
 
   logic           rq_ready;
   logic           inst_ready;
@@ -64,7 +64,7 @@ module llc_tag_xcheck;
   logic [2:0]     c_tag_err;
   logic [3:0]     c_err_way;
   logic           sweep_busy;
-  logic [17:0]    scan_out;
+  logic [19:0]    scan_out;
 
   always #5 clk = ~clk;
 
