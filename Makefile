@@ -108,7 +108,7 @@ quad-report: $(QUAD)/llc_quad_place.def
 quad-image: doc/images/llc_quad_place.png
 doc/images/llc_quad_place.png: $(QUAD)/llc_quad_place.def flow/common/image.tcl
 	@mkdir -p $(QUAD)/xdg && chmod 700 $(QUAD)/xdg
-	IMAGE_DEF=$< IMAGE_LEFS="$(QUAD_LEFS)" IMAGE_PNG=$@ XDG_RUNTIME_DIR=$(QUAD)/xdg QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$< IMAGE_LEFS="$(QUAD_LEFS)" IMAGE_PNG=$@ IMAGE_WIDTH=640 XDG_RUNTIME_DIR=$(QUAD)/xdg QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -gui flow/common/image.tcl > $(QUAD)/image.log 2>&1
 
 quad-early: $(QUAD)/llc_quad_place.def

@@ -13,7 +13,7 @@ TARGETS = {
         "ratio": None,
         "macros": {"fakeram_256x128": 16, "fakeram_256x64": 4},
         "pin_edge_channel": True,
-        "strip": ("east", 40.0),
+        "strip": ("south", 40.0),
         "pins": [("*", "east", "lower")],
         "top_layer": "M5",
         "chains": 3,
@@ -58,7 +58,11 @@ CORNER_TOLERANCE = 1.0
 CENTRE_TOLERANCE = 5.0
 LOWER_PART = 0.6
 CLOCK_SPAN = 0.1
-CHAIN_LIMIT = 1000
+# The bank's 48 chains share 45,000 to 48,000 flip-flops, so the plan's chains
+# of about 1,000 average 940 to 1,000, and a level's own split can leave some a
+# few percent longer. 1,100 holds them to about 1,000 without asking every
+# chain to stay under the average.
+CHAIN_LIMIT = 1100
 QUADRANT_CORNERS = {"u_quad0": ("west", "south", "N"), "u_quad1": ("east", "south", "FN"),
                     "u_quad2": ("west", "north", "N"), "u_quad3": ("east", "north", "FN")}
 # The chip's M7 grid starts 0.016 um inside the bank's west edge, and its first

@@ -44,18 +44,18 @@ floorplan() {
 }
 
 # floorplan check
-expect quad_pass 0 '^check_floorplan llc_quad: 15 passed, 0 failed$' \
+expect quad_pass 0 '^PASS  pin_strip: .*south edge 46\.000 um deep' '^check_floorplan llc_quad: 15 passed, 0 failed$' \
   -- floorplan llc_quad --def $cases/quad_pass.def --config $cases/quad.mk
-expect quad_frozen 1 '^FAIL  utilization: 14\.5% .* against 62% \+/- 2 points' \
+expect quad_frozen 1 '^FAIL  utilization: 7\.2% .* against 62% \+/- 2 points' \
   -- floorplan llc_quad --def $cases/quad_pass.def --config $cases/quad.mk --frozen
 expect quad_fail 1 \
-  '^FAIL  outline: .*DIE_AREA is 100\.000 x 45\.000' \
+  '^FAIL  outline: .*DIE_AREA is 100\.000 x 85\.000' \
   '^FAIL  macro_count: 1 fakeram7_64x256' \
   '^FAIL  macro_placement: u_way2\.u_data3\.u_ram overlaps u_way3\.u_data3\.u_ram' \
   '^FAIL  macro_orientation: u_way1\.u_data0\.u_ram \(FS\) has its west pin edge' \
   '^FAIL  halo: .*_stray_ inside the halo of u_way0\.u_check\.u_ram' \
-  '^FAIL  pin_strip: .* 24\.000 um deep' \
-  '^FAIL  pins_all: .*rd_valid at y 30\.012 um, scan_out\[2\] on the north' \
+  '^FAIL  pin_strip: .*south edge 24\.000 um deep' \
+  '^FAIL  pins_all: .*rd_valid at y 60\.012 um, scan_out\[2\] on the north' \
   '^FAIL  routing_layers: .*MAX_ROUTING_LAYER M6' \
   '^FAIL  pin_layers: .*rd_code\[0\] on M6' \
   '^FAIL  signal_wires: .*rd_valid on M6' \

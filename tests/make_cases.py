@@ -56,24 +56,24 @@ def write(name, lines):
 # quadrant
 
 def quad(fail):
-    width, height = 100000, 40000
+    width, height = 100000, 80000
     items = []
     columns = [(2000, "S"), (18000, "FS"), (24000, "S"), (40000, "FS")]
     for way in range(4):
         for slice_, (x, orient) in enumerate(columns):
-            y = 6000 + 8000 * way
+            y = 46000 + 8000 * way
             if fail and way == 1 and slice_ == 0:
                 orient = "FS"
             if fail and way == 3 and slice_ == 3:
-                y = 28000
+                y = 68000
             items.append((f"u_way{way}.u_data{slice_}.u_ram", "fakeram_256x128", x, y, orient, "FIXED"))
     for way in range(4):
-        x, y = 46000, 6000 + 4000 * way
+        x, y = 46000, 46000 + 4000 * way
         if fail and way == 3:
             x = 62000
         items.append((f"u_way{way}.u_check.u_ram", "fakeram_256x64", x, y, "S", "FIXED"))
     if fail:
-        items.append(("u_extra.u_ram", "fakeram7_64x256", 70000, 30000, "N", "FIXED"))
+        items.append(("u_extra.u_ram", "fakeram7_64x256", 70000, 24000, "N", "FIXED"))
     flops = {}
     for chain in range(QUAD_CHAINS):
         for stage in range(2):
@@ -91,7 +91,7 @@ def quad(fail):
     items.append(("spare_0_tie", "TAPCELL_ASAP7_75t_L", 82026, 2160, "N", "PLACED"))
     if fail:
         items.append(("u_ctrl.state$_DFF_P_", "DFFHQNx1_ASAP7_75t_L", 76032, 3240, "N", "PLACED"))
-        items.append(("_stray_", "BUFx2_ASAP7_75t_L", 50300, 7020, "N", "PLACED"))
+        items.append(("_stray_", "BUFx2_ASAP7_75t_L", 50300, 47020, "N", "PLACED"))
 
     east = 100000 - 42
     names = ["clk", "rst_n", "scan_en"] + [f"scan_in[{k}]" for k in range(QUAD_CHAINS)] + [f"scan_out[{k}]" for k in range(QUAD_CHAINS)] + \
@@ -102,12 +102,12 @@ def quad(fail):
         if fail and name == f"scan_out[{QUAD_CHAINS - 1}]":
             layer, rect, x, y = "M5", "( -12 -42 ) ( 12 42 )", 90000, height - 42
         if fail and name == "rd_valid":
-            y = 30000
+            y = 60000
         if fail and name == "rd_code[0]":
             layer, rect = "M6", "( -42 -16 ) ( 42 16 )"
         direction = "OUTPUT" if name.startswith(("scan_out", "rd_")) else "INPUT"
         pin_items.append((name, direction, layer, rect, x, y, False))
-    pin_items.append(("VDD", "INOUT", "M5", "( -60 -20000 ) ( 60 20000 )", 30000, 20000, True))
+    pin_items.append(("VDD", "INOUT", "M5", f"( -60 -{height // 2} ) ( 60 {height // 2} )", 30000, height // 2, True))
 
     net_items = [("clk", [("PIN", "clk")] + [(flops[key], "CLK") for key in sorted(flops)]),
                  ("scan_en", [("PIN", "scan_en")] + [(flops[key], "SE") for key in sorted(flops)]),
@@ -134,7 +134,7 @@ def quad(fail):
     if fail:
         routes["rd_valid"] = "M6 ( 74200 2295 ) ( 99958 * )"
     lines = header("llc_quad", width, height, [(0, 2160, 1851), (0, 2430, 1851)])
-    lines += ["TRACKS X 12 DO 2083 STEP 48 LAYER M5 ;", "TRACKS Y 12 DO 833 STEP 48 LAYER M4 ;"]
+    lines += ["TRACKS X 12 DO 2083 STEP 48 LAYER M5 ;", f"TRACKS Y 12 DO {height // 48} STEP 48 LAYER M4 ;"]
     lines += comps(items) + pins(pin_items) + nets(net_items, routes) + ["END DESIGN"]
     return lines, flops, net_items
 

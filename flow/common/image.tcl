@@ -13,4 +13,5 @@ gui::set_display_controls "Misc/Detailed view" visible true
 # The default area comes out empty offscreen, so the die is named.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
-save_image -area $area -width 800 $::env(IMAGE_PNG)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
+save_image -area $area -width $width $::env(IMAGE_PNG)

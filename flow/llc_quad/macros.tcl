@@ -2,9 +2,10 @@
 # facing a logic channel. A lane slice (words 2k and 2k+1 of the four ways) is
 # one pair of columns, ways 0 and 1 west of its channel and ways 2 and 3 east
 # of it. The check bytes of all words form the last column, whose pins face the
-# east strip. Every macro is turned upside down (R180 or MX), so that its
-# address and enable pins lie at its lower end, nearer the band below the
-# columns where the address trees start.
+# east edge across an opening of 11.8 um, where the select gates of the check
+# bits sit and their wires run down to the band. Every macro is turned upside
+# down (R180 or MX), so that its address and enable pins lie at its lower end,
+# nearer the band below the columns where the address trees start.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,15 +33,14 @@ proc find_macros {block master pattern} {
 set data_width [expr {double([[[ord::get_db] findMaster $data_master] getWidth]) / $dbu}]
 set data_height [expr {double([[[ord::get_db] findMaster $data_master] getHeight]) / $dbu}]
 set check_height [expr {double([[[ord::get_db] findMaster $check_master] getHeight]) / $dbu}]
-set channel 16.2
+set channel 13.0
 # Flipped macros sit half an M4 pitch above the pitch grid, so their pins fall on tracks.
 proc on_grid {value} { expr {floor($value / 0.048 + 1e-6) * 0.048 + 0.024} }
 set column_top [expr {[on_grid $core_top] - 0.048}]
 
 # Column origins from the west edge: four pairs facing their channels, then the
-# check column. The pins are horizontal, so only y keeps to the M4 pitch.
-# Rounding each column's x up to the pitch cost the east strip 0.16 um of its
-# 40, so x stays on the nanometre grid.
+# check column. The pins are horizontal, so only y keeps to the M4 pitch, and
+# x stays on the nanometre grid.
 set columns {}
 set x 0.0
 for {set column 0} {$column < 9} {incr column} {
@@ -68,9 +68,11 @@ foreach entry [find_macros $block $check_master $check_path] {
   place_macro -macro_name [$inst getName] -location [list $check_x [on_grid $y]] -orientation R180
 }
 
-# Partial blockages keep the placer from packing the channels, the edge under
-# the columns, where the slices' wires turn east towards the pins, and the
-# strip before the check column's pins.
+# Partial blockages keep the placer from packing the channels and the edge
+# under the columns, where the slices' wires turn east towards the pins. The
+# check column's opening is held to a fifth, so that it keeps the check bits'
+# registers and way select and little else: with the placer free there, 532
+# nets had to leave it at its mouth, over 435 tracks.
 proc partial_blockage {block box density} {
   set dbu [$block getDbUnitsPerMicron]
   lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
@@ -86,4 +88,5 @@ for {set pair 0} {$pair < 4} {incr pair} {
   partial_blockage $block [list $left $column_bottom $right $column_top] 50
 }
 partial_blockage $block [list 0 [expr {$column_bottom - 8}] [expr {$check_x + $data_width}] $column_bottom] 20
-partial_blockage $block [list [expr {$check_x + $data_width}] $column_bottom [expr {$check_x + $data_width + 6}] $column_top] 40
+set die_east [expr {double([[$block getDieArea] xMax]) / $dbu}]
+partial_blockage $block [list [expr {$check_x + $data_width}] $column_bottom $die_east $column_top] 20

@@ -13,5 +13,5 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The straps cross the macros' M4 supply pins and join them there.
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64} -halo {0.4 1.0 0.4 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}

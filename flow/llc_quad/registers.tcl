@@ -11,13 +11,19 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# channels between the macro pairs, from the data macros' edges
+# channels between the macro pairs, from the data macros' edges, and the
+# opening east of the check column, which the die edge closes
 set edges {}
 set column_bottom {}
+set die [$block getDieArea]
 foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    dict set edges check [list 0 {} [$box xMax] 1 [$die xMax] {}]
+    continue
+  }
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   if {![regexp {u_way(\d)\.u_data(\d)\d} [$inst getName] -> way word]} continue
-  set box [$inst getBBox]
   dict lappend edges [expr {$word / 2}] [expr {$way / 2}] [$box xMin] [$box xMax]
   lappend column_bottom [$box yMin]
 }
@@ -26,15 +32,16 @@ set low [expr {$column_bottom + 30 * $dbu}]
 set high [expr {$column_bottom + 120 * $dbu}]
 set halo [expr {int(1.5 * $dbu)}]
 
-# The check bits are left out, since their select gates sit by the check
-# column at the east strip. The clock gate of the read registers goes with
-# them, so that its branch of the tree is short and its clock comes late
+# The check bits of every word go to the opening east of the check column,
+# so that their way select sits there too. Left to the placer, they went to
+# the port registers, and all four ways' check bytes came down the opening (539
+# nets over 435 tracks). The clock gate of the read registers stays with the
+# data bits, so that its branch of the tree is short and its clock comes late
 # enough for its enables.
 set held {}
 foreach inst [$block getInsts] {
   if {![regexp {^g_slice\\?\[(\d)\\?\]\.u_slice\.(rd_way7|raw8\\?\[(\d+)\\?\]|u_icg_raw8)} [$inst getName] -> word name bit]} continue
-  if {$bit ne "" && $bit >= 64} continue
-  dict lappend held [expr {$word / 2}] $inst
+  dict lappend held [expr {$bit ne "" && $bit >= 64 ? "check" : $word / 2}] $inst
 }
 
 set columns 4
@@ -97,7 +104,6 @@ proc port_registers {port} {
   return [lsort -unique $found]
 }
 
-set die [$block getDieArea]
 set east [expr {[$die xMax] - 2 * $dbu}]
 set depth [expr {32 * $dbu}]
 set column [expr {30 * $site_width}]

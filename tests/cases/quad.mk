@@ -1,6 +1,6 @@
 # outline
-export DIE_AREA = 0 0 100 40
-export CORE_AREA = 0 0 100 40
+export DIE_AREA = 0 0 100 80
+export CORE_AREA = 0 0 100 80
 
 # macros
 export MACRO_PLACE_HALO = 1.0 1.0

@@ -1,4 +1,4 @@
-export DIE_AREA = 0 0 100 45
+export DIE_AREA = 0 0 100 85
 export CORE_AREA = $(DIE_AREA)
 export MACRO_PLACE_HALO = 1.0 1.0
 export MIN_ROUTING_LAYER = M2

@@ -3,32 +3,32 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN llc_quad ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 100000 40000 ) ;
+DIEAREA ( 0 0 ) ( 100000 80000 ) ;
 ROW ROW_0 coreSite 0 2160 N DO 1851 BY 1 STEP 54 0 ;
 ROW ROW_1 coreSite 0 2430 FS DO 1851 BY 1 STEP 54 0 ;
 TRACKS X 12 DO 2083 STEP 48 LAYER M5 ;
-TRACKS Y 12 DO 833 STEP 48 LAYER M4 ;
+TRACKS Y 12 DO 1666 STEP 48 LAYER M4 ;
 COMPONENTS 39 ;
-    - u_way0.u_data0.u_ram fakeram_256x128 + FIXED ( 2000 6000 ) S ;
-    - u_way0.u_data1.u_ram fakeram_256x128 + FIXED ( 18000 6000 ) FS ;
-    - u_way0.u_data2.u_ram fakeram_256x128 + FIXED ( 24000 6000 ) S ;
-    - u_way0.u_data3.u_ram fakeram_256x128 + FIXED ( 40000 6000 ) FS ;
-    - u_way1.u_data0.u_ram fakeram_256x128 + FIXED ( 2000 14000 ) S ;
-    - u_way1.u_data1.u_ram fakeram_256x128 + FIXED ( 18000 14000 ) FS ;
-    - u_way1.u_data2.u_ram fakeram_256x128 + FIXED ( 24000 14000 ) S ;
-    - u_way1.u_data3.u_ram fakeram_256x128 + FIXED ( 40000 14000 ) FS ;
-    - u_way2.u_data0.u_ram fakeram_256x128 + FIXED ( 2000 22000 ) S ;
-    - u_way2.u_data1.u_ram fakeram_256x128 + FIXED ( 18000 22000 ) FS ;
-    - u_way2.u_data2.u_ram fakeram_256x128 + FIXED ( 24000 22000 ) S ;
-    - u_way2.u_data3.u_ram fakeram_256x128 + FIXED ( 40000 22000 ) FS ;
-    - u_way3.u_data0.u_ram fakeram_256x128 + FIXED ( 2000 30000 ) S ;
-    - u_way3.u_data1.u_ram fakeram_256x128 + FIXED ( 18000 30000 ) FS ;
-    - u_way3.u_data2.u_ram fakeram_256x128 + FIXED ( 24000 30000 ) S ;
-    - u_way3.u_data3.u_ram fakeram_256x128 + FIXED ( 40000 30000 ) FS ;
-    - u_way0.u_check.u_ram fakeram_256x64 + FIXED ( 46000 6000 ) S ;
-    - u_way1.u_check.u_ram fakeram_256x64 + FIXED ( 46000 10000 ) S ;
-    - u_way2.u_check.u_ram fakeram_256x64 + FIXED ( 46000 14000 ) S ;
-    - u_way3.u_check.u_ram fakeram_256x64 + FIXED ( 46000 18000 ) S ;
+    - u_way0.u_data0.u_ram fakeram_256x128 + FIXED ( 2000 46000 ) S ;
+    - u_way0.u_data1.u_ram fakeram_256x128 + FIXED ( 18000 46000 ) FS ;
+    - u_way0.u_data2.u_ram fakeram_256x128 + FIXED ( 24000 46000 ) S ;
+    - u_way0.u_data3.u_ram fakeram_256x128 + FIXED ( 40000 46000 ) FS ;
+    - u_way1.u_data0.u_ram fakeram_256x128 + FIXED ( 2000 54000 ) S ;
+    - u_way1.u_data1.u_ram fakeram_256x128 + FIXED ( 18000 54000 ) FS ;
+    - u_way1.u_data2.u_ram fakeram_256x128 + FIXED ( 24000 54000 ) S ;
+    - u_way1.u_data3.u_ram fakeram_256x128 + FIXED ( 40000 54000 ) FS ;
+    - u_way2.u_data0.u_ram fakeram_256x128 + FIXED ( 2000 62000 ) S ;
+    - u_way2.u_data1.u_ram fakeram_256x128 + FIXED ( 18000 62000 ) FS ;
+    - u_way2.u_data2.u_ram fakeram_256x128 + FIXED ( 24000 62000 ) S ;
+    - u_way2.u_data3.u_ram fakeram_256x128 + FIXED ( 40000 62000 ) FS ;
+    - u_way3.u_data0.u_ram fakeram_256x128 + FIXED ( 2000 70000 ) S ;
+    - u_way3.u_data1.u_ram fakeram_256x128 + FIXED ( 18000 70000 ) FS ;
+    - u_way3.u_data2.u_ram fakeram_256x128 + FIXED ( 24000 70000 ) S ;
+    - u_way3.u_data3.u_ram fakeram_256x128 + FIXED ( 40000 70000 ) FS ;
+    - u_way0.u_check.u_ram fakeram_256x64 + FIXED ( 46000 46000 ) S ;
+    - u_way1.u_check.u_ram fakeram_256x64 + FIXED ( 46000 50000 ) S ;
+    - u_way2.u_check.u_ram fakeram_256x64 + FIXED ( 46000 54000 ) S ;
+    - u_way3.u_check.u_ram fakeram_256x64 + FIXED ( 46000 58000 ) S ;
     - g_slice\[0\].u_slice.bus\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 60000 2160 ) N ;
     - g_slice\[0\].u_slice.bus\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 63024 2160 ) N ;
     - scan_out_buffer_0 BUFx2_ASAP7_75t_L + PLACED ( 68040 2160 ) N ;
@@ -96,7 +96,7 @@ PINS 12 ;
         + FIXED ( 99958 10608 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
-        + LAYER M5 ( -60 -20000 ) ( 60 20000 )
-        + FIXED ( 30000 20000 ) N ;
+        + LAYER M5 ( -60 -40000 ) ( 60 40000 )
+        + FIXED ( 30000 40000 ) N ;
 END PINS
 END DESIGN
