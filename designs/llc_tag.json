@@ -91,7 +91,9 @@
   "model": "model/llc_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {

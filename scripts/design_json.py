@@ -73,9 +73,9 @@ def main():
         "design.json": design("llc_bank", everything, [], None,
                               ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64", "llc_quad", "llc_tag"], "llc_bank"),
         "designs/llc_quad.json": design("llc_quad", common + quad, tag + top, "dut.u_quad0",
-                                        ["fakeram_256x128", "fakeram_256x64"], "llc_quad"),
+                                        ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64"], "llc_quad"),
         "designs/llc_tag.json": design("llc_tag", common + tag, quad + top, "dut.u_tag",
-                                       ["fakeram_256x128", "fakeregfile_128x64"], "llc_tag"),
+                                       ["fakeram_256x128", "fakeregfile_128x64", "fakeram_256x64", "fakeram7_64x256"], "llc_tag"),
     }
     check = "--check" in sys.argv
     stale = []

@@ -14,6 +14,15 @@ model = ["model/macros/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["model/macros/fakeram_256x64.v"]
 
+# macros of the rest of the bank, which the bench simulates around this level
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/llc_quad_func.sdc"]
