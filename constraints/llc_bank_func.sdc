@@ -13,6 +13,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 # scan_mode only switches the internal resets to the reset pins for test, and
 # is held low in function.
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en is low throughout function: it only selects the scan inputs, opens
+# the clock gates and holds the macro enables for shift, which the shift mode
+# times. Its paths into every SE pin and partition would otherwise be timed as
+# single-cycle paths that never occur.
+set_case_analysis 0 [get_ports scan_en]
 
 # derates
 set_timing_derate -early 0.95

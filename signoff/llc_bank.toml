@@ -2,6 +2,15 @@ include = "signoff/llc_bank.limits.toml"
 design = "design.json"
 patience = 4
 
+# the quadrant's views: the top is placed with a stand-in written from the
+# quadrant's ports until its own abstract has the top's outline; a whole run
+# takes the abstract with -D quad_views=build/llc_quad/abstract and its names
+[vars]
+quad_views = "build/llc_bank/views"
+quad_slow = "llc_quad.lib"
+quad_typical = "llc_quad.lib"
+quad_fast = "llc_quad.lib"
+
 [files]
 synth = "build/llc_bank/synth/llc_bank.v"
 def = "build/llc_bank/llc_bank_final.def"
@@ -25,15 +34,15 @@ model = ["model/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "llc_quad"
-lef = "build/llc_quad/abstract/llc_quad.lef"
+lef = "$quad_views/llc_quad.lef"
 gds = "build/llc_quad/llc_quad_final.gds"
-lib = { slow = "build/llc_quad/abstract/llc_quad_slow.lib", fast = "build/llc_quad/abstract/llc_quad_fast.lib" }
+lib = { slow = "$quad_views/$quad_slow", typical = "$quad_views/$quad_typical", fast = "$quad_views/$quad_fast" }
 
 [[macro]]
 name = "llc_tag"
 lef = "build/llc_tag/views/llc_tag.lef"
 gds = "build/llc_tag/llc_tag_final.gds"
-lib = { slow = "build/llc_tag/views/llc_tag_slow.lib", fast = "build/llc_tag/views/llc_tag_fast.lib" }
+lib = { slow = "build/llc_tag/views/llc_tag_slow.lib", typical = "build/llc_tag/views/llc_tag_typical.lib", fast = "build/llc_tag/views/llc_tag_fast.lib" }
 
 [[mode]]
 name = "func"
