@@ -90,14 +90,18 @@ $(QUAD)/llc_quad_final.gds: $(QUAD)/llc_quad_final.def
 
 # Views for the top from the latest database, clock tree or later: the LEF,
 # and a timing view for each corner written in a session with that corner alone.
+# The typical view serves the sign-off command's typical corner. The clock
+# tree is built first, so that the views carry its latency.
 QUAD_ABSTRACT = $(QUAD)/abstract
-QUAD_LATEST = $(firstword $(shell cd $(QUAD_RESULTS) 2>/dev/null && ls -t 6_final.odb 5_1_grt.odb 4_cts.odb 2>/dev/null))
+QUAD_TYPICAL_LIBS := '$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'
 quad-abstract: $(QUAD_ABSTRACT)/llc_quad.lef
-$(QUAD_ABSTRACT)/llc_quad.lef: $(QUAD_RESULTS)/$(QUAD_LATEST) flow/llc_quad/abstract.tcl constraints/llc_quad_func.sdc
+$(QUAD_ABSTRACT)/llc_quad.lef: $(QUAD)/llc_quad_cts.def flow/llc_quad/abstract.tcl constraints/llc_quad_func.sdc
 	@mkdir -p $(QUAD_ABSTRACT)
-	for corner in slow fast; do \
+	latest=$$(cd $(QUAD_RESULTS) && ls -t 6_final.odb 5_1_grt.odb 4_cts.odb 2>/dev/null | head -1); \
+	for corner in slow typical fast; do \
 	  $(QUAD_FLOW) run RUN_SCRIPT=flow/llc_quad/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
-	    ABSTRACT_SOURCE=$(basename $(QUAD_LATEST)) ABSTRACT_DIR=$(QUAD_ABSTRACT) > $(QUAD_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
+	    TYPICAL_LIB_FILES=$(QUAD_TYPICAL_LIBS) ABSTRACT_SOURCE=$${latest%.odb} ABSTRACT_DIR=$(QUAD_ABSTRACT) \
+	    > $(QUAD_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
 
 quad-report: $(QUAD)/llc_quad_place.def

@@ -10,7 +10,7 @@ rail over its pad's footprint, a square of PAD um, so every M9 strap of that
 rail under the pad gets feed points along its centre line, STEP um apart.
 Bumps whose pad would leave the die are dropped.
 
-Usage: bumps.py DEF > power_sources.toml
+Usage: bumps.py DEF > signoff/llc_bank.sources.toml
 """
 import re
 import sys

@@ -1,15 +1,7 @@
-include = "signoff/llc_bank.limits.toml"
+# the bumps' feed points (power.sources) come from make bank-sources
+include = ["signoff/llc_bank.limits.toml", "signoff/llc_bank.sources.toml"]
 design = "design.json"
 patience = 4
-
-# the quadrant's views: the top is placed with a stand-in written from the
-# quadrant's ports until its own abstract has the top's outline; a whole run
-# takes the abstract with -D quad_views=build/llc_quad/abstract and its names
-[vars]
-quad_views = "build/llc_bank/views"
-quad_slow = "llc_quad.lib"
-quad_typical = "llc_quad.lib"
-quad_fast = "llc_quad.lib"
 
 [files]
 synth = "build/llc_bank/synth/llc_bank.v"
@@ -34,9 +26,9 @@ model = ["model/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "llc_quad"
-lef = "$quad_views/llc_quad.lef"
+lef = "build/llc_quad/abstract/llc_quad.lef"
 gds = "build/llc_quad/llc_quad_final.gds"
-lib = { slow = "$quad_views/$quad_slow", typical = "$quad_views/$quad_typical", fast = "$quad_views/$quad_fast" }
+lib = { slow = "build/llc_quad/abstract/llc_quad_slow.lib", typical = "build/llc_quad/abstract/llc_quad_typical.lib", fast = "build/llc_quad/abstract/llc_quad_fast.lib" }
 
 [[macro]]
 name = "llc_tag"

@@ -14,12 +14,12 @@ export CORNERS = slow fast
 MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
   $(BANK_TAG_LEF) $(BANK_QUAD_LEF)
-export ADDITIONAL_LIBS = $(MACRO_LIBS) $(BANK_TAG_SLOW) $(BANK_QUAD_LIB)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BANK_TAG_SLOW) $(BANK_QUAD_LIB)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BANK_TAG_FAST) $(BANK_QUAD_LIB)
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(BANK_TAG_SLOW) $(BANK_QUAD_SLOW)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BANK_TAG_SLOW) $(BANK_QUAD_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BANK_TAG_FAST) $(BANK_QUAD_FAST)
 # The platform sets its own list after this file; override keeps DFFHQx4 out,
-# since it has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+# since it has no scan twin. The clock inverters are left to clock trees.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* CKINVDC*
 # the buffer macros and the partitions' views carry no layout here
 export GDS_ALLOW_EMPTY = fake.*|llc_.*
 
@@ -28,4 +28,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-include flow/llc_bank/floorplan.mk flow/llc_bank/place.mk
+include flow/llc_bank/floorplan.mk flow/llc_bank/place.mk flow/llc_bank/route.mk

@@ -9,6 +9,9 @@
 export DIE_AREA = 0 0 615.168 492.48
 export CORE_AREA = 0 0 615.168 492.48
 
+# repair of the synthesized netlist
+export PRE_FLOORPLAN_TCL = flow/common/dont_use.tcl
+
 # scan flip-flops and the chip mesh's tracks, macros, pins, taps and grid
 export POST_FLOORPLAN_TCL = flow/llc_bank/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/llc_bank/macros.tcl

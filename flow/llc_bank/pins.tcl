@@ -79,14 +79,35 @@ for {set word 2} {$word < 4} {incr word} {
 }
 edge_groups top $trunk_low $trunk_high $north
 
-# west edge, on every second M6 track around the channel between the west
-# quadrants. These pins are set one by one, because the pin placer keeps
+# West edge, on every second M6 track around the channel between the west
+# quadrants, the only place over there where buffers can stand. The scan pins
+# take the middle, each chain's input beside its output, since their paths
+# have a quarter of the period outside the bank and reach the partitions'
+# scan pins across the trunk. The AXI4-Lite pins, with twice that, lie on
+# either side. These pins are set one by one, because the pin placer keeps
 # away from edges where a block abuts the die, on every layer.
-set west [ports axi_* scan_*]
+set channel_low 0.0
+set channel_high $height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "llc_quad" || [[$inst getBBox] xMin] != [$die xMin]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] == [$die yMin]} {
+    set channel_low [expr {double([$box yMax]) / $dbu}]
+  } else {
+    set channel_high [expr {double([$box yMin]) / $dbu}]
+  }
+}
+set scan [ports scan_en scan_mode]
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set axi [ports axi_*]
+set half [expr {[llength $axi] / 2}]
+set west [concat [lrange $axi 0 [expr {$half - 1}]] $scan [lrange $axi $half end]]
 set m6 [[ord::get_db_tech] findLayer M6]
 set pitch [expr {2 * double([$m6 getPitch]) / $dbu}]
 set track_offset 0.016
-set y [expr {$height / 2 - $pitch * [llength $west] / 2}]
+set y [expr {($channel_low + $channel_high) / 2 - $pitch * ($half + [llength $scan] / 2)}]
 set y [expr {$track_offset + round(($y - $track_offset) / $pitch) * $pitch}]
 foreach name $west {
   place_pin -pin_name $name -layer M6 -location [list 0.1 $y] -pin_size {0.2 0.032} -force_to_die_boundary

@@ -6,33 +6,23 @@ BANK_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_64x256
 BANK_RESULTS := $(BANK)/results/asap7/llc_bank/base
 BANK_REPORTS := $(BANK)/reports/asap7/llc_bank/base
 
-# Partition views: the tag's from its own placed flow, the quadrant's from a
-# stand-in written from its planned outline and RTL ports until its flow
-# writes an abstract. The stand-in is 8.64 um taller than the plan's quadrant,
-# which the bank's outline needs (flow/llc_bank/floorplan.mk).
-BANK_VIEWS := $(BANK)/views
-QUAD_STAND_IN := --size 214.272 241.92 --edge east --low 2 --high 140
+# Partition views: the tag's from its own placed flow, the quadrant's abstract.
 export BANK_TAG_LEF := $(TAG)/views/llc_tag.lef
 export BANK_TAG_SLOW := $(TAG)/views/llc_tag_slow.lib
 export BANK_TAG_FAST := $(TAG)/views/llc_tag_fast.lib
-export BANK_QUAD_LEF := $(BANK_VIEWS)/llc_quad.lef
-export BANK_QUAD_LIB := $(BANK_VIEWS)/llc_quad.lib
+export BANK_QUAD_LEF := $(QUAD)/abstract/llc_quad.lef
+export BANK_QUAD_SLOW := $(QUAD)/abstract/llc_quad_slow.lib
+export BANK_QUAD_FAST := $(QUAD)/abstract/llc_quad_fast.lib
 
-BANK_LIBS := $(foreach macro,$(BANK_MACROS),$(KIT)/lib/NLDM/$(macro).lib) $(BANK_TAG_SLOW) $(BANK_QUAD_LIB)
+BANK_LIBS := $(foreach macro,$(BANK_MACROS),$(KIT)/lib/NLDM/$(macro).lib) $(BANK_TAG_SLOW) $(BANK_QUAD_SLOW)
 BANK_LEFS := $(foreach macro,$(BANK_MACROS),$(KIT)/lef/$(macro).lef) $(BANK_TAG_LEF) $(BANK_QUAD_LEF)
 BANK_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_bank/config.mk \
   WORK_HOME=$(BANK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: bank-views bank-synth bank-floorplan bank-place bank-report bank-image bank-sources bank-early
-bank-views: $(BANK_QUAD_LEF)
+.PHONY: bank-synth bank-floorplan bank-place bank-report bank-image bank-sources bank-early
 bank-synth: $(BANK)/synth/llc_bank.v
 bank-floorplan: $(BANK)/llc_bank_floorplan.def
 bank-place: $(BANK)/llc_bank_place.def
-
-$(BANK_QUAD_LEF): scripts/block_view.py rtl/quad/llc_quad.sv flow/llc_bank/rules.mk
-	@mkdir -p $(BANK_VIEWS)
-	python3 scripts/block_view.py --rtl rtl/quad/llc_quad.sv --module llc_quad $(QUAD_STAND_IN) \
-	  --lef $(BANK_QUAD_LEF) --lib $(BANK_QUAD_LIB)
 
 $(BANK)/synth.sum: FORCE
 	$(call stamp,$@,$(BANK_RTL) constraints/llc_bank_func.sdc tools/synth.tcl tools/flow.mk,$(BANK_LIBS) $(BANK_LEFS))
@@ -44,14 +34,15 @@ $(BANK)/synth/llc_bank.v: $(BANK)/synth.sum $(BANK_QUAD_LEF) $(BANK_TAG_LEF)
 $(BANK)/floorplan.sum: $(BANK)/synth/llc_bank.v FORCE
 	$(call stamp,$@,$< $(BANK_LEFS) constraints/llc_bank_func.sdc flow/llc_bank/config.mk flow/llc_bank/floorplan.mk \
 	  flow/llc_bank/floorplan.tcl flow/llc_bank/macros.tcl flow/llc_bank/pins.tcl flow/llc_bank/tapcell.tcl \
-	  flow/llc_bank/pdn.tcl flow/llc_bank/mesh_tracks.tcl flow/common/scan_swap.tcl,$(NUM_CORES))
+	  flow/llc_bank/pdn.tcl flow/llc_bank/mesh_tracks.tcl flow/common/scan_swap.tcl flow/common/dont_use.tcl,$(NUM_CORES))
 
 $(BANK)/llc_bank_floorplan.def: $(BANK)/floorplan.sum
 	$(BANK_FLOW) do-yosys do-1_synth do-floorplan
 	$(call write_def,$(BANK_RESULTS)/2_floorplan.odb,$@)
 
 $(BANK)/place.sum: $(BANK)/floorplan.sum FORCE
-	$(call stamp,$@,$< flow/llc_bank/place.mk,)
+	$(call stamp,$@,$< flow/llc_bank/place.mk flow/llc_bank/registers.tcl flow/llc_bank/global_place.tcl \
+	  flow/common/scan_stitch.tcl flow/common/dont_use.tcl,)
 
 $(BANK)/llc_bank_place.def: $(BANK)/place.sum $(BANK)/llc_bank_floorplan.def
 	$(BANK_FLOW) do-place do-3_6_place_repair_timing
@@ -59,11 +50,14 @@ $(BANK)/llc_bank_place.def: $(BANK)/place.sum $(BANK)/llc_bank_floorplan.def
 
 bank-report: $(BANK)/llc_bank_place.def
 	$(BANK_FLOW) run RUN_SCRIPT=flow/common/report_place.tcl
+	$(BANK_FLOW) run RUN_SCRIPT=flow/llc_bank/route_check.tcl RUN_LOG_NAME_STEM=route_check > $(BANK)/route_check.log 2>&1
 	@cat $(BANK_REPORTS)/place_summary.rpt
+	@grep -A12 'Final congestion report' $(BANK)/route_check.log
 
-# bump feed points for the sign-off command's power.sources
-bank-sources: $(BANK)/power_sources.toml
-$(BANK)/power_sources.toml: $(BANK)/llc_bank_floorplan.def scripts/bumps.py
+# Bump feed points for the sign-off command's power.sources. The file is
+# committed, since signoff/llc_bank.toml includes it whole.
+bank-sources: signoff/llc_bank.sources.toml
+signoff/llc_bank.sources.toml: $(BANK)/llc_bank_floorplan.def scripts/bumps.py
 	python3 scripts/bumps.py $< > $@
 
 bank-image: doc/images/llc_bank_place.png
