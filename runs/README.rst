@@ -34,6 +34,17 @@ something.
      - not run
      - 16,402
      - 47.0%
+   * - q22
+     - ``llc_quad``
+     - aecdf5e
+     - global route (stopped)
+     - +56.3 placed, +0.05 tree
+     - 0
+     - +2.0 placed, -7.7 tree
+     - 29
+     - not run
+     - 18,950
+     - 54.3%
    * - t1
      - ``llc_tag``
      - 8d3f27e
@@ -67,6 +78,17 @@ something.
      - not run
      - 65,090
      - 85.5%
+   * - b2
+     - ``llc_bank``
+     - 1ed2cd3
+     - placement, trial global route
+     - -42.5
+     - -901
+     - +4.9
+     - 174
+     - not run
+     - 65,994
+     - 85.7%
 
 .. list-table:: Records
    :header-rows: 1

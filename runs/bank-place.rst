@@ -27,5 +27,47 @@ edge, where the vertical buses climb to M7 and the tag's south pins sit,
 and a fifth in the east lane beside the north-east quadrant's pins. This
 is the next fix at the top.
 
-Not run: the top's 16 scan chains are not stitched yet, and no clock tree
-or routing was run.
+Run b2 (commit 1ed2cd3) is the fix. With ``scan_en`` held at 0 in the
+function SDC the scan-enable paths went. The top now reads the quadrant's
+own abstract, and its sixteen chains are stitched by location (32 to 46
+with 980 clk flip-flops each, 47 with the 96 axi_clk flip-flops). The
+near-way row blocks M1 to M4 across 130 um of the 187 um trunk, level with
+the south quadrants' pins, so the write bus, the south read buses and the
+near datapath cross it on M6; the router's per-gcell rounding also turned
+the 25% reserve on M6 and M7 into 32 to 33%. Partial blockages (50%) over
+the row's channels and under the tag partition during global placement,
+read-bus registers held beside their quadrant's pins, and a 0.15 reserve
+on M6 and M7 for global routing only took the overflow from 17,874 to 174.
+Moving the near row instead made it worse (26,828 against the tag, 21,862
+at the south edge).
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Utilization
+   * - b1
+     - -124.6
+     - -420
+     - +3.2
+     - 17,874
+     - 85.5%
+   * - b2
+     - -42.5
+     - -901
+     - +4.9
+     - 174
+     - 85.7%
+
+The worst paths of b2: ``wb_ready`` to ``u_wbbuf.next_addr`` -42.5 ps (337 ps
+of logic behind the 455 ps port budget), the near merge into the near check
+macro -23.5 ps, the tag partition's ``scan_out`` and a quadrant's
+``scan_in`` over 475 to 572 um -21.2 and -15.4 ps, and ``u_quad3`` write data
+-16.0 ps. The placed slack of the same setup varies between runs (+17.8 to
+-101.9 ps). The remaining overflow lies at the near row's central channel
+and over the tag's east edge at the north-east quadrant's pins. No clock
+tree or routing was run.

@@ -31,7 +31,55 @@ Congestion. A trial global route of the placed database left 395
 overflowed tracks, most of them at the pins. Spreading the pins over 58%
 of the edge stranded logic and overflowed by 8,676, so the pins stayed low.
 
+Outline at 214.272 x 241.92 um (runs q11 to q22). The nine columns take
+150.48 um and four channels whose rows keep 14 um after 1 um halos would
+need 64 um, more than the width leaves before the check column gets any
+room. With a 3.3 um gap for the check column (q13) the router found 442
+nets needing 126 tracks there and setup after the tree was -262 ps. The
+arrangement kept is four 13.0 um channels, an 11.8 um opening with rows
+east of the check column, 0.4 um halos beside the pin edges, and the
+check-bit registers held in the opening at 20% density. The rows are
+12.1 um, and every row piece has a tap at each end, since the flow uses the
+tap as its end cap. Channels of 12 um overflowed (476 nets for 436 tracks in
+channel 0), so the arrangement is at its width limit.
+
+.. list-table:: Quadrant runs at 214.272 x 241.92 um
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed WNS (ps)
+     - After the tree
+     - Overflow
+   * - q13
+     - 15.12 um channels, 3.3 um gap
+     - +48.9
+     - setup -261.7, hold -233.8
+     - 16,517
+   * - q14
+     - 13 um channels, 11.8 um opening
+     - +47.7
+     - setup -0.02, hold +1.9
+     - 2,373
+   * - q18
+     - opening held to 20% density
+     - +56.3
+     - setup +0.05, hold -7.7
+     - 387
+   * - q22
+     - 0.15 route margin on M2 to M5, clean rerun (commit aecdf5e)
+     - +56.3
+     - setup +0.05, hold -7.7
+     - 29
+
+Run q22 placed at 54.3% with TNS 0 and hold +2.0 ps. The input registers
+next to the pins (commit 953c6e7) removed the command, reset and write-bus
+misses of the 255 um runs. Global routing stops with 29 edges one track
+over, at the port registers (x 200 to 203 um, y 25 to 65 um) and at the
+mouths of channels 0 and 2; the 0.15 margin leaves detailed routing less
+room. Hold after the tree misses by 7.7 ps at the fast corner on the
+write-bus and command inputs (TNS -207 ps).
+
 Utilization. The RTL is about a quarter of the planned 45,000 cells, so
 the 62% target is out of reach at any outline that holds the macro
-arrangement: at 62% the quadrant would be about 177 um tall, leaving a
-9 um band under the columns. This is listed as open.
+arrangement: run q22 is at 54.3%. This is listed as open.
