@@ -11,6 +11,9 @@ ci: ci-own ci-function ci-flow
 ci-own:
 	bash scripts/test_checks.sh
 	python3 scripts/design_json.py --check
+	for doc in README.rst doc/*.rst runs/*.rst tb/README.rst tools/README.rst model/murphi/README.rst; do \
+	  python3 -m docutils --halt=2 --report=2 $$doc /dev/null || exit 1; \
+	done
 
 # lock, design and bench at every level, mutants at the top
 ci-function:
