@@ -643,8 +643,17 @@ module llc_fillbuf (
   end
 
 `ifndef SYNTHESIS
+  // Registers may power up in any state, so the checks start once a reset has
+  // reached this block.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!alloc || free_any);
       assert (!beat_valid || entry_state[beat_id] != ENTRY_FREE);
       assert (!beat_valid || entry_state[beat_id] == (beat_last ? ENTRY_BEAT0 : ENTRY_SENT));

@@ -60,8 +60,17 @@ module llc_fillbuf_queue #(
   assign full = write_ptr == {~read_ptr[PTR_W], read_ptr[PTR_W-1:0]};
 
 `ifndef SYNTHESIS
+  // Registers may power up in any state, so the checks start once a reset has
+  // reached this block.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && full));
       assert (!(pop && !nonempty));
     end
