@@ -21,14 +21,21 @@ close $file
 
 # wires
 source $::env(PLATFORM_DIR)/setRC.tcl
+set spef ""
 if {[string match 6_* $stage]} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/abstract_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
 
+# The SDC sets the loads, so the extracted wires are read again behind it.
 set ::clock_tree_built 1
 read_sdc $sdc
+if {$spef ne ""} { read_spef $spef }
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name llc_quad_$corner $views/llc_quad_$corner.lib

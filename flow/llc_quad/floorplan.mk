@@ -23,5 +23,6 @@ export MACRO_ROWS_HALO_X = 0.4
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = flow/llc_quad/pdn.tcl
 
-# Pins go in after the grid, so that none lands on an M2 rail.
-export POST_PDN_TCL = flow/llc_quad/pins.tcl
+# Pins go in after the grid, so that none lands on an M2 rail, and the
+# grid is thinned under the columns first.
+export POST_PDN_TCL = flow/llc_quad/post_pdn.tcl

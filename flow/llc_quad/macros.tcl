@@ -48,6 +48,13 @@ for {set column 0} {$column < 9} {incr column} {
   set x [expr {$x + $data_width + ($column % 2 == 0 && $column < 8 ? $channel : 0)}]
 }
 
+# Two M4 pitches between macros stacked in a column. Each macro has a read pin
+# 48 nm from its upper edge, and abutted, that pin stood 48 nm from the next
+# macro's obstruction, against 72 nm of spacing to so wide a shape (eleven
+# router violations, one at each seam). One pitch left the obstructions
+# themselves 48 nm apart.
+set gap 0.096
+
 # data macros
 foreach entry [find_macros $block $data_master $data_path] {
   lassign $entry inst way word
@@ -55,7 +62,7 @@ foreach entry [find_macros $block $data_master $data_path] {
   set side [expr {$way / 2}]
   set tier [expr {$way % 2}]
   set x [lindex $columns [expr {2 * $slice + $side}]]
-  set y [expr {$column_top - ($tier + 1) * $data_height}]
+  set y [expr {$column_top - ($tier + 1) * $data_height - $tier * $gap}]
   set orient [expr {$side == 0 ? "R180" : "MX"}]
   place_macro -macro_name [$inst getName] -location [list $x [on_grid $y]] -orientation $orient
 }
@@ -64,7 +71,7 @@ foreach entry [find_macros $block $data_master $data_path] {
 set check_x [lindex $columns 8]
 foreach entry [find_macros $block $check_master $check_path] {
   lassign $entry inst way
-  set y [expr {$column_top - ($way + 1) * $check_height}]
+  set y [expr {$column_top - ($way + 1) * $check_height - $way * $gap}]
   place_macro -macro_name [$inst getName] -location [list $check_x [on_grid $y]] -orientation R180
 }
 
@@ -81,7 +88,7 @@ proc partial_blockage {block box density} {
   $blockage setSoft
 }
 
-set column_bottom [expr {$column_top - 2 * $data_height}]
+set column_bottom [expr {$column_top - 4 * $check_height - 3 * $gap}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set left [expr {[lindex $columns [expr {2 * $pair}]] + $data_width}]
   set right [lindex $columns [expr {2 * $pair + 1}]]

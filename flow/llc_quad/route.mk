@@ -1,8 +1,7 @@
 # global route
 export PRE_GLOBAL_ROUTE_TCL = flow/llc_quad/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/llc_quad/post_grt.tcl
-# The last overflow is one track on each of about 200 gcell edges, which more
-# rounds of rip-up can clear.
+# more rounds of rip-up than the default
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 
 # detailed route and GDS; the array macros have no layout of their own
