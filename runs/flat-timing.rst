@@ -1,0 +1,281 @@
+Flat timing of the bank
+=======================
+
+The bank is timed flat in one session for each mode and corner. The top's
+netlist and the partitions' own netlists are linked as ``llc_bank``, each
+level's parasitics are read on its own instances (``read_spef -path u_tag``,
+``-path u_quad0`` to ``u_quad3``), and the bank's constraints are read with
+propagated clocks and on-chip variation. The partitions' timing views are
+never read. ``make flat-timing`` runs the four sessions (func and shift, SS
+and FF) on the sign-off command's whole runs of the three levels, named by
+their folders in ``FLAT_BANK_OUT``, ``FLAT_TAG_OUT`` and ``FLAT_QUAD_OUT``,
+and ``make flat-budget`` turns the func SS report into new port delays for
+the partitions' function constraints.
+
+No level has a whole sign-off run yet, so these runs time the netlists
+written from each level's latest flow database (``FLAT_DATA=placed``),
+copied to ``build/flat/snap1`` so that all three runs read the same data.
+The top is placed but has no clock tree, and the partitions have theirs.
+
+.. list-table:: Data of runs p0 to p2
+   :header-rows: 1
+
+   * - Level
+     - Database
+     - SHA-256 (first 12)
+     - Cells
+   * - ``llc_bank``
+     - ``3_6_place_repair_timing.odb``
+     - e214b2caf198
+     - 67,593
+   * - ``llc_tag``
+     - ``4_cts.odb``
+     - 842857a0b946
+     - 67,652
+   * - ``llc_quad``
+     - ``4_cts.odb``
+     - d0ce98c20cec
+     - 21,500 (86,000 for four)
+
+Run p0 reads no parasitics and times on pin loads alone, with ideal clocks.
+Run p1 reads a placement estimate of each level's wires (written by
+``estimate_parasitics -placement`` from the same database, one file serving
+both corners), with ideal clocks. Run p2 is p1 with propagated clocks, as
+the sign-off data will be run.
+
+Method
+------
+
+A path's delay is split by level from the launching clock edge. A cell's
+delay goes to the level that holds the cell. A wire goes to its level, or to
+the top where it crosses a partition edge, so the top's share of a crossing
+includes both wire pieces. A bank input's external delay and the launch
+clock latency are left out. What remains of the window after the data delay
+and the slack is counted as ``ends_ps``: clock skew, uncertainty, setup
+time, and a bank output's external delay.
+
+For each partition port group (the ports of one bus name) the report gives
+the worst setup path through the group, its split against the budget (25%
+of the period in each partition and 50% in the top, or 75% in the top when
+no other partition lies on the path), the worst hold slack, and
+``outside_ps``. That
+is the delay outside the partition as its own constraints count it, from
+the mean clock arrival at the partition's registers in the flat session.
+
+The new delay of a port group is ``outside_ps`` plus 75% of the path's flat
+slack. Each side keeps what it uses and gets its budget's share of the
+surplus or deficit, and a partition's own session then sees 25% of the flat
+slack at that port. The four quadrant copies share one set of constraints,
+so the copy that needs the largest delay sets it. The present delays are
+taken from the partitions' ``[[timing.port]]`` entries, whose second value
+is the least ``-max`` that the sign-off command accepts. A new delay below
+that value therefore needs the entry lowered too.
+
+Results
+-------
+
+.. list-table:: Sessions (WNS and TNS in ps, time in s, peak memory in MB)
+   :header-rows: 1
+
+   * - Run
+     - Session
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+     - Time
+     - Memory
+   * - p0
+     - func SS
+     - +66.9
+     - 0
+     - +11.9
+     - 0
+     - 6.8
+     - 766
+   * - p0
+     - func FF
+     - +238.3
+     - 0
+     - -11.0
+     - -1,244.5
+     - 5.9
+     - 757
+   * - p0
+     - shift SS
+     - +7,401.0
+     - 0
+     - +11.9
+     - 0
+     - 5.3
+     - 734
+   * - p0
+     - shift FF
+     - +7,670.0
+     - 0
+     - -11.0
+     - -1,244.5
+     - 5.4
+     - 733
+   * - p1
+     - func SS
+     - -64.0
+     - -3,904.2
+     - +19.4
+     - 0
+     - 9.9
+     - 901
+   * - p1
+     - func FF
+     - +128.5
+     - 0
+     - +5.0
+     - 0
+     - 10.5
+     - 896
+   * - p1
+     - shift SS
+     - +6,944.0
+     - 0
+     - +19.4
+     - 0
+     - 9.2
+     - 879
+   * - p1
+     - shift FF
+     - +7,354.8
+     - 0
+     - +5.0
+     - 0
+     - 10.0
+     - 884
+   * - p2
+     - func SS
+     - -34,115.9
+     - -287,587,833
+     - -34,019.3
+     - -304,680,655
+     - 18.4
+     - 1,208
+
+A session reads 221,245 cells and answers its 142 port group queries (76
+buses over five instances) in under 20 s and 1.25 GB on four threads.
+
+The p0 hold misses at FF (206 endpoints) lie inside the levels, and the
+worst crossing hold path there is +29.7 ps. With estimated wires (p1) the worst crossing
+paths at func SS are scan paths, which the function constraints still time
+at the SI pins with ``scan_en`` held low:
+
+.. code-block:: text
+
+   -64.0     top>u_tag                scan_in[16] u_tag/u_queue.g_entry[6].data[506]$_DFF_P_/SI
+   -61.8     top>u_tag                scan_in[17] u_tag/u_queue.g_entry[8].data[474]$_DFF_P_/SI
+   -56.2     u_quad1>top              u_quad1/bus_data[444]$_DFF_P_/QN scan_out[4]
+
+The worst functional crossing is the write bus into the quadrants, where
+the top takes 717.3 ps (``wr_be``) and 699.1 ps (``wr_data``) of the
+681.8 ps it is given. Both paths start at ``u_cmd_pipe.wsrc[9][0]``, the
+registered write-bus source select. On the ``wr_data`` path the select
+spreads through an inverter, an OR and seven buffers (299 ps) to an
+``AO32x2`` of the bus mux, five more buffers carry the bit to the quadrant
+(281 ps), and ``u_quad1`` spends 79 ps of its 122 ps on a hold buffer behind
+its input buffer:
+
+.. code-block:: text
+
+   instance module    port           dir  setup_ps   hold_ps from     to        part_ps   top_ps other_ps  ends_ps part_max  top_max other_max window_ps outside_ps
+   u_quad1  llc_quad  wr_be          in       13.4     369.7 top      u_quad1     128.7    717.3      0.0     49.6    227.2    681.8      0.0    909.0      717.3
+   u_quad1  llc_quad  wr_data        in       22.9     351.0 top      u_quad1     122.1    699.1      0.0     64.9    227.2    681.8      0.0    909.0      699.1
+   u_quad3  llc_quad  cmd_rd_way     in      147.1     520.8 u_tag    u_quad3     109.1    438.5    143.1     71.1    227.2    454.5    227.2    909.0      581.7
+   u_tag    llc_tag   rq_ready       out     197.1     260.1 u_tag    top         111.6    506.1      0.0     94.3    227.2    681.8      0.0    909.0      570.3
+
+The command from the tag partition to a quadrant keeps within every share
+(tag 143 ps, top 439 ps, quadrant 109 ps). The ``wr_data`` split was checked
+by hand against the path that ``report_checks`` prints.
+
+In func, ``rst_n`` reaches the quadrants' reset registers combinationally
+through an ``OA222x2`` of the top's reset bypass. With ``scan_mode`` at 0 its
+output equals the reset tree's register, but ``rst_n`` enters it at two
+inputs and the timer keeps that arc. The path meets its 909 ps bound
+(+100.8 ps) and sets the ``rst_n`` rows of the rebudget.
+
+.. list-table:: Budget use and new delays at func SS, before and after estimated wires (ps)
+   :header-rows: 1
+
+   * - Port group
+     - p0 top share
+     - p1 top share
+     - p1 slack
+     - p1 new delay
+   * - ``llc_quad`` ``wr_be``
+     - 372.7 of 681.8
+     - 717.3 of 681.8
+     - +13.4
+     - 727.4 (+45.7)
+   * - ``llc_quad`` ``wr_data``
+     - 406.8 of 681.8
+     - 699.1 of 681.8
+     - +22.9
+     - 717.0 (+35.3)
+   * - ``llc_quad`` ``cmd_rd_way``
+     - 134.5 of 454.5
+     - 438.5 of 454.5
+     - +147.1
+     - 692.1 (+10.4)
+   * - ``llc_quad`` ``rd_code``
+     - 0.0 of 681.8
+     - 10.6 of 681.8
+     - +691.6
+     - 588.3 (-93.4)
+   * - ``llc_tag`` ``q_rd_way``
+     - 134.5 of 454.5
+     - 438.5 of 454.5
+     - +147.1
+     - 699.1 (+17.4)
+   * - ``llc_tag`` ``rq_be``
+     - 148.5 of 681.8
+     - 321.0 of 681.8
+     - +340.6
+     - 576.5 (-105.2)
+
+Run p2 shows only that the propagated mode works on this data. The top's
+clock is one unbuffered net from the port to 14,860 registers and the four
+partitions' clock pins, so the estimate puts the partitions' registers 7.7
+to 19.5 ns after the edge. Within each partition the tree's own spread
+reads 20.9 ps in the tag partition and 32.9 to 33.0 ps in the quadrants.
+
+Checks of the script
+--------------------
+
+``make flat-test`` (``tests/flat/run.sh``) times a small design with two
+copies of one partition and hand-written parasitics, and passes all twelve
+cases. They cover good inputs with and without parasitics, a partition whose
+SPEF has the divider ``|`` and a cell name with a slash (the form that the
+sign-off command writes for such names), the budget table, and five bad
+inputs that must each end with exit 1 and their own message. The bad inputs
+are a missing netlist, a missing SPEF, a cell in no Liberty file, a
+partition's inner nets without parasitics, and a report without its port
+group section. On that design the partition's port net was seen to add its
+capacitance at the top's driver, so the two pieces of a crossing net are
+joined.
+
+What is open
+------------
+
+- No sign-off SPEF has been read: the name forms of the extracted files, and
+  how many drivers they leave unannotated, are unseen. Every loaded driver
+  that is not a constant must have parasitics, or the session stops.
+- These figures are of placed data, ideal clocks and estimated wires. The
+  rebudget above is not to be applied. It is made once, from the routed
+  levels' sign-off runs with the top's clock tree built.
+- In the flat session the bank's port budgets count from the mean clock
+  arrival at every register of the bank, the partitions' included, where
+  the top's own sign-off counts its registers alone.
+- Scan SI paths and the ``rst_n`` arc above are timed in func. Whether they
+  become exceptions is a matter for the bank's constraints.
+- Registers behind a clock gate are timed through a run-time copy of the
+  sequential libraries without the condition on the gate's clock arc, as
+  the sign-off command's timing reads them. On this data the copy changes
+  nothing. With the kit's own libraries the same registers are clocked
+  (all but the 64 spare flip-flops of the quadrants, whose clocks are
+  tied), and the func SS and shift SS slacks of p0's data are equal.
