@@ -66,6 +66,12 @@ module llc_tag #(
   logic [7:0]   inject_set;
   logic [15:0]  inject_ways;
   logic [45:0]  inject_bits;
+  logic         tinj_en_pin;
+  logic [7:0]   tinj_set_pin;
+  logic [3:0]   tinj_way_pin;
+  logic [5:0]   tinj_bit0_pin;
+  logic [5:0]   tinj_bit1_pin;
+  logic         tinj_double_pin;
   logic         copy_on_touch;
 
   // queue to issue
@@ -239,23 +245,35 @@ module llc_tag #(
     reset_n <= rst_n;
   end
 
-  // injection settings, decoded on arrival so that only an and gate stands before the compare
+  // Injection settings are registered at the pins and decoded a cycle later.
+  // Decoded straight from the pins, the short paths needed hold buffers that
+  // the long ones had no setup slack to carry.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      tinj_en_pin <= 1'b0;
       inject_enable <= 1'b0;
     end
     else begin
-      inject_enable <= tinj_en;
+      tinj_en_pin <= tinj_en;
+      inject_enable <= tinj_en_pin;
     end
   end
 
   always_ff @(posedge clk) begin
-    inject_set <= tinj_set;
+    tinj_set_pin <= tinj_set;
+    tinj_way_pin <= tinj_way;
+    tinj_bit0_pin <= tinj_bit0;
+    tinj_bit1_pin <= tinj_bit1;
+    tinj_double_pin <= tinj_double;
+  end
+
+  always_ff @(posedge clk) begin
+    inject_set <= tinj_set_pin;
     for (int way = 0; way < 16; way++) begin
-      inject_ways[way] <= tinj_way == 4'(way);
+      inject_ways[way] <= tinj_way_pin == 4'(way);
     end
     for (int position = 0; position < 46; position++) begin
-      inject_bits[position] <= tinj_bit0 == 6'(position) || (tinj_double && tinj_bit1 == 6'(position));
+      inject_bits[position] <= tinj_bit0_pin == 6'(position) || (tinj_double_pin && tinj_bit1_pin == 6'(position));
     end
   end
 
