@@ -17,8 +17,11 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # The platform sets its own list after this file; override keeps DFFHQx4 out,
-# since it has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+# since it has no scan twin. The SDFH cells stay free, so that repairs can
+# size the scan flip-flops and change their threshold: an RVT SDFHx1 takes
+# 90 ps from clock to output and over 30 ps of setup at the slow corner,
+# which the port paths can't spare once the tree is built.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 # the register file ships no layout
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -27,4 +30,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
-include flow/llc_tag/floorplan.mk flow/llc_tag/place.mk
+include flow/llc_tag/floorplan.mk flow/llc_tag/place.mk flow/llc_tag/cts.mk flow/llc_tag/route.mk

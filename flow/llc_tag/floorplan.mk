@@ -17,3 +17,6 @@ export MACRO_ROWS_HALO_Y = 1.0
 
 # scan flip-flops
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+
+# supply links between the macro columns and the core
+export POST_PDN_TCL = flow/llc_tag/pdn_links.tcl

@@ -28,14 +28,21 @@ proc master_size {name} {
 lassign [master_size $tag_master] tag_width tag_height
 lassign [master_size $state_master] state_width state_height
 
+# The lower seam is opened by 0.624 um to carry the supply links (see
+# pdn_links.tcl), and the upper one by 0.096 um, which clears the 0.072 um
+# that M4 asks between wide shapes. Stacked flush, the router reached the
+# read pins at the foot of each upper macro with M4 wires that broke spacing
+# to the obstruction of the macro below.
+set tier_origins {0.0 84.624 168.72}
+if {[lindex $tier_origins end] + $tag_height > $core_height + 1e-6} { error "tag macros overrun the core" }
+
 # tag macros
 set placed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tag_master} continue
   set name [string map {\\ {}} [$inst getName]]
   if {![regexp -- $tag_path $name -> index]} { error "tag macro $name has no index in its path" }
-  set tier [expr {$index % 3}]
-  set y [on_grid [expr {$tier * $tag_height}]]
+  set y [lindex $tier_origins [expr {$index % 3}]]
   if {$index < 3} {
     place_macro -macro_name [$inst getName] -location [list 0.0 $y] -orientation MY
   } else {
@@ -51,3 +58,22 @@ if {[llength $states] != 1} { error "found [llength $states] state register file
 set x [on_grid [expr {($core_width - $state_width) / 2}]]
 set y [on_grid [expr {($core_height - $state_height) / 2}]]
 place_macro -macro_name [[lindex $states 0] getName] -location [list $x $y] -orientation R0
+
+# Wires that pass the register file crowd its north and south edges, where
+# global routing was left one track over at the corners, and its pins on the
+# west edge stand 0.144 um apart between its own M4 supply stripes. Soft
+# blockages keep the placer's cells out of eight rows on the north and south
+# and out of 3 um in front of the pins.
+set box [[lindex $states 0] getBBox]
+set band [expr {int(8 * 0.27 * $dbu)}]
+set halo [expr {int(1.0 * $dbu)}]
+set margin [expr {int(2.0 * $dbu)}]
+set front [expr {int(3.0 * $dbu)}]
+set bands [list \
+  [expr {[$box xMin] - $margin}] [expr {[$box yMax] + $halo}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $halo + $band}] \
+  [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $halo - $band}] [expr {[$box xMax] + $margin}] [expr {[$box yMin] - $halo}] \
+  [expr {[$box xMin] - $halo - $front}] [expr {[$box yMin] - $halo}] [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}]]
+foreach {x1 y1 x2 y2} $bands {
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+}

@@ -10,10 +10,15 @@ TAG_REPORTS := $(TAG)/reports/asap7/llc_tag/base
 TAG_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_tag/config.mk \
   WORK_HOME=$(TAG) NUM_CORES=$(NUM_CORES)
 
-.PHONY: tag-synth tag-floorplan tag-place tag-report tag-image tag-early tag-abstract
+.PHONY: tag-synth tag-floorplan tag-place tag-cts tag-grt tag-route tag-gds tag-report tag-image tag-route-image tag-early \
+  tag-abstract
 tag-synth: $(TAG)/synth/llc_tag.v
 tag-floorplan: $(TAG)/llc_tag_floorplan.def
 tag-place: $(TAG)/llc_tag_place.def
+tag-cts: $(TAG)/llc_tag_cts.def
+tag-grt: $(TAG)/llc_tag_grt.def
+tag-route: $(TAG)/llc_tag_final.def
+tag-gds: $(TAG)/llc_tag_final.gds
 
 $(TAG)/synth.sum: FORCE
 	$(call stamp,$@,$(TAG_RTL) constraints/llc_tag_func.sdc tools/synth.tcl tools/flow.mk,$(TAG_LIBS) $(TAG_LEFS))
@@ -25,7 +30,7 @@ $(TAG)/synth/llc_tag.v: $(TAG)/synth.sum
 $(TAG)/floorplan.sum: $(TAG)/synth/llc_tag.v FORCE
 	$(call stamp,$@,$< constraints/llc_tag_func.sdc flow/llc_tag/config.mk flow/llc_tag/floorplan.mk \
 	  flow/llc_tag/pins.tcl flow/llc_tag/macros.tcl flow/llc_tag/tapcell.tcl flow/llc_tag/pdn.tcl \
-	  flow/common/scan_swap.tcl,$(NUM_CORES))
+	  flow/llc_tag/pdn_links.tcl flow/common/scan_swap.tcl,$(NUM_CORES))
 
 $(TAG)/llc_tag_floorplan.def: $(TAG)/floorplan.sum
 	$(TAG_FLOW) do-yosys do-1_synth do-floorplan
@@ -37,6 +42,47 @@ $(TAG)/place.sum: $(TAG)/floorplan.sum FORCE
 $(TAG)/llc_tag_place.def: $(TAG)/place.sum $(TAG)/llc_tag_floorplan.def
 	$(TAG_FLOW) do-place do-3_6_place_repair_timing
 	$(call write_def,$(TAG_RESULTS)/3_6_place_repair_timing.odb,$@)
+
+$(TAG)/cts.sum: $(TAG)/place.sum FORCE
+	$(call stamp,$@,$< flow/llc_tag/cts.mk flow/llc_tag/pre_cts.tcl flow/llc_tag/post_cts.tcl flow/common/report_summary.tcl,)
+
+$(TAG)/llc_tag_cts.def: $(TAG)/cts.sum $(TAG)/llc_tag_place.def
+	$(TAG_FLOW) do-cts
+	$(call write_def,$(TAG_RESULTS)/4_cts.odb,$@)
+	@cat $(TAG_REPORTS)/cts_summary.rpt
+
+$(TAG)/grt.sum: $(TAG)/cts.sum FORCE
+	$(call stamp,$@,$< flow/llc_tag/route.mk flow/llc_tag/pre_grt.tcl flow/llc_tag/post_grt.tcl flow/common/report_summary.tcl,)
+
+# The summary reads the congestion reports, which a route without overflow
+# doesn't write, so those of an earlier run are removed first.
+$(TAG)/llc_tag_grt.def: $(TAG)/grt.sum $(TAG)/llc_tag_cts.def
+	rm -f $(TAG_REPORTS)/congestion*.rpt
+	$(TAG_FLOW) do-5_1_grt
+	$(call write_def,$(TAG_RESULTS)/5_1_grt.odb,$@)
+	@cat $(TAG_REPORTS)/grt_summary.rpt
+
+# routed, filled and extracted; the flow's final DEF is the routed database's,
+# written before extraction
+$(TAG)/llc_tag_final.def: $(TAG)/llc_tag_grt.def
+	$(TAG_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	cp $(TAG_RESULTS)/6_final.def $@
+
+$(TAG)/llc_tag_final.gds: $(TAG)/llc_tag_final.def
+	$(TAG_FLOW) do-gds
+	cp $(TAG_RESULTS)/6_final.gds $@
+
+.PHONY: tag-final-report
+tag-final-report: $(TAG)/llc_tag_final.def
+	rm -f $(TAG_REPORTS)/final_summary.rpt
+	$(TAG_FLOW) run RUN_SCRIPT=flow/llc_tag/final_report.tcl > $(TAG)/final_report.log 2>&1 || { tail -20 $(TAG)/final_report.log; exit 1; }
+	python3 scripts/utilization.py --config flow/llc_tag/config.mk $< $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(TAG_LEFS) \
+	  >> $(TAG_REPORTS)/final_summary.rpt
+	@cat $(TAG_REPORTS)/final_summary.rpt
+	@for section in 'slow setup' 'slow hold' 'fast setup' 'fast hold' 'router violations' 'unrouted nets' \
+	  'hold buffers' 'macros' 'taps' 'utilization'; do \
+	  grep -q "^$$section " $(TAG_REPORTS)/final_summary.rpt || { echo "final report: no $$section"; exit 1; }; \
+	done
 
 tag-report: $(TAG)/llc_tag_place.def
 	$(TAG_FLOW) run RUN_SCRIPT=flow/common/report_place.tcl
@@ -50,16 +96,23 @@ doc/images/llc_tag_place.png: $(TAG)/llc_tag_place.def flow/common/image.tcl
 	  openroad -exit -no_init -gui flow/common/image.tcl > $(TAG)/image.log 2>&1
 	convert $(TAG)/llc_tag_place.png -resize 640x -colors 32 +dither -strip $@
 
+tag-route-image: doc/images/llc_tag_route.png
+doc/images/llc_tag_route.png: $(TAG)/llc_tag_final.def flow/common/image.tcl
+	IMAGE_DEF=$< IMAGE_LEFS="$(TAG_LEFS)" IMAGE_PNG=$(TAG)/llc_tag_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -gui flow/common/image.tcl > $(TAG)/route_image.log 2>&1
+	convert $(TAG)/llc_tag_route.png -resize 640x -colors 32 +dither -strip $@
+
 tag-early: $(TAG)/llc_tag_place.def
 	signoff run signoff/llc_tag.toml --early $< --out build/signoff/llc_tag.early
 
-# Views for the top: LEF and a timing view for each corner, each corner in a session of its own.
-# The typical view serves the sign-off command's typical corner.
+# Views for the top from the routed database: LEF and a timing view for each
+# corner, each corner in a session of its own, on its extracted wires. The
+# typical view serves the sign-off command's typical corner.
 TAG_TYPICAL_LIBS := '$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'
 tag-abstract: $(TAG)/views/llc_tag.lef
-$(TAG)/views/llc_tag.lef: $(TAG)/llc_tag_place.def flow/llc_tag/abstract.tcl constraints/llc_tag_func.sdc
+$(TAG)/views/llc_tag.lef: $(TAG)/llc_tag_final.def flow/llc_tag/abstract.tcl constraints/llc_tag_func.sdc
 	for corner in slow typical fast; do \
-	  $(TAG_FLOW) run RUN_SCRIPT=flow/llc_tag/abstract.tcl CORNERS=$$corner ABSTRACT_SOURCE=3_6_place_repair_timing \
+	  $(TAG_FLOW) run RUN_SCRIPT=flow/llc_tag/abstract.tcl CORNERS=$$corner ABSTRACT_SOURCE=6_final \
 	    ABSTRACT_SDC=constraints/llc_tag_func.sdc ABSTRACT_DIR=$(TAG)/views TYPICAL_LIB_FILES=$(TAG_TYPICAL_LIBS) \
 	    > $(TAG)/abstract_$$corner.log 2>&1 || exit 1; \
 	done

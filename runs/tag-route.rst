@@ -1,0 +1,249 @@
+Tag partition clock tree and routing
+====================================
+
+Runs t3 to t7 took the placed tag partition through the clock tree, global
+and detailed routing, fill and GDS, and run s1 is the first whole sign-off
+run of the routed layout (t7). Slack below is in ps, setup at the slow
+corner and hold at the fast one, with propagated clocks from the tree on.
+After routing it is timed on extracted wires, read for each corner.
+
+Clock tree
+----------
+
+The tree follows the quadrant's pattern. The macros' clock pins leave the
+clock net while the tree is built and each macro is then fed by its own
+buffer from the tree net whose arrival comes nearest the register mean
+(in t7 every macro lands within 16 ps of it). Timing is repaired behind
+the tree against port delays taken from it, and the tree is bounded to
+25 ps of skew.
+
+The first tree (t3) missed setup by 38.7 ps and hold by 24.0 ps, on the same
+request inputs. Every port delay counts from the mean clock arrival, so the
+5% derates take a tenth of the tree's latency off each port path, setup and
+hold alike. With LVT buffers the latency was 329 to 344 ps. SLVT buffers
+(t4) brought it to 258 to 276 ps, with 1,059 tree buffers in place of 1,287,
+and hold was met, but setup was still 30.6 ps short. The paths that were
+left went through hold buffers of the smallest drive that hold repair had
+put where a request bit fans out to the sixteen queue entries:
+
+::
+
+   16   10.21   81.33   83.09 1095.94 ^ hold16399/Y (BUFx2_ASAP7_75t_R)
+                                -30.63   slack (VIOLATED)
+
+Those endpoints kept 24 to 36 ps of hold at the fast corner, and setup
+repair left such buffers as they were. The tree stage now makes every hold
+buffer on a late path a BUFx6f where its endpoints keep 15 ps of hold, which
+took the setup TNS from -17.4 to -8.7 ns in a trial on t4. It changed five
+buffers in t5 and none in t7, once the scan flip-flops were also freed for
+repair (t5): an RVT SDFHx1 takes 90 ps from clock to output and over 30 ps
+of setup at the slow corner. The tree of t7 has 898 buffers and 252 to
+268 ps of latency.
+
+Floorplan faults found by routing
+---------------------------------
+
+The first routed layout (t5) could not be reported. The grid was in three
+pieces on each supply, because the straps over the two macro columns reach
+only the macros' M4 pins and no cell row lies under them. The lower seam of
+each column now opens by 0.624 um and carries an M4 link for each supply
+across the die, centred on a rail of its own net, and the flow's check of
+both nets passes. The links are of the least width, since two 0.12 um links
+and their 0.072 um to the macros don't fit the 0.72 um that the column
+leaves.
+
+The router left six violations on t5. Four lay where the macros of a column
+met: the read pin at the foot of each upper macro was reached with an M4
+wire that broke spacing to the macro below. A seam of 0.048 um (t6) broke
+spacing between the two macros' obstructions instead, so the upper seam is
+now 0.096 um. Two lay at the state register file, whose read address pins
+stand 0.144 um apart between its own M4 supply stripes, and t6 left a short
+there that stopped extraction. Soft blockages now keep cells out of 3 um in
+front of those pins and of eight rows along the file's north and south
+edges. The detailed route of t7 ended with no violation in 31 s.
+
+Global routing began at the quadrant's layer adjustment of 0.15, at which
+four edges above the register file stayed one track over (t6). At 0.05 the
+global route of t7 ended without overflow, by its own report:
+
+::
+
+   Total          3367548       1023564           30.39%             0 /  0 /  0
+
+Hold at the ports
+-----------------
+
+Hold at the fast corner is short on port paths into the injection
+registers. Each ``inject_bits`` and ``inject_ways`` bit is a decoder of the
+``tinj_*`` inputs, whose short path needs about 40 ps at the fast corner
+while its long path has 19 to 24 ps of setup to spare at the slow one. A
+buffer costs about three times at the slow corner what it gives at the fast
+one, so no buffer fits. Two repairs were tried on the routed t7 and not
+kept: a buffer in front of each short register input met hold (+1.0 ps) but
+took setup to -13.9 ps, and SLVT cells on the short paths changed to RVT left
+hold at -5.0 ps with setup at -24.8 ps. Registering the ``tinj_*`` inputs on
+arrival, as was done for ``cot_on``, would give these paths a whole cycle.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS (fast)
+     - Hold TNS (fast)
+     - Overflow
+     - Router DRC
+     - Cells
+     - Utilization
+   * - t3
+     - clock tree, LVT buffers
+     - tree
+     - -38.7
+     - -59,671
+     - -24.0
+     - -4,054
+     - not run
+     - not run
+     - 67,613
+     - 64%
+   * - t4
+     - SLVT tree buffers
+     - tree
+     - -30.6
+     - -17,392
+     - +1.3
+     - 0
+     - not run
+     - not run
+     - 64,632
+     - 64%
+   * - t5
+     - stronger hold buffers, scan flip-flops free
+     - tree
+     - -13.3
+     - -988
+     - -5.6
+     - -47
+     - not run
+     - not run
+     - 63,883
+     - 64%
+   * - t5
+     -
+     - routed
+     - -0.2
+     - -0.2
+     - -11.5
+     - -225
+     - 1
+     - 6
+     - 65,332
+     - 64%
+   * - t6
+     - supply links, seams of 0.672 and 0.048 um
+     - global route
+     - +0.3
+     - 0
+     - -10.2
+     - -216
+     - 4
+     - 5
+     - 63,181
+     - 64%
+   * - t7
+     - seams of 0.624 and 0.096 um, blockages at the register file
+     - routed
+     - -0.4
+     - -0.4
+     - -7.9
+     - -108
+     - 0
+     - 0
+     - 62,191
+     - 63.4%
+
+Cells are the standard cells without taps and fill. The router ran on t6
+after a second global route at 0.10. Its overflow is not given, because
+until t7 the summary could read congestion reports that an earlier run had
+left, and the rule now removes them before each global route. Utilization
+counts cells, taps and macros over the die, from the flow's area report for
+t3 to t6 and from ``make tag-final-report`` for t7:
+
+::
+
+   slow setup wns -0.4 ps tns -0.4 ps
+   slow hold wns 1.4 ps tns 0.0 ps
+   fast setup wns 82.8 ps tns 0.0 ps
+   fast hold wns -7.9 ps tns -108.4 ps
+   router violations 0
+   unrouted nets 0
+   hold buffers 8882, 705.9 um2
+   utilization      63.4%
+
+Each stage of t7 took under a minute except the tree (2 min 22 s, with its
+repair) and global routing (1 min 17 s). Placement took 1 min 42 s in all,
+and detailed routing 34 s, on four threads and at most 1.5 GB.
+
+Views
+-----
+
+The views are written from the routed database, each corner in a session of
+its own on its extracted wires, from the function SDC without its driving
+cells. The LEF's blockage followed the rails 0.023 um past the north and
+south edges and covered the outer end of every edge pin, and is now clipped
+to the die. In a trial with the block placed alone in a larger die and each
+north-edge M3 pin wired to a pin above it, the old LEF left all 463 such
+pins without an access point, and the clipped one routed all of them. The
+336 north-edge M5 pins and the 405 south-edge M3 pins routed with the
+clipped LEF too.
+
+Sign-off
+--------
+
+Run s1 judged the t7 layout whole, in both modes and at all three corners.
+Every layout check passed on its own terms: no router violation, no open or
+short, no DRC marker in the 68 windows that the deck ran on (28,243 markers
+of rules that stock blocks break too are not judged), the grid in one piece
+on both supplies, and a static drop of 0.69% on VDD and 0.66% on VSS at
+57.2 mW, under the partition's 0.75%. The timing checks passed too, but for
+slack. Setup is met by 0.7 ps at the slow corner. Hold misses on the
+injection decoder paths above, by 5.7 ps on 18 endpoints at the fast corner
+and by 1.8 ps on 5 at the typical one, in both modes:
+
+::
+
+   OPEN  slack        32 of 36 items passed, 694 s
+           fail hold/func/FF: -0.005744 ns (at least 0), tinj_bit0[3] to inject_bits[16]$_DFF_P_/D; 18 of 56900 endpoints miss, by 0.04795 ns in all
+
+The port registers lie within 19 ps of the mean arrival, the skew is 27 ps
+and the clock slew 32 ps. Sign-off counts 88.1% utilization over the span of
+the rows (91.044 x 252.72 um), where ``make tag-final-report`` counts 63.4%
+over the die.
+
+Most checks are marked as failing only because their rows in the pending
+list now fail nothing (equiv, rtl, structure, crossings, placement, macros,
+grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks,
+electrical, sdc, constrained and exceptions):
+
+::
+
+   FAIL  routing      6 of 7 items passed, 1737 s
+           fail pending/*: nothing fails under the pending row llc_tag:routing: remove the row
+
+Three other checks fail for reasons outside the layout. The benches caught
+24 of 30 mutants (80%, against 85%). The bench on the gate-level netlists
+stopped at time 0 on a fill buffer check from the second random start and
+from all ones. The fill buffer's checks now wait for a reset, and a rerun of
+that check alone (s2) passed 22 of 24 items. The two left are the test
+``ecc_data`` on both netlists, which fails on the RTL as well with the
+bench as it stands now (s3), while it passed in s1. The record check wants a
+row for this level in ``runs/signoff.csv`` from a run with ``--record``.
+
+What was not checked: timing of the bank with the new views, a density fill
+of the metal layers (the flow's fill step places filler cells only), and the
+LEF in the bank's own floorplan, beyond the trial above. A second run of the
+whole flow with the scripts in their final form gave a final DEF identical to
+t7's.
