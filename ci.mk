@@ -2,42 +2,67 @@
 CI_OUT := build/signoff
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 
-.PHONY: ci ci-own ci-function ci-flow ci-quad ci-tag ci-bank
+.PHONY: ci ci-own ci-function ci-flow ci-quad ci-tag ci-bank supply-test
 
 ci: ci-own ci-function ci-flow
 	@echo "ci: every step passed"
 
 # own checks, each seen to fail on its bad inputs
-ci-own:
+ci-own: flat-test
 	bash scripts/test_checks.sh
 	python3 scripts/design_json.py --check
 	for doc in README.rst doc/*.rst runs/*.rst tb/README.rst tools/README.rst model/murphi/README.rst; do \
 	  python3 -m docutils --halt=2 --report=2 $$doc /dev/null || exit 1; \
 	done
 
-# lock, design and bench at every level, mutants at the top
+# lock, design and bench at every level, mutants and coverage at the top
 ci-function:
-	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/llc_bank.ci
+	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/llc_bank.ci
 	signoff run signoff/llc_quad.toml --only lock,design,bench --out $(CI_OUT)/llc_quad.ci
 	signoff run signoff/llc_tag.toml --only lock,design,bench --out $(CI_OUT)/llc_tag.ci
 
 ci-flow: ci-quad ci-tag ci-bank
 
-# $(call ci_level,LEVEL,DEF,LEFS,REPORT): early sign-off, floorplan targets, gate, threshold mix
+# $(call supply_check,FLOW,REPORTS,LEVEL): supply pins and grids of the finished database
+define supply_check
+	$(1) run RUN_SCRIPT=flow/common/supply_check.tcl RUN_LOG_NAME_STEM=supply_check SUPPLY_DB=6_final.odb \
+	  > build/$(3)/supply_check.log 2>&1 || { tail -5 build/$(3)/supply_check.log; exit 1; }
+	@cat $(2)/supply_check.rpt
+endef
+
+# $(call ci_level,LEVEL,PLACED DEF,LEFS,GATE INPUTS,FINAL DEF): early sign-off on the placement,
+# floorplan targets, gate, threshold mix of the last DEF
 define ci_level
 	signoff run signoff/$(1).toml --early $(2) --out $(CI_OUT)/$(1).early
 	python3 scripts/check_floorplan.py $(1) --def $(2) --lef $(KIT_LEFS) $(3) --config flow/$(1)/config.mk \
 	  > build/$(1)/floorplan_check.txt || { cat build/$(1)/floorplan_check.txt; true; }
 	@cat build/$(1)/floorplan_check.txt
-	python3 scripts/ci_gate.py $(1) --timing $(4) --floorplan build/$(1)/floorplan_check.txt --pending signoff/pending
-	python3 scripts/vt_mix.py $(2)
+	python3 scripts/ci_gate.py $(1) $(4) --floorplan build/$(1)/floorplan_check.txt --pending signoff/pending
+	python3 scripts/vt_mix.py $(5)
 endef
 
-ci-quad: quad-place quad-report quad-scan quad-eq
-	$(call ci_level,llc_quad,$(QUAD)/llc_quad_place.def,$(QUAD_LEFS),$(QUAD_REPORTS)/place_summary.rpt)
+# the supply check must see a damaged copy of the routed quadrant fail
+supply-test: $(QUAD)/llc_quad_final.def
+	@mkdir -p build/supply_test/results build/supply_test/reports
+	BREAK_DB=$(QUAD_RESULTS)/6_final.odb BREAK_OUT=build/supply_test/results/broken.odb \
+	  $(OPENROAD_EXE) -exit -no_init tests/supply/break.tcl > build/supply_test/break.log 2>&1
+	rm -f build/supply_test/reports/supply_check.rpt
+	RESULTS_DIR=build/supply_test/results REPORTS_DIR=build/supply_test/reports SUPPLY_DB=broken.odb \
+	  $(OPENROAD_EXE) -exit -no_init flow/common/supply_check.tcl > build/supply_test/check.log 2>&1
+	@cat build/supply_test/reports/supply_check.rpt
+	grep -q '^supply pins unconnected 1$$' build/supply_test/reports/supply_check.rpt
+	grep -q '^supply grid VSS broken$$' build/supply_test/reports/supply_check.rpt
+	grep -q '^supply grid VDD connected$$' build/supply_test/reports/supply_check.rpt
 
-ci-tag: tag-place tag-report tag-scan tag-eq
-	$(call ci_level,llc_tag,$(TAG)/llc_tag_place.def,$(TAG_LEFS),$(TAG_REPORTS)/place_summary.rpt)
+ci-quad: quad-route quad-final-report quad-scan quad-eq supply-test
+	$(call supply_check,$(QUAD_FLOW),$(QUAD_REPORTS),llc_quad)
+	cat $(QUAD_REPORTS)/final_summary.rpt $(QUAD_REPORTS)/supply_check.rpt > $(QUAD)/ci_summary.rpt
+	$(call ci_level,llc_quad,$(QUAD)/llc_quad_place.def,$(QUAD_LEFS),--summary $(QUAD)/ci_summary.rpt,$(QUAD)/llc_quad_final.def)
+
+ci-tag: tag-route tag-final-report tag-scan tag-eq
+	$(call supply_check,$(TAG_FLOW),$(TAG_REPORTS),llc_tag)
+	cat $(TAG_REPORTS)/final_summary.rpt $(TAG_REPORTS)/supply_check.rpt > $(TAG)/ci_summary.rpt
+	$(call ci_level,llc_tag,$(TAG)/llc_tag_place.def,$(TAG_LEFS),--summary $(TAG)/ci_summary.rpt,$(TAG)/llc_tag_final.def)
 
 ci-bank: bank-place bank-report
-	$(call ci_level,llc_bank,$(BANK)/llc_bank_place.def,$(BANK_LEFS),$(BANK_REPORTS)/place_summary.rpt)
+	$(call ci_level,llc_bank,$(BANK)/llc_bank_place.def,$(BANK_LEFS),--timing $(BANK_REPORTS)/place_summary.rpt,$(BANK)/llc_bank_place.def)

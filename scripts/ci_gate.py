@@ -20,6 +20,7 @@ Items and the pending keys that cover them (NAME may hold *, ITEM too):
   placement:KIND               LEVEL:placement[:KIND], such as site_aligned or overlap
   routing:drc, routing:unrouted
                                LEVEL:routing[:drc|:unrouted]
+  supply:pins, supply:NET      LEVEL:supply[:pins|:NET]
   floorplan:CHECK              LEVEL:floorplan[:CHECK], or check_floorplan alone, except
                                for a target that could not be measured
 
@@ -33,7 +34,10 @@ output, where an empty file means no violation. --route takes detailed
 routing logs or DRC reports. Its DRC count is the last 'Number of violations'
 or the count of 'violation type' entries, and its unrouted count comes from
 an explicit count, the 'unrouted nets' error, or else a finished detailed
-route (zero).
+route (zero). --summary takes a routed level's final summary, whose lines
+give setup and hold WNS and TNS in ps for each corner, the router's
+violations, the unrouted nets, the unconnected supply pins and whether the
+VDD and VSS grids are each in one piece; every one of them must be there.
 """
 
 
@@ -285,6 +289,71 @@ def routing(gate, paths):
         gate.item("routing", "unrouted", unrouted == 0, f"unrouted nets: {unrouted} ({sources['unrouted']})")
 
 
+def summary(gate, path):
+    text = read(path)
+    if text is None:
+        gate.item("summary", "report", False, f"cannot read {path}", listable=False)
+        return
+    name = os.path.basename(path)
+    worst = {"setup": [], "hold": []}
+    total = {"setup": [], "hold": []}
+    counts = {}
+    grids = {}
+    for line in text.splitlines():
+        match = re.match(r"^\s*(\w+)\s+(setup|hold)\s+wns\s+(\S+)\s+ps\s+tns\s+(\S+)\s+ps\s*$", line, re.I)
+        if match:
+            corner, check, value, negative = match.groups()
+            check = check.lower()
+            try:
+                worst[check].append((figure(value), corner))
+                total[check].append(figure(negative))
+            except ValueError:
+                gate.item("slack", check, False, f"unreadable figure in '{line.strip()}' ({name})", listable=False)
+            continue
+        match = re.match(r"^\s*router (?:violations|markers)\s+(\d+)\s*$", line, re.I)
+        if match:
+            counts["drc"] = int(match.group(1))
+            continue
+        match = re.match(r"^\s*unrouted nets\s+(\d+)\s*$", line, re.I)
+        if match:
+            counts["unrouted"] = int(match.group(1))
+            continue
+        match = re.match(r"^\s*supply pins unconnected\s+(\d+)\s*$", line, re.I)
+        if match:
+            counts["supply"] = int(match.group(1))
+            continue
+        match = re.match(r"^\s*supply grid\s+(\S+)\s+(connected|broken)\s*$", line, re.I)
+        if match:
+            grids[match.group(1)] = match.group(2).lower() == "connected"
+    for check in ("setup", "hold"):
+        if not worst[check]:
+            gate.item("slack", check, False, f"no {check} figure in {name}", listable=False)
+            continue
+        value, corner = min(worst[check])
+        if value == float("inf"):
+            gate.item("slack", check, False, f"no constrained {check} path ({name})", listable=False)
+            continue
+        gate.item("slack", check, value >= 0,
+                  f"worst slack {value:g} ps at {corner}, total negative slack {min(total[check]):g} ps ({name})")
+    if "drc" in counts:
+        gate.item("routing", "drc", counts["drc"] == 0, f"router DRC violations: {counts['drc']} ({name})")
+    else:
+        gate.item("routing", "drc", False, f"no router violation count in {name}", listable=False)
+    if "unrouted" in counts:
+        gate.item("routing", "unrouted", counts["unrouted"] == 0, f"unrouted nets: {counts['unrouted']} ({name})")
+    else:
+        gate.item("routing", "unrouted", False, f"no unrouted-net count in {name}", listable=False)
+    if "supply" in counts:
+        gate.item("supply", "pins", counts["supply"] == 0, f"unconnected supply pins: {counts['supply']} ({name})")
+    else:
+        gate.item("supply", "pins", False, f"no supply pin count in {name}", listable=False)
+    for net in ("VDD", "VSS"):
+        if net in grids:
+            gate.item("supply", net, grids[net], f"{net} grid {'in one piece' if grids[net] else 'broken'} ({name})")
+        else:
+            gate.item("supply", net, False, f"no {net} grid line in {name}", listable=False)
+
+
 def main():
     parser = argparse.ArgumentParser(description=USAGE, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level")
@@ -294,6 +363,7 @@ def main():
     parser.add_argument("--log", nargs="+", default=[])
     parser.add_argument("--placement")
     parser.add_argument("--route", nargs="+", default=[])
+    parser.add_argument("--summary", nargs="+", default=[])
     parser.add_argument("--pending", help="default: signoff/pending, when it exists")
     args = parser.parse_args()
 
@@ -301,7 +371,8 @@ def main():
     gate = Gate(args.level, pending)
     if pending.error:
         gate.item("pending", "file", False, pending.error, listable=False)
-    if not (args.timing or args.floorplan or args.setup or args.log or args.placement or args.route):
+    if not (args.timing or args.floorplan or args.setup or args.log or args.placement or args.route
+            or args.summary):
         gate.item("gate", "inputs", False, "no report given", listable=False)
     if args.timing:
         timing(gate, args.timing)
@@ -315,6 +386,8 @@ def main():
         placement(gate, args.placement)
     if args.route:
         routing(gate, args.route)
+    for path in args.summary:
+        summary(gate, path)
 
     counts = gate.counts
     print(f"ci_gate {args.level}: {counts['PASS']} passed, {counts['PENDING']} pending, {counts['FAIL']} failed")

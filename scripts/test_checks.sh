@@ -118,6 +118,16 @@ expect gate_floorplan_unmeasured 1 '^FAIL +floorplan:inputs  cannot read DEF' \
   -- python3 scripts/ci_gate.py llc_quad --floorplan "$out/quad_missing.fp" --pending $cases/pending_floorplan
 expect gate_missing 1 '^FAIL +slack:report  cannot read' \
   -- python3 scripts/ci_gate.py llc_quad --timing $cases/absent.rpt --pending $cases/pending_setup
+expect gate_summary_pass 0 '^PASS +supply:VSS  VSS grid in one piece' '^ci_gate llc_quad: 7 passed, 0 pending, 0 failed$' \
+  -- python3 scripts/ci_gate.py llc_quad --summary $cases/summary_clean.rpt --pending $cases/pending_hold
+expect gate_summary_dirty 1 '^PENDING +slack:setup  worst slack -2\.7 ps at SS' '^FAIL +slack:hold  worst slack -4\.1' \
+  '^FAIL +routing:drc  router DRC violations: 2' '^FAIL +routing:unrouted  unrouted nets: 3' \
+  '^FAIL +supply:pins  unconnected supply pins: 1' '^FAIL +supply:VDD  VDD grid broken' '^FAIL +supply:VSS  no VSS grid line' \
+  -- python3 scripts/ci_gate.py llc_quad --summary $cases/summary_dirty.rpt --pending $cases/pending_setup
+expect gate_summary_partial 1 '^FAIL +slack:hold  no hold figure' '^FAIL +routing:drc  no router violation count' \
+  -- python3 scripts/ci_gate.py llc_quad --summary $cases/summary_partial.rpt --pending $cases/pending_setup
+expect gate_summary_missing 1 '^FAIL +summary:report  cannot read' \
+  -- python3 scripts/ci_gate.py llc_quad --summary $cases/absent.rpt --pending $cases/pending_setup
 expect gate_no_input 1 '^FAIL +gate:inputs  no report given' \
   -- python3 scripts/ci_gate.py llc_quad --pending $cases/pending_setup
 
