@@ -148,7 +148,7 @@ module llc_bank (
   logic [1:0]   rd_way_c10;
   logic         near_wr_c10;
   logic         near_src_c10;
-  logic         near_merge_c10;
+  logic         near_merge_c9;
   logic         rsp_c10;
   logic [11:0]  rsp_id_c10;
   logic [1:0]   rsp_src_c10;
@@ -472,7 +472,7 @@ module llc_bank (
     .rd_way_c10     (rd_way_c10),
     .near_wr_c10    (near_wr_c10),
     .near_src_c10   (near_src_c10),
-    .near_merge_c10 (near_merge_c10),
+    .near_merge_c9  (near_merge_c9),
     .rsp_c10        (rsp_c10),
     .rsp_id_c10     (rsp_id_c10),
     .rsp_src_c10    (rsp_src_c10),
@@ -525,7 +525,7 @@ module llc_bank (
     .set_c10        (set_c10),
     .near_wr_c10    (near_wr_c10),
     .near_src_c10   (near_src_c10),
-    .near_merge_c10 (near_merge_c10),
+    .near_merge_c9  (near_merge_c9),
     .wr_data        (wr_data),
     .wr_be          (wr_be),
     .wr_poison      (wr_poison),

@@ -31,7 +31,7 @@ module llc_cmd_pipe (
   output logic [1:0]  rd_way_c10,
   output logic        near_wr_c10,
   output logic        near_src_c10,
-  output logic        near_merge_c10,
+  output logic        near_merge_c9,
   output logic        rsp_c10,
   output logic [11:0] rsp_id_c10,
   output logic [1:0]  rsp_src_c10,
@@ -55,7 +55,7 @@ module llc_cmd_pipe (
   logic [7:0]  set [6:10];
   logic [1:0]  rd_way [6:10];
   logic [10:6] near_src;
-  logic [10:6] near_merge;
+  logic [9:6]  near_merge;
   logic [11:0] rsp_id [6:10];
   logic [1:0]  rsp_src [6:10];
   logic [9:6]  wb_src;
@@ -91,7 +91,7 @@ module llc_cmd_pipe (
     set[6] <= c_set;
     rd_way[6] <= q_rd_way;
     near_src <= {near_src[9:6], c_near_src};
-    near_merge <= {near_merge[9:6], c_near_merge};
+    near_merge <= {near_merge[8:6], c_near_merge};
     rsp_id[6] <= c_rsp_id;
     rsp_src[6] <= c_rsp_src;
     wb_src <= {wb_src[8:6], c_wb_src};
@@ -112,6 +112,7 @@ module llc_cmd_pipe (
   assign near_rd_c9 = near_rd[9];
   assign near_wr_c9 = near_wr[9];
   assign near_src_c9 = near_src[9];
+  assign near_merge_c9 = near_merge[9];
   assign wsrc_c9 = wsrc[9];
   assign home_wr_c9 = home_wr[9];
   assign q_rd_c9 = q_read[9];
@@ -119,7 +120,6 @@ module llc_cmd_pipe (
   assign rd_way_c10 = rd_way[10];
   assign near_wr_c10 = near_wr[10];
   assign near_src_c10 = near_src[10];
-  assign near_merge_c10 = near_merge[10];
   assign rsp_c10 = rsp[10];
   assign rsp_id_c10 = rsp_id[10];
   assign rsp_src_c10 = rsp_src[10];

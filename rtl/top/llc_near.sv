@@ -14,7 +14,7 @@ module llc_near
   input  logic [7:0]            set_c10,
   input  logic                  near_wr_c10,
   input  logic                  near_src_c10,
-  input  logic                  near_merge_c10,
+  input  logic                  near_merge_c9,
   input  logic [511:0]          wr_data,
   input  logic [63:0]           wr_be,
   input  logic [7:0]            wr_poison,
@@ -59,6 +59,9 @@ module llc_near
 
   logic [7:0][63:0]      bus_data;
   logic [63:0]           bus_be;
+  logic                  bus_load;
+  logic                  merge_c10;
+  logic [63:0]           line_byte;
   logic [7:0]            bus_poison;
   logic [7:0][63:0]      merged;
   logic [7:0]            poison;
@@ -167,9 +170,11 @@ module llc_near
   assign line_data = line_q;
 
   // write bus, end of cycle 9
+  assign bus_load = near_wr_c9 & near_src_c9;
+
   llc_icg u_bus_icg (
     .clk     (clk),
-    .en      (near_wr_c9 & near_src_c9),
+    .en      (bus_load),
     .scan_en (scan_en),
     .gclk    (bus_gclk)
   );
@@ -180,12 +185,21 @@ module llc_near
     bus_poison <= wr_poison;
   end
 
+  // merge selects, end of cycle 9
+  // Each byte's choice of the corrected line is registered here from the enables that the bus
+  // register takes at the same edge. A single merge flag fanned out to all 512 bits missed
+  // the check macro's setup.
+  always_ff @(posedge clk) begin
+    merge_c10 <= near_merge_c9;
+    line_byte <= near_merge_c9 ? ~(bus_load ? wr_be : bus_be) : '0;
+  end
+
   // merge into the corrected line and encode, cycle 10
   for (genvar word = 0; word < 8; word++) begin : g_encode
     for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_byte
-      assign merged[word][8*byte_index +: 8] = near_merge_c10 & ~bus_be[8*word + byte_index] ? line_q[word][8*byte_index +: 8] : bus_data[word][8*byte_index +: 8];
+      assign merged[word][8*byte_index +: 8] = line_byte[8*word + byte_index] ? line_q[word][8*byte_index +: 8] : bus_data[word][8*byte_index +: 8];
     end
-    assign poison[word] = bus_poison[word] | (near_merge_c10 & line_ue[word] & ~&bus_be[8*word +: 8]);
+    assign poison[word] = bus_poison[word] | (merge_c10 & line_ue[word] & ~&bus_be[8*word +: 8]);
     assign encoded[word] = {ecc72_encode(merged[word]) ^ (poison[word] ? POISON : 8'h00), merged[word]};
   end
 

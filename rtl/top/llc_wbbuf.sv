@@ -96,6 +96,9 @@ module llc_wbbuf (
   logic                new_at_head;
   logic                new_at_next;
   logic                new_at_after;
+  (* keep *) logic [45:0] head_on_hold;
+  (* keep *) logic [45:0] next_on_hold;
+  (* keep *) logic [45:0] next_on_retire;
 
   // allocation stage
   always_ff @(posedge clk) begin
@@ -376,33 +379,33 @@ module llc_wbbuf (
   end
 
   // head line address and the one behind it
+  // Every candidate comes from registers alone and is kept as a wire, so that wb_ready, which
+  // arrives late from the memory side, only picks between two of them at the registers.
   assign new_at_head = new_valid && alloc_ptr[4:0] == head_ptr;
   assign new_at_next = new_valid && alloc_ptr[4:0] == head_next;
   assign new_at_after = new_valid && alloc_ptr[4:0] == head_after;
 
-  always_ff @(posedge clk) begin
-    if (retire && new_at_next) begin
-      wb_addr <= new_addr;
-    end else if (retire) begin
-      wb_addr <= next_addr;
-    end else if (new_at_head) begin
-      wb_addr <= new_addr;
-    end
-  end
+  assign head_on_hold = new_at_head ? new_addr : wb_addr;
+  assign next_on_hold = new_at_next ? new_addr : next_addr;
+  assign next_on_retire = new_at_after ? new_addr : entry_addr[head_after];
 
   always_ff @(posedge clk) begin
-    if (retire && new_at_after) begin
-      next_addr <= new_addr;
-    end else if (retire) begin
-      next_addr <= entry_addr[head_after];
-    end else if (new_at_next) begin
-      next_addr <= new_addr;
-    end
+    wb_addr <= retire ? next_on_hold : head_on_hold;
+    next_addr <= retire ? next_on_retire : next_on_hold;
   end
 
 `ifndef SYNTHESIS
+  // Registers may power up in any state, so the checks start once a reset has
+  // reached this block.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!new_valid || !entry_valid[alloc_ptr[4:0]]);
       assert (!vic_valid || alloc_ptr != victim_ptr);
       assert (!vic_valid || !victim_held || (&(victim_fetched | victim_written | victim_taken | victim_spilled)));
