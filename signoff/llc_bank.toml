@@ -3,10 +3,13 @@ include = ["signoff/llc_bank.limits.toml", "signoff/llc_bank.sources.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+bank = "build/llc_bank"
+
 [files]
-synth = "build/llc_bank/synth/llc_bank.v"
-def = "build/llc_bank/llc_bank_final.def"
-gds = "build/llc_bank/llc_bank_final.gds"
+synth = "$bank/synth/llc_bank.v"
+def = "$bank/llc_bank_final.def"
+gds = "$bank/llc_bank_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -61,3 +64,18 @@ scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func"]
 reason = "AXI reset pin, asynchronous at the pin, synchronized by two stages on axi_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
+reason = "the byte offset within a 64-byte line; requests address whole lines"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32 bits wide and word-aligned, so the byte offset of an AXI4-Lite address is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register has a field above bit 25 (INJ_TAG is the widest, bits 25 to 0)"

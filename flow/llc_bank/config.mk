@@ -20,12 +20,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BANK_TAG_FAST) $(BA
 # The platform sets its own list after this file; override keeps DFFHQx4 out,
 # since it has no scan twin. The clock inverters are left to clock trees.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* CKINVDC*
-# the buffer macros and the partitions' views carry no layout here
-export GDS_ALLOW_EMPTY = fake.*|llc_.*
+# The buffer macros carry no layout, nor does a partition before its GDS exists.
+export GDS_ALLOW_EMPTY = fake.*$(if $(wildcard $(BANK_QUAD_GDS)),,|llc_quad)$(if $(wildcard $(BANK_TAG_GDS)),,|llc_tag)
 
 # layers: M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-include flow/llc_bank/floorplan.mk flow/llc_bank/place.mk flow/llc_bank/route.mk
+include flow/llc_bank/floorplan.mk flow/llc_bank/place.mk flow/llc_bank/cts.mk flow/llc_bank/route.mk

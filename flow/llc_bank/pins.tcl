@@ -97,6 +97,35 @@ foreach inst [$block getInsts] {
     set channel_high [expr {double([$box yMin]) / $dbu}]
   }
 }
+
+# Straps of the grid, which pdn.tcl draws after the pins: M5 and M6 pairs on a
+# 5.4 um pitch (centres 0.192 um apart), and M7 pairs on tracks 1 and 2 of
+# every 168. A pin on a strap or within a spacing of it shorts or loses its
+# access, so the pins keep that clearance from each.
+set strap_clearance 0.05
+set width [expr {double([$die dx]) / $dbu}]
+set m5_straps {}
+set m6_straps {}
+for {set offset 1.2} {$offset < $width} {set offset [expr {$offset + 5.4}]} {
+  lappend m5_straps $offset [expr {$offset + 0.192}]
+}
+for {set offset 0.513} {$offset < $height} {set offset [expr {$offset + 5.4}]} {
+  lappend m6_straps $offset [expr {$offset + 0.384}]
+}
+set m7_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+set m7_straps {}
+for {set index 1} {$index < [llength $m7_tracks]} {incr index 168} {
+  lappend m7_straps [expr {[lindex $m7_tracks $index] / double($dbu)}]
+  if {$index + 1 < [llength $m7_tracks]} { lappend m7_straps [expr {[lindex $m7_tracks [expr {$index + 1}]] / double($dbu)}] }
+}
+
+proc on_strap {position straps half_width clearance} {
+  foreach strap $straps {
+    if {abs($position - $strap) < $half_width + 0.016 + $clearance} { return 1 }
+  }
+  return 0
+}
+
 set scan [ports scan_en scan_mode]
 for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
   lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -110,11 +139,29 @@ set track_offset 0.016
 set y [expr {($channel_low + $channel_high) / 2 - $pitch * ($half + [llength $scan] / 2)}]
 set y [expr {$track_offset + round(($y - $track_offset) / $pitch) * $pitch}]
 foreach name $west {
+  while {[on_strap $y $m6_straps 0.144 $strap_clearance]} { set y [expr {$y + $pitch}] }
   place_pin -pin_name $name -layer M6 -location [list 0.1 $y] -pin_size {0.2 0.032} -force_to_die_boundary
   set y [expr {$y + $pitch}]
 }
 
+# The north and south pins keep off the M5 and M7 straps through blockages
+# along those edges, which go again once the pins are placed.
+set keepouts {}
+set die_top [$die yMax]
+set edge_depth [expr {2 * $dbu}]
+foreach {layer straps half_width} [list M5 $m5_straps 0.06 M7 $m7_straps 0.016] {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  foreach x $straps {
+    set x1 [expr {round(($x - $half_width - $strap_clearance) * $dbu)}]
+    set x2 [expr {round(($x + $half_width + $strap_clearance) * $dbu)}]
+    lappend keepouts [odb::dbObstruction_create $block $tech_layer $x1 [$die yMin] $x2 [expr {[$die yMin] + $edge_depth}]]
+    lappend keepouts [odb::dbObstruction_create $block $tech_layer $x1 [expr {$die_top - $edge_depth}] $x2 $die_top]
+  }
+}
+
 place_pins -hor_layers {M6} -ver_layers {M5 M7} -min_distance 0.1
+
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 
 # Fixed pins stay where they are when the flow places pins again after global placement.
 foreach port [$block getBTerms] {

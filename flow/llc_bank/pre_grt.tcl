@@ -1,7 +1,12 @@
 # Global routing keeps back a share of each gcell's tracks and rounds the rest
 # down to whole tracks. A gcell holds about nine M6 and M7 tracks, six of them
 # free on M7 beside the chip mesh's, so the platform's 0.25 keeps back three of
-# nine on M6 and two of six on M7 (32 and 33% in the router's table). 0.15
-# keeps back two and one, a quarter rounded down. The placer still sees the
-# platform's figure.
-set_global_routing_layer_adjustment M6-M7 0.15
+# nine on M6 and two of six on M7 (32 and 33% in the router's table).
+#
+# Each quadrant has its 1,222 pins on M2 and M4 within 73 um of its edge, and
+# the 30 um lane beside the north-east one must carry them all to the trunk
+# and over the tag partition. At 0.25 on M2 to M5 and 0.15 on M6 and M7, 3,812
+# nets had 3,728 tracks across that stretch once the repairs had buffered the
+# long buses (run b6), so every signal layer keeps back 0.10 here. The placer
+# still sees the platform's figure.
+set_global_routing_layer_adjustment M2-M7 0.10

@@ -13,26 +13,36 @@ export BANK_TAG_FAST := $(TAG)/views/llc_tag_fast.lib
 export BANK_QUAD_LEF := $(QUAD)/abstract/llc_quad.lef
 export BANK_QUAD_SLOW := $(QUAD)/abstract/llc_quad_slow.lib
 export BANK_QUAD_FAST := $(QUAD)/abstract/llc_quad_fast.lib
+export BANK_QUAD_GDS := $(QUAD)/llc_quad_final.gds
+export BANK_TAG_GDS := $(TAG)/llc_tag_final.gds
 
 BANK_LIBS := $(foreach macro,$(BANK_MACROS),$(KIT)/lib/NLDM/$(macro).lib) $(BANK_TAG_SLOW) $(BANK_QUAD_SLOW)
 BANK_LEFS := $(foreach macro,$(BANK_MACROS),$(KIT)/lef/$(macro).lef) $(BANK_TAG_LEF) $(BANK_QUAD_LEF)
 BANK_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_bank/config.mk \
   WORK_HOME=$(BANK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-report bank-image bank-sources bank-early
+.PHONY: bank-synth bank-floorplan bank-place bank-report bank-image bank-sources bank-early \
+  bank-cts bank-grt bank-route bank-gds bank-clock-report bank-final-report bank-run bank-route-image
 bank-synth: $(BANK)/synth/llc_bank.v
 bank-floorplan: $(BANK)/llc_bank_floorplan.def
 bank-place: $(BANK)/llc_bank_place.def
+bank-cts: $(BANK)/llc_bank_cts.def
+bank-grt: $(BANK)/llc_bank_grt.def
+bank-route: $(BANK)/llc_bank_final.def
+bank-gds: $(BANK)/llc_bank_final.gds
 
 $(BANK)/synth.sum: FORCE
 	$(call stamp,$@,$(BANK_RTL) constraints/llc_bank_func.sdc tools/synth.tcl tools/flow.mk,$(BANK_LIBS) $(BANK_LEFS))
 
-$(BANK)/synth/llc_bank.v: $(BANK)/synth.sum $(BANK_QUAD_LEF) $(BANK_TAG_LEF)
+# The partitions' views enter by content through the stamp, and are never
+# remade from here, since their engineers rewrite them from their own runs.
+$(BANK)/synth/llc_bank.v: $(BANK)/synth.sum
 	$(call synthesize,llc_bank,$(BANK_RTL),constraints/llc_bank_func.sdc,$(BANK_LIBS),$(BANK_LEFS),$(BANK)/synth)
 	@grep -E '^(cells|registers|area|worst slack)' $(BANK)/synth/results.rpt
 
 $(BANK)/floorplan.sum: $(BANK)/synth/llc_bank.v FORCE
-	$(call stamp,$@,$< $(BANK_LEFS) constraints/llc_bank_func.sdc flow/llc_bank/config.mk flow/llc_bank/floorplan.mk \
+	$(call stamp,$@,$< $(BANK_LEFS) $(BANK_TAG_SLOW) $(BANK_TAG_FAST) $(BANK_QUAD_SLOW) $(BANK_QUAD_FAST) \
+	  constraints/llc_bank_func.sdc flow/llc_bank/config.mk flow/llc_bank/floorplan.mk \
 	  flow/llc_bank/floorplan.tcl flow/llc_bank/macros.tcl flow/llc_bank/pins.tcl flow/llc_bank/tapcell.tcl \
 	  flow/llc_bank/pdn.tcl flow/llc_bank/mesh_tracks.tcl flow/common/scan_swap.tcl flow/common/dont_use.tcl,$(NUM_CORES))
 
@@ -47,6 +57,65 @@ $(BANK)/place.sum: $(BANK)/floorplan.sum FORCE
 $(BANK)/llc_bank_place.def: $(BANK)/place.sum $(BANK)/llc_bank_floorplan.def
 	$(BANK_FLOW) do-place do-3_6_place_repair_timing
 	$(call write_def,$(BANK_RESULTS)/3_6_place_repair_timing.odb,$@)
+
+$(BANK)/cts.sum: $(BANK)/place.sum FORCE
+	$(call stamp,$@,$< flow/llc_bank/cts.mk flow/llc_bank/pre_cts.tcl flow/llc_bank/post_cts.tcl \
+	  flow/llc_bank/clock_report.tcl flow/llc_bank/insertion.tcl flow/common/report_summary.tcl,)
+
+$(BANK)/llc_bank_cts.def: $(BANK)/cts.sum $(BANK)/llc_bank_place.def
+	$(BANK_FLOW) do-cts
+	$(call write_def,$(BANK_RESULTS)/4_cts.odb,$@)
+	@cat $(BANK_REPORTS)/cts_summary.rpt
+
+$(BANK)/grt.sum: $(BANK)/cts.sum FORCE
+	$(call stamp,$@,$< flow/llc_bank/route.mk flow/llc_bank/pre_grt.tcl flow/llc_bank/post_grt.tcl,)
+
+$(BANK)/llc_bank_grt.def: $(BANK)/grt.sum $(BANK)/llc_bank_cts.def
+	$(BANK_FLOW) do-5_1_grt
+	$(call write_def,$(BANK_RESULTS)/5_1_grt.odb,$@)
+	@cat $(BANK_REPORTS)/grt_summary.rpt
+
+# routed, filled and extracted; the flow's final DEF is the routed database's
+$(BANK)/llc_bank_final.def: $(BANK)/grt.sum $(BANK)/llc_bank_grt.def
+	$(BANK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	cp $(BANK_RESULTS)/6_final.def $@
+
+$(BANK)/gds.sum: $(BANK)/grt.sum FORCE
+	$(call stamp,$@,$< $(wildcard $(BANK_QUAD_GDS) $(BANK_TAG_GDS)),)
+
+$(BANK)/llc_bank_final.gds: $(BANK)/gds.sum $(BANK)/llc_bank_final.def
+	$(BANK_FLOW) do-gds
+	cp $(BANK_RESULTS)/6_final.gds $@
+
+# Clock arrival at the registers, port registers, macros and partitions, in a
+# session for each corner from the latest database with a tree.
+bank-clock-report:
+	latest=$$(cd $(BANK_RESULTS) && ls -t 6_final.odb 5_1_grt.odb 4_cts.odb 2>/dev/null | head -1); \
+	for corner in slow fast; do \
+	  $(BANK_FLOW) run RUN_SCRIPT=flow/llc_bank/clock_session.tcl RUN_LOG_NAME_STEM=clock_$$corner CORNERS=$$corner \
+	    CLOCK_DB=$${latest%.odb} CLOCK_REPORT=$(BANK_REPORTS)/clock_$$corner.rpt > $(BANK)/clock_$$corner.log 2>&1 || exit 1; \
+	  echo "$$corner corner, $$latest"; cat $(BANK_REPORTS)/clock_$$corner.rpt; \
+	done
+
+# Setup and hold at both corners on the routed parasitics, router markers,
+# unrouted nets and utilization of the final database; fails on a missing part.
+bank-final-report:
+	$(BANK_FLOW) run RUN_SCRIPT=flow/llc_bank/final_report.tcl RUN_LOG_NAME_STEM=bank_final_report \
+	  > $(BANK)/final_report.log 2>&1 || { tail -20 $(BANK)/final_report.log; exit 1; }
+	@cat $(BANK_REPORTS)/final_summary.rpt
+	@for part in 'slow setup' 'slow hold' 'fast setup' 'fast hold' 'router markers' 'unrouted nets' 'utilization'; do \
+	  grep -q "^$$part " $(BANK_REPORTS)/final_summary.rpt || { echo "final report: no $$part"; exit 1; }; \
+	done
+
+# a script of one's own on the bank's databases: make bank-run BANK_SCRIPT=FILE
+bank-run:
+	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_SCRIPT) RUN_LOG_NAME_STEM=$(basename $(notdir $(BANK_SCRIPT)))
+
+bank-route-image: doc/images/llc_bank_route.png
+doc/images/llc_bank_route.png: $(BANK)/llc_bank_final.def flow/common/image.tcl
+	IMAGE_DEF=$< IMAGE_LEFS="$(BANK_LEFS)" IMAGE_PNG=$(BANK)/llc_bank_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -gui flow/common/image.tcl > $(BANK)/route_image.log 2>&1
+	convert $(BANK)/llc_bank_route.png -resize 640x -colors 32 +dither -strip $@
 
 bank-report: $(BANK)/llc_bank_place.def
 	$(BANK_FLOW) run RUN_SCRIPT=flow/common/report_place.tcl

@@ -1,0 +1,2 @@
+set summary_stage grt
+source flow/common/report_summary.tcl
