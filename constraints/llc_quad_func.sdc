@@ -24,25 +24,35 @@ set_max_transition 200 [current_design]
 
 # A path between two partitions gives 25% of the period to each partition and
 # 50% to the top's wire, and a path between a partition and a register of the
-# top gives 25% to the partition, so every registered quadrant port sees the
-# outside take 75% of the period (682 ps), counted from the mean clock arrival.
+# top gives 25% to the partition, so every registered quadrant port first saw
+# the outside take 75% of the period (682 ps), counted from the mean clock
+# arrival. The bus budgets below are the one rebudget from flat timing of the
+# routed bank (run f1): a bus whose outside used less than 682 ps keeps that
+# delay plus 75% of the path's slack. A bus whose outside needs more keeps
+# 682 ps, because every port is registered at the pins and the quadrant has
+# only the register, its buffers and the hold buffers to give (at 745 ps on
+# the write data, run q35 missed hold by 33 ps), so the top closes its share.
 set outside [at_mean_arrival clk]
 set budget [expr {0.75 * $period}]
 
 # command from the tag partition
-set command [get_ports {cmd_rd cmd_wr cmd_merge cmd_set[*] cmd_rd_way[*] cmd_wr_way[*]}]
-set_input_delay {*}$outside -max $budget $command
-set_input_delay {*}$outside -min 0 $command
+foreach {ports delay} {cmd_rd 654 cmd_wr 638 cmd_merge 641 cmd_set[*] 668 cmd_rd_way[*] 673 cmd_wr_way[*] 643} {
+  set_input_delay {*}$outside -max $delay [get_ports $ports]
+  set_input_delay {*}$outside -min 0 [get_ports $ports]
+}
 
 # write bus from the top
-set write [get_ports {wr_data[*] wr_be[*] wr_poison[*] wr_inj wr_inj_word[*] wr_inj_bit0[*] wr_inj_bit1[*] wr_inj_double}]
-set_input_delay {*}$outside -max $budget $write
-set_input_delay {*}$outside -min 0 $write
+foreach {ports delay} {wr_data[*] 682 wr_be[*] 682 wr_poison[*] 682 wr_inj 663 wr_inj_word[*] 663
+    wr_inj_bit0[*] 666 wr_inj_bit1[*] 682 wr_inj_double 662} {
+  set_input_delay {*}$outside -max $delay [get_ports $ports]
+  set_input_delay {*}$outside -min 0 [get_ports $ports]
+}
 
 # read bus to the top
-set read [get_ports {rd_valid rd_code[*] rd_ce[*] rd_ue[*]}]
-set_output_delay {*}$outside -max $budget $read
-set_output_delay {*}$outside -min 0 $read
+foreach {ports delay} {rd_valid 667 rd_code[*] 643 rd_ce[*] 667 rd_ue[*] 671} {
+  set_output_delay {*}$outside -max $delay [get_ports $ports]
+  set_output_delay {*}$outside -min 0 [get_ports $ports]
+}
 
 # reset from the top's reset tree
 set_input_delay {*}$outside -max $budget [get_ports rst_n]

@@ -251,3 +251,60 @@ Open
   tenth of the latency saved.
 - The pending list's rows for this level, the test ``ecc_data`` of the
   bench, the mutants and the record, as above.
+
+Rebudget from flat timing
+-------------------------
+
+Flat timing of the routed bank (run f1, ``runs/flat-timing.rst``) gave each
+quadrant bus its delay outside the quadrant. Buses whose outside used less
+than 682 ps now take that delay plus 75% of the path's slack as their port
+budget (commands 638 to 673 ps, the read bus 643 to 671 ps, the injection
+settings 662 to 666 ps). Run q35 also gave the write data, byte enables and
+poison what the top used there (up to 745 ps). The quadrant then missed hold
+by 33.2 ps at the fast corner on the write data, because the registers at the
+pins had no room left for their hold buffers:
+
+::
+
+   Startpoint: wr_data[371] (input port clocked by clk)
+   Endpoint: bus_data[371]$_DFF_P_
+                            -33.18   slack (VIOLATED)
+
+Those buses and ``wr_inj_bit1`` keep 682 ps (run q36), and the top's share of
+them is a fix at the top.
+
+.. list-table:: Quadrant before and after the rebudget (final summary, ps)
+   :header-rows: 1
+
+   * - Run
+     - Budgets
+     - Setup (slow)
+     - Hold (fast)
+     - Hold TNS
+     - Router violations
+     - Utilization
+   * - q34
+     - 682 ps on every bus
+     - +2.1
+     - +1.0
+     - 0
+     - 0
+     - 55.1%
+   * - q35
+     - rebudget, write bus at up to 745 ps
+     - -8.4
+     - -33.2
+     - -11,400
+     - 0
+     - 55.0%
+   * - q36
+     - rebudget, write bus at 682 ps
+     - +2.9
+     - -3.6
+     - -8.4
+     - 0
+     - 55.1%
+
+Run q36 misses hold by 3.6 ps on four ``wr_be`` inputs into their
+``bus_keep`` registers, which an ECO on the routed database is to take. The
+whole sign-off runs s1 and s2 read q33 and q34, before the rebudget.
