@@ -257,8 +257,13 @@ package llc_bank_env_pkg;
 
     // uncorrectable entry scrubbed
     function void retire(int set, int way);
-      valid[set][way] = 0;
+      lose(set, way);
       retired[set][way] = 1;
+    endfunction
+
+    // uncorrectable entry scrubbed with the retire table full
+    function void lose(int set, int way);
+      valid[set][way] = 0;
       if (near_valid[set] && near_home[set] == way) near_valid[set] = 0;
     endfunction
   endclass

@@ -291,7 +291,7 @@ module llc_bank_tb;
   string test_name;
   int seed;
   llc_random rng;
-  longint watchdog_cycles = 60000;
+  longint watchdog_cycles = 80000;
   bit finishing = 0;
 
   task automatic finish_run(string reason);
@@ -665,6 +665,14 @@ module llc_bank_tb;
     axi_rst_n = 1;
     wait_sweep();
   endtask
+
+  // data flips of one injection
+  typedef struct {
+    int word;
+    bit double_bit;
+    int bit0;
+    int bit1;
+  } flip_t;
 
   // register fields
   function automatic bit [31:0] inj_data(bit target, bit double_bit, int word, int bit0, int bit1);
@@ -1130,6 +1138,47 @@ module llc_bank_tb;
     if (replays_after != replays) fail("a read right behind a copy of its line was squashed");
     pair(line_of(1, 38, 2), OP_READ, '0, 11, OP_WRITE, partial_be(), -12);
     quiet_read(line_of(1, 38, 2));
+
+    // every index of every word of the near way, as a single flip and as either flip of a double
+    for (int set = 56; set < 72; set++) begin
+      quiet_read(line_of(1, set, 0));
+      quiet_read(line_of(1, set, 0));
+      if (!shadow.has_near(line_of(1, set, 0))) fail($sformatf("near: line %h has no near copy", line_of(1, set, 0)));
+    end
+    near_flip_sweep();
+
+    // a double flip with equal indices leaves the word unchanged
+    begin
+      flip_t same[$];
+      flip_t f;
+      f.word = 4;
+      f.double_bit = 1;
+      f.bit0 = 29;
+      f.bit1 = 29;
+      same.push_back(f);
+      flip_batch(4, same);
+    end
+  endtask
+
+  task automatic near_flip_sweep();
+    flip_t plan[$];
+    flip_t f;
+    for (int word = 0; word < 8; word++)
+      for (int index = 0; index < 72; index++) begin
+        f.word = word;
+        f.bit0 = index;
+        f.double_bit = 0;
+        f.bit1 = 0;
+        plan.push_back(f);
+        f.double_bit = 1;
+        f.bit1 = (7 * index + 1) % 72;
+        plan.push_back(f);
+      end
+    while (plan.size() > 0) begin
+      flip_t batch[$];
+      while (batch.size() < 16 && plan.size() > 0) batch.push_back(plan.pop_front());
+      flip_batch(4, batch);
+    end
   endtask
 
   // resident line without a near copy
@@ -1268,6 +1317,71 @@ module llc_bank_tb;
     quiet_read(line_of(1, 100, 0));
     quiet_read(line_of(1, 101, 0));
     check_events("state word");
+
+    retire_table_full();
+    for (int k = 0; k < 16; k++) woken_replay_misses(k);
+  endtask
+
+  // Ways 1 to 8 of set 19 fill the retire table, so way 9 is invalidated without being retired and takes a
+  // line again, while the eight retired ways stay out of use. After a core reset, which empties the table,
+  // ways 9 to 15 and 0 fill it, so that every way has been retired once.
+  task automatic retire_table_full();
+    int first[9] = '{1, 2, 3, 4, 5, 6, 7, 8, 9};
+    int second[9] = '{9, 10, 11, 12, 13, 14, 15, 0, 1};
+    retire_ways(19, first, 0);
+    core_reset(20);
+    wait_sweep();
+    retire_ways(19, second, 3);
+  endtask
+
+  // the first eight ways are retired and the ninth only invalidated, each found by a read of the probe line
+  task automatic retire_ways(int set, int ways[9], int probe);
+    set_ctrl(1, 0);
+    for (int i = 0; i < 16; i++) quiet_read(line_of(1, set, i));
+    latency_checks = 0;
+    foreach (ways[i]) begin
+      reg_write(REG_INJ_TAG, inj_tag(1, 1, set, ways[i], (5 * ways[i]) % 46, (5 * ways[i] + 17) % 46));
+      if (i < 8) shadow.retire(set, ways[i]);
+      else shadow.lose(set, ways[i]);
+      quiet_read(line_of(1, set, probe));
+    end
+    reg_write(REG_INJ_TAG, 0);
+    latency_checks = 1;
+    reg_expect(REG_TAG_UE, 9, '1, "TAG_UE after nine double-bit entries");
+    for (int i = 0; i < 16; i++) quiet_read(line_of(1, set, i));
+    for (int i = 15; i >= 0; i--) quiet_read(line_of(1, set, i));
+  endtask
+
+  // With the retire table full, a double-bit entry in way 0 of a new set is only invalidated, so the install
+  // of a miss goes there and its woken replay loses the line and misses again, until the flips are removed.
+  // Misses to other sets hold queue entries 0 to k-1, so that the request takes entry k.
+  task automatic woken_replay_misses(int k);
+    bit [45:0] line = line_of(1, 210 + k, 0);
+    bit [45:0] held[$];
+    int ids[$];
+    int id;
+    int n = 0;
+    int sent = u_mem.mrd_log.size();
+    for (int i = 0; i < k; i++) begin
+      held.push_back(line_of(6, 230 + i, k));
+      u_mem.hold_line[held[i]] = 1;
+      ids.push_back(u_mesh.send(address_of(held[i]), OP_READ, '0, '0));
+    end
+    while (u_mem.mrd_log.size() < sent + k) @(negedge clk);
+    reg_write(REG_INJ_TAG, inj_tag(1, 1, 210 + k, 0, (3 * k) % 46, (3 * k + 11) % 46));
+    u_mem.reread_allowed = 1;
+    id = u_mesh.send(address_of(line), OP_READ, '0, '0);
+    idle(150);
+    reg_write(REG_INJ_TAG, 0);
+    while (!u_mesh.finished(id) && n < 1000) begin
+      @(negedge clk);
+      n++;
+    end
+    if (!u_mesh.finished(id)) fail($sformatf("a request to line %h in queue entry %0d was not answered", line, k));
+    foreach (held[i]) u_mem.hold_line.delete(held[i]);
+    wait_all(ids);
+    u_mem.reread_allowed = 0;
+    idle(12);
   endtask
 
   // data errors and poison
@@ -1405,25 +1519,26 @@ module llc_bank_tb;
     quiet_read(n[2]);
     reg_expect(REG_NEAR_UE, ue + 1, '1, "NEAR_UE after reading the copy of a poisoned line");
 
-    // a single flip in every word of every quadrant
+    // every index of every word, single and double, in each quadrant
     set_ctrl(1, 0);
-    for (int i = 0; i < 16; i++) begin
-      quiet_read(line_of(1, 67, i));
-      if (shadow.find(line_of(1, 67, i)) != i) fail($sformatf("ecc_data: line %h is not in way %0d", line_of(1, 67, i), i));
-    end
-    reg_read(REG_DATA_CE, ce);
-    reg_read(REG_DATA_UE, ue);
-    for (int q = 0; q < 4; q++)
-      for (int word = 0; word < 8; word++) begin
-        bit [45:0] line = line_of(1, 67, 4 * q + word % 4);
-        int position = (9 * (8 * q + word) + 5) % 72;
-        reg_write(REG_INJ_DATA, inj_data(0, 0, word, position, 0));
-        quiet_write(line);
-        reference.inject_single(line, word, position);
-        quiet_read(line);
+    for (int set = 70; set < 74; set++)
+      for (int i = 0; i < 16; i++) begin
+        quiet_read(line_of(1, set, i));
+        if (shadow.find(line_of(1, set, i)) != i) fail($sformatf("ecc_data: line %h is not in way %0d", line_of(1, set, i), i));
       end
-    reg_expect(REG_DATA_CE, ce + 32, '1, "DATA_CE after a single flip in every word of every quadrant");
-    reg_expect(REG_DATA_UE, ue, '1, "DATA_UE after a single flip in every word of every quadrant");
+    flip_sweep();
+
+    // a double flip with equal indices leaves the word unchanged
+    for (int q = 0; q < 4; q++) begin
+      flip_t same[$];
+      flip_t f;
+      f.word = 2 * q + 1;
+      f.double_bit = 1;
+      f.bit0 = (23 * q + 6) % 72;
+      f.bit1 = f.bit0;
+      same.push_back(f);
+      flip_batch(q, same);
+    end
 
     // fill poison through each fill buffer entry that waiting misses can reach
     reg_read(REG_DATA_UE, ue);
@@ -1443,6 +1558,75 @@ module llc_bank_tb;
     reg_expect(REG_NEAR_CE, 0, '1, "NEAR_CE after LOG_CLEAR");
     reg_expect(REG_NEAR_UE, 0, '1, "NEAR_UE after LOG_CLEAR");
     reg_expect(REG_NEAR_FIRST, 0, 32'h1, "NEAR_FIRST after LOG_CLEAR");
+  endtask
+
+  // Every index of every word is flipped alone, as the first flip of a double and as the second one.
+  // The second index 7 * index + 1 gives 62 of the 126 syndromes of a double, against 24 to 55 for a
+  // fixed offset, so more of the correction compares meet a syndrome one bit away from their column.
+  // The quadrant turns with the index, so that each quadrant takes every index of every word as one of
+  // the three kinds. The injected lines are read back in batches of sixteen.
+  task automatic flip_sweep();
+    flip_t plan[4][$];
+    flip_t f;
+    for (int word = 0; word < 8; word++)
+      for (int index = 0; index < 72; index++) begin
+        f.word = word;
+        f.bit0 = index;
+        f.double_bit = 0;
+        f.bit1 = 0;
+        plan[(index + word) % 4].push_back(f);
+        f.double_bit = 1;
+        f.bit1 = (7 * index + 1) % 72;
+        plan[(index + word + 2) % 4].push_back(f);
+      end
+    for (int q = 0; q < 4; q++)
+      while (plan[q].size() > 0) begin
+        flip_t batch[$];
+        while (batch.size() < 16 && plan[q].size() > 0) batch.push_back(plan[q].pop_front());
+        flip_batch(q, batch);
+      end
+  endtask
+
+  // Quadrant q takes a batch in lines of its home ways in sets 70 to 73. Index 4 stands for the near way,
+  // which takes it in the near copies of line 0 of sets 56 to 71.
+  task automatic flip_batch(int q, flip_t batch[$]);
+    bit near = q == 4;
+    bit [45:0] lines[$];
+    bit [1:0] ops[$];
+    bit [63:0] bes[$];
+    bit [31:0] first = 0;
+    string where = near ? "the near way" : $sformatf("quadrant %0d", q);
+    int singles = 0;
+    int doubles = 0;
+    int id;
+    int cycles;
+
+    reg_write(REG_LOG_CLEAR, near ? 4 : 2);
+    foreach (batch[i]) begin
+      int set = near ? 56 + i : 70 + i / 4;
+      int way = 4 * q + i % 4;
+      bit [45:0] line = near ? line_of(1, set, 0) : line_of(1, set, way);
+      bit effect = !batch[i].double_bit || batch[i].bit0 != batch[i].bit1;
+      reg_write(REG_INJ_DATA, inj_data(near, batch[i].double_bit, batch[i].word, batch[i].bit0, batch[i].bit1));
+      reference.set_near(line, shadow.has_near(line));
+      void'(shadow.access(line, OP_WRITE));
+      id = u_mesh.send(address_of(line), OP_WRITE, rng.line(), '1);
+      u_mesh.expect_latency(id, 11);
+      u_mesh.wait_response(id, cycles);
+      if (batch[i].double_bit && effect) reference.inject_double(line, batch[i].word, batch[i].bit0, batch[i].bit1);
+      else if (effect) reference.inject_single(line, batch[i].word, batch[i].bit0);
+      if (effect && first == 0)
+        first = near ? near_first(set, batch[i].word, batch[i].double_bit) : data_first(set, way, batch[i].word, batch[i].double_bit);
+      singles += int'(effect && !batch[i].double_bit);
+      doubles += int'(effect && batch[i].double_bit);
+      lines.push_back(line);
+      ops.push_back(OP_READ);
+      bes.push_back('0);
+    end
+    burst(lines, ops, bes, 11);
+    reg_expect(near ? REG_NEAR_CE : REG_DATA_CE, singles, '1, $sformatf("corrected count after %0d single flips in %s", singles, where));
+    reg_expect(near ? REG_NEAR_UE : REG_DATA_UE, doubles, '1, $sformatf("uncorrectable count after %0d double flips in %s", doubles, where));
+    reg_expect(near ? REG_NEAR_FIRST : REG_DATA_FIRST, first, near ? 32'h1E1FF : 32'h1FFFF, $sformatf("first error after flips in %s", where));
   endtask
 
   // A full-line write stores a single-bit error in its line, then a second one is queued behind misses that
@@ -1526,6 +1710,11 @@ module llc_bank_tb;
     reg_expect(REG_TAG_CE, 16, '1, "TAG_CE after single reads of the set, each behind an install");
     reg_expect(REG_TAG_HARD, 0, '1, "TAG_HARD after single reads of the set, each behind an install");
 
+    // the held row is released by the replay from every queue entry, so the next lookup meets the stuck bit again
+    for (int k = 0; k < 16; k++) stuck_read_from_entry(t[k % 6], k);
+    reg_expect(REG_TAG_CE, 48, '1, "TAG_CE after reads of the set from every queue entry, each followed by a single read");
+    reg_expect(REG_TAG_HARD, 0, '1, "TAG_HARD after reads of the set from every queue entry");
+
     // burst to the set and others
     ids.delete();
     for (int i = 0; i < 40; i++) begin
@@ -1552,6 +1741,18 @@ module llc_bank_tb;
     reg_expect(REG_TAG_CE, count, '1, "TAG_CE with flips outside the code");
     reg_expect(REG_TAG_UE, 0, '1, "TAG_UE with flips outside the code");
     reg_write(REG_INJ_TAG, 0);
+
+    // a stuck bit in each way, counted and logged with its way
+    latency_checks = 0;
+    for (int way = 0; way < 16; way++) begin
+      reg_write(REG_LOG_CLEAR, 1);
+      reg_write(REG_INJ_TAG, inj_tag(1, 0, 90, way, (7 * way + 3) % 46, 0));
+      quiet_read(t[way % 7]);
+      reg_write(REG_INJ_TAG, 0);
+      reg_expect(REG_TAG_CE, 1, '1, $sformatf("TAG_CE after a read of the set with a stuck bit in way %0d", way));
+      reg_expect(REG_TAG_FIRST, tag_first(90, way, 0), 32'h3FFF, $sformatf("TAG_FIRST for a stuck bit in way %0d", way));
+    end
+    latency_checks = 1;
 
     // R9: uncorrectable entry of the near line, the last line read from memory, which is read again
     set_ctrl(1, 1);
@@ -1601,21 +1802,50 @@ module llc_bank_tb;
     set_ctrl(1, 0);
     for (int lead = -2; lead < 4; lead++) install_behind_scrub(98 + lead, lead);
 
-    // each code bit as the second flip of a double-bit entry, on its own (set, way)
-    for (int set = 102; set < 106; set++) quiet_read(line_of(1, set, 0));
-    reg_read(REG_TAG_CE, count);
-    reg_read(REG_TAG_UE, ue);
-    reg_read(REG_TAG_HARD, hard);
+    // Each code bit is the second flip of a double-bit entry, on its own (set, way). The retire table is
+    // full, so the entry is invalidated and its line lost, and every other line of the set must still hit.
+    for (int set = 102; set < 105; set++)
+      for (int i = 0; i < 16; i++) quiet_read(line_of(1, set, i));
+    quiet_read(line_of(1, 105, 0));
     latency_checks = 0;
     for (int position = 0; position < 46; position++) begin
-      reg_write(REG_INJ_TAG, inj_tag(1, 1, 102 + position / 15, 1 + position % 15, (position + 17) % 46, position));
-      quiet_read(line_of(1, 102 + position / 15, 0));
+      int set = 102 + position / 15;
+      int way = 1 + position % 15;
+      reg_write(REG_LOG_CLEAR, 1);
+      reg_write(REG_INJ_TAG, inj_tag(1, 1, set, way, (position + 17) % 46, position));
+      shadow.lose(set, way);
+      quiet_read(line_of(1, set, 0));
       reg_write(REG_INJ_TAG, 0);
+      reg_expect(REG_TAG_UE, 1, '1, $sformatf("TAG_UE after a double-bit entry in way %0d of set %0d", way, set));
+      reg_expect(REG_TAG_FIRST, tag_first(set, way, 1), 32'h3FFF, $sformatf("TAG_FIRST after a double-bit entry in way %0d", way));
+      resident_hits(set);
     end
     latency_checks = 1;
-    reg_expect(REG_TAG_CE, count, '1, "TAG_CE after double-bit entries on every code bit");
-    reg_expect(REG_TAG_UE, ue + 46, '1, "TAG_UE after double-bit entries on every code bit");
-    reg_expect(REG_TAG_HARD, hard, '1, "TAG_HARD after double-bit entries on every code bit");
+    reg_expect(REG_TAG_CE, 0, '1, "TAG_CE after double-bit entries on every code bit");
+    reg_expect(REG_TAG_HARD, 0, '1, "TAG_HARD after double-bit entries on every code bit");
+
+    // The retire table filled up before these entries, so each was invalidated and none retired. Way 1 of
+    // set 105, the last one, must take a line again, and all sixteen lines of the set must then hit.
+    for (int i = 1; i < 16; i++) quiet_read(line_of(1, 105, i));
+    for (int i = 0; i < 16; i++) quiet_read(line_of(1, 105, i));
+  endtask
+
+  // every line that the placement model holds in the set, read back to back, must hit
+  task automatic resident_hits(int set);
+    bit [45:0] lines[$];
+    bit [1:0] ops[$];
+    bit [63:0] bes[$];
+    int reads[$];
+    for (int way = 0; way < 16; way++)
+      if (shadow.valid[set][way] && !shadow.retired[set][way]) begin
+        lines.push_back(shadow.line_at(set, way));
+        ops.push_back(OP_READ);
+        bes.push_back('0);
+        reads.push_back(u_mem.mrd_count(shadow.line_at(set, way)));
+      end
+    burst(lines, ops, bes, 0);
+    foreach (lines[i])
+      if (u_mem.mrd_count(lines[i]) != reads[i]) fail($sformatf("line %h of set %0d was read from memory again", lines[i], set));
   endtask
 
   // A read of the set with a stuck bit, with the fill of a miss to another set released around it
@@ -1638,6 +1868,33 @@ module llc_bank_tb;
     end
     wait_all(ids);
     idle(12);
+  endtask
+
+  // Misses to other sets wait for their fills in queue entries 0 to k-1, so that a read of the set with the
+  // stuck bit takes entry k. A single read of the set follows once the misses are done.
+  task automatic stuck_read_from_entry(bit [45:0] probe, int k);
+    int ids[$];
+    int n = 0;
+    u_mem.hold_fills = 1;
+    for (int i = 0; i < k; i++) begin
+      bit [45:0] line = line_of(6, 160 + i, k);
+      void'(shadow.access(line, OP_READ));
+      ids.push_back(u_mesh.send(address_of(line), OP_READ, '0, '0));
+    end
+    while (u_mesh.queue.size() > 0 || u_mesh.presenting) @(negedge clk);
+    idle(4);
+    void'(shadow.access(probe, OP_READ));
+    ids.push_back(u_mesh.send(address_of(probe), OP_READ, '0, '0));
+    while (!u_mesh.finished(ids[k]) && n < 200) begin
+      @(negedge clk);
+      n++;
+    end
+    u_mem.hold_fills = 0;
+    wait_all(ids);
+    idle(12);
+    latency_checks = 0;
+    quiet_read(probe);
+    latency_checks = 1;
   endtask
 
   // The replay after a scrub compares against the held row, which must follow an install that commits
@@ -1682,12 +1939,60 @@ module llc_bank_tb;
     idle(20);
   endtask
 
+  // Every set is filled with sixteen lines of scattered tags, and the line of way k = set % 16 is written
+  // on its miss. Hits on ways k^1, k^2, k^4 and k^8 make way k the victim, so a dirty row that takes another
+  // set's bits loses the bit of its own written line. A second miss evicts a clean line. Exactly the
+  // written lines must come back as writebacks.
+  task automatic dirty_rows();
+    bit [45:0] expected[$];
+    int ids[$];
+    int wb_before = u_mem.wb_log.size();
+    set_ctrl(1, 0);
+    for (int step = 0; step < 22; step++) begin
+      ids.delete();
+      for (int set = 0; set < 256; set++) begin
+        int k = set % 16;
+        bit [45:0] line;
+        bit write = step == k;
+        llc_outcome outcome;
+        if (step < 16) line = scattered(set, step);
+        else if (step < 20) line = scattered(set, k ^ (1 << (step - 16)));
+        else line = scattered(set, step - 4);
+        if (step == 20 && shadow.victim(set) != k) fail($sformatf("dirty rows: way %0d of set %0d is not the victim", k, set));
+        outcome = shadow.access(line, write ? OP_WRITE : OP_READ);
+        if (outcome.writeback) expected.push_back(outcome.writeback_line);
+        ids.push_back(u_mesh.send(address_of(line), write ? OP_WRITE : OP_READ, rng.line(), write ? '1 : '0));
+      end
+      wait_all(ids);
+    end
+    idle(40);
+    if (expected.size() != 256) fail($sformatf("dirty rows: the placement model expects %0d writebacks", expected.size()));
+    foreach (expected[i])
+      if (u_mem.wb_count(expected[i]) != 1) fail($sformatf("dirty rows: line %h was written back %0d times", expected[i],
+                                                           u_mem.wb_count(expected[i])));
+    if (u_mem.wb_log.size() - wb_before != expected.size())
+      fail($sformatf("dirty rows: %0d writebacks, expected %0d", u_mem.wb_log.size() - wb_before, expected.size()));
+    reg_expect(REG_TAG_CE, 0, '1, "TAG_CE after traffic without tag flips");
+    reg_expect(REG_TAG_UE, 0, '1, "TAG_UE after traffic without tag flips");
+    reg_expect(REG_TAG_HARD, 0, '1, "TAG_HARD after traffic without tag flips");
+  endtask
+
+  // lines of one set whose tags set and clear every tag bit across the bank
+  function automatic bit [45:0] scattered(int set, int index);
+    return {38'((64'(index + 1) * 64'h2B_5A3C_9E1F) ^ (64'(set) * 64'h1_0003)), 8'(set)};
+  endfunction
+
   // core reset
   task automatic test_reset_core();
     int id;
     int cycles;
     int n;
     bit [31:0] v;
+
+    // dirty bits of every set, then a core reset that drops them
+    dirty_rows();
+    core_reset(20);
+    wait_sweep();
 
     set_ctrl(1, 1);
     set_thresh(3);
@@ -2033,6 +2338,18 @@ module llc_bank_tb;
       check_status("override released");
     end
     check_events("reuse");
+
+    // MRU decode on every way, with copy-on-touch forced off
+    set_ctrl(1, 0);
+    for (int i = 0; i < 16; i++) quiet_read(line_of(1, 121, i));
+    check_status("sixteen misses");
+    for (int k = 0; k < 16; k++) begin
+      bit [45:0] line = line_of(1, 121, (5 * k + 3) % 16);
+      quiet_read(line);
+      check_status("hit on a way other than the MRU one");
+      quiet_read(line);
+      check_status("hit on the MRU way");
+    end
   endtask
 
   // random
