@@ -122,9 +122,10 @@ module llc_quad_slice
   // injected flips
   assign inject = bus_inj & (bus_inj_word == 3'(WORD));
 
+  // a double flip with equal indices cancels, leaving the word unchanged
   always_comb begin
     for (int bit_index = 0; bit_index < 72; bit_index++) begin
-      flip[bit_index] = inject & ((bus_inj_bit0 == 7'(bit_index)) | (bus_inj_double & (bus_inj_bit1 == 7'(bit_index))));
+      flip[bit_index] = inject & ((bus_inj_bit0 == 7'(bit_index)) ^ (bus_inj_double & (bus_inj_bit1 == 7'(bit_index))));
     end
   end
 

@@ -225,9 +225,10 @@ module llc_near
     end
   end
 
+  // a double flip with equal indices cancels, leaving the word unchanged
   for (genvar word = 0; word < 8; word++) begin : g_flip
     for (genvar bit_index = 0; bit_index < 72; bit_index++) begin : g_bit
-      assign flip[word][bit_index] = inj_q & inj_word_q == 3'(word) & (inj_bit0_q == 7'(bit_index) | inj_double_q & inj_bit1_q == 7'(bit_index));
+      assign flip[word][bit_index] = inj_q & inj_word_q == 3'(word) & ((inj_bit0_q == 7'(bit_index)) ^ (inj_double_q & inj_bit1_q == 7'(bit_index)));
     end
   end
 
