@@ -19,39 +19,52 @@ set_load 5 [all_outputs]
 
 # A path between two partitions gives 25% of the period to each partition and
 # 50% to the top's wire, and a path between a partition and a register of the
-# top gives 25% to the partition, so every registered tag port sees the
+# top gives 25% to the partition, so every registered tag port first saw the
 # outside take 75% of the period (682 ps), counted from the mean clock arrival.
+# The bus budgets below are the one rebudget from flat timing of the routed
+# bank (run f1): a bus whose outside used less than 682 ps keeps that delay
+# plus 75% of the path's slack. A bus whose outside needs more keeps 682 ps,
+# because every port is registered at the pins and the partition has only
+# the register and its buffers to give, so the top closes its share.
 set outside [at_mean_arrival clk]
 set budget [expr {0.75 * $period}]
 
 # request path from the top's input register
-set request [get_ports {rq_valid rq_addr[*] rq_op[*] rq_id[*] rq_data[*] rq_be[*]}]
-set_input_delay {*}$outside -max $budget $request
-set_input_delay {*}$outside -min 0 $request
+foreach {ports delay} {rq_valid 669 rq_addr[*] 655 rq_op[*] 646 rq_id[*] 627 rq_data[*] 628 rq_be[*] 652} {
+  set_input_delay {*}$outside -max $delay [get_ports $ports]
+  set_input_delay {*}$outside -min 0 [get_ports $ports]
+}
 set_output_delay {*}$outside -max $budget [get_ports rq_ready]
 set_output_delay {*}$outside -min 0 [get_ports rq_ready]
 
 # install path from the fill and writeback buffers, copy-on-touch from the reuse counter
-set install [get_ports {inst_valid inst_addr[*] inst_fid[*] wb_avail cot_on}]
-set_input_delay {*}$outside -max $budget $install
-set_input_delay {*}$outside -min 0 $install
+foreach {ports delay} {inst_valid 616 inst_addr[*] 617 inst_fid[*] 593 wb_avail 594 cot_on 649} {
+  set_input_delay {*}$outside -max $delay [get_ports $ports]
+  set_input_delay {*}$outside -min 0 [get_ports $ports]
+}
 set_output_delay {*}$outside -max $budget [get_ports inst_ready]
 set_output_delay {*}$outside -min 0 [get_ports inst_ready]
 
 # queue data to the write bus
-set queue [get_ports {qd_data[*] qd_be[*]}]
-set_output_delay {*}$outside -max $budget $queue
-set_output_delay {*}$outside -min 0 $queue
+foreach {ports delay} {qd_data[*] 682 qd_be[*] 657} {
+  set_output_delay {*}$outside -max $delay [get_ports $ports]
+  set_output_delay {*}$outside -min 0 [get_ports $ports]
+}
 
 # command to the quadrants and the top
-set command [get_ports {c_* q_* sweep_busy}]
-set_output_delay {*}$outside -max $budget $command
-set_output_delay {*}$outside -min 0 $command
+foreach {ports delay} {c_valid 682 c_set[*] 682 q_rd[*] 682 q_rd_way[*] 682 q_wr[*] 638 q_wr_way[*] 672 q_merge 682
+    c_near_rd 658 c_near_wr 682 c_near_src 653 c_near_merge 653 c_wsrc[*] 644 c_rsp 635 c_rsp_id[*] 675
+    c_rsp_src[*] 654 c_wb 654 c_wb_src 682 c_wb_addr[*] 648 c_fill 659 c_fill_drop 622 c_fill_id[*] 611 c_miss 633
+    c_miss_addr[*] 649 c_count 677 c_count_near 681 c_ev[*] 656 c_tag_err[*] 662 c_err_way[*] 627 sweep_busy 682} {
+  set_output_delay {*}$outside -max $delay [get_ports $ports]
+  set_output_delay {*}$outside -min 0 [get_ports $ports]
+}
 
 # error injection registers of the top
-set injection [get_ports {tinj_*}]
-set_input_delay {*}$outside -max $budget $injection
-set_input_delay {*}$outside -min 0 $injection
+foreach {ports delay} {tinj_en 649 tinj_set[*] 645 tinj_way[*] 657 tinj_bit0[*] 649 tinj_bit1[*] 660 tinj_double 631} {
+  set_input_delay {*}$outside -max $delay [get_ports $ports]
+  set_input_delay {*}$outside -min 0 [get_ports $ports]
+}
 
 # reset from the top's reset tree
 set_input_delay {*}$outside -max $budget [get_ports rst_n]

@@ -247,3 +247,213 @@ of the metal layers (the flow's fill step places filler cells only), and the
 LEF in the bank's own floorplan, beyond the trial above. A second run of the
 whole flow with the scripts in their final form gave a final DEF identical to
 t7's.
+
+ECO on the routed layout
+------------------------
+
+Since t7 the tag registers the ``tinj_*`` inputs at the pins and decodes
+them a cycle later. Run t8 (``make NUM_CORES=4 tag-route tag-gds
+tag-final-report tag-abstract``) took the new netlist through the whole
+flow. The injection paths no longer bind, but hold at the fast corner was
+short on other port paths, by 4.1 ps from ``inst_valid`` into
+``u_issue.slot_scrubbed`` and ``slot_issued`` and by up to 2.3 ps where one
+``rq_data`` bit fans out to the sixteen queue entries. The router left two
+spacing violations on M4 at the write address pin ``waddr_in[4]`` of the
+state register file, around (59.14, 130.63) um:
+
+::
+
+   slow setup wns 2.1 ps tns 0.0 ps
+   fast hold wns -4.1 ps tns -11.5 ps
+   router violations 2
+     2 at ( 59.14 130.61 ) - ( 59.19 130.66 ): pins or wires hemmed in by obstructions or supply wires
+
+Both are now mended by an ECO stage on the routed database
+(``flow/llc_tag/eco.tcl``, ``make tag-eco``). It reads the routed and filled
+database (``5_route.odb``), and the flow's last stage then writes the final
+database, DEF and netlist from its result, so that the final DEF, the GDS and
+the views all come from the ECO. The stage extracts the wires and reads them
+for each corner, and reads the function SDC again with the tree built, so
+that the port delays count from the register nearest the mean arrival on
+extracted wires. On those wires t8 had 5.4 ps of setup in hand, and hold
+missed by 1.3 ps at the slow corner and by 5.3 ps at the fast one (TNS
+-18.9 ps).
+
+The flow's own hold repair was tried first on the routed database (e1). For
+the 96 register inputs under the 5 ps hold margin it added 1,623 buffers and
+resized 278 cells, and left the worst miss at -5.3 ps, so it was not kept.
+The shared stages of the missing paths have only 17 to 26 ps of setup in
+hand at the slow corner, and a buffer there costs about three times at the
+slow corner what it gives at the fast one, while each register input itself
+keeps 26 to 66 ps. The stage therefore gives each register input under the
+margin at either corner a buffer of its own beside the register: a BUFx2 in
+RVT, or in LVT or SLVT where the slower one would leave the input under a
+floor of setup slack, and another while the input stays under the margin.
+A floor of 10 ps (e3) left five inputs under the margin, the lowest
+``install_addr[45]`` at +1.4 ps. A floor of 5 ps (e4) is kept, with 94
+buffers. Two inputs stay under the margin there, ``install_addr[43]``
+(+2.8 ps) and ``tinj_way_pin[2]`` (+3.5 ps), since an SLVT buffer would take
+either below the floor.
+
+The new cells are legalized with every other cell locked (at most 1.1 um of
+displacement), and the wires of the nets whose pins changed are taken off
+before the incremental global and detailed route. The router had reached
+``waddr_in[4]`` with an M5 wire straight above the pin, which stands at the
+file's west edge, and the M4 end of the via then lay inside the file, within
+spacing of its VDD stripe and of its M4 blockage. While the ECO routes, M5
+is blocked over every macro pin of a net at a violation of the last route,
+0.072 um wider and 0.192 um taller than the pin, so that the wire comes in
+on M4 from outside. The blockage is removed again before the database is
+written. The detailed route went from 10 violations to none in three
+iterations and 3.3 s:
+
+::
+
+   slow setup wns 4.4 ps tns 0.0 ps
+   slow hold wns 5.6 ps tns 0.0 ps
+   fast setup wns 82.5 ps tns 0.0 ps
+   fast hold wns 2.8 ps tns 0.0 ps
+   router violations 0
+   unrouted nets 0
+   hold buffers 11040, 873.4 um2
+   utilization      63.8%
+
+.. list-table:: ECO runs
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS (slow)
+     - Hold WNS (slow)
+     - Hold WNS (fast)
+     - Hold TNS (fast)
+     - Router DRC
+     - Unrouted
+     - Cells
+     - Utilization
+   * - t8
+     - ``tinj_*`` registered at the pins
+     - +2.1
+     - 0.0
+     - -4.1
+     - -11.5
+     - 2
+     - 0
+     - 64,106
+     - 63.8%
+   * - e1
+     - flow's hold repair on the routed database
+     - +0.7
+     - +6.8
+     - -5.3
+     - -8.5
+     - 2
+     - not reported
+     - 65,729
+     - not reported
+   * - e3
+     - a buffer at each short register input, setup floor 10 ps
+     - +5.4
+     - +5.6
+     - +1.4
+     - 0
+     - 0
+     - 0
+     - 64,198
+     - 63.8%
+   * - e4
+     - setup floor 5 ps
+     - +4.4
+     - +5.6
+     - +2.8
+     - 0
+     - 0
+     - 0
+     - 64,200
+     - 63.8%
+
+The e1 slacks are the repair's own, before the new nets were routed, and its
+router violations are those of the detailed route that followed. Its cell
+count is that of t8 with the added buffers. The other rows are from
+``make tag-final-report``. The ECO stage with the flow's last stage and the
+final report took 56 s on four threads and at most 1.6 GB. A second run of
+the stage on the same routed database gave an identical DEF and SDC. The
+GDS, the views and ``doc/images/llc_tag_route.png`` are from e4.
+
+Run s4 judged the e4 layout whole, in both modes and at all three corners,
+after a check of slack and electrical rules alone (c4) had given the same
+slacks. Setup is met by 5.0 ps at the slow corner, and hold by 2.6 ps at the
+fast corner, 4.0 ps at the typical one and 5.5 ps at the slow one, in both
+modes. Shift setup keeps 2.28 ns. The layout checks passed on their own
+terms: no router violation, no DRC marker in the 68 windows that the deck ran
+on (27,398 markers of rules that stock blocks break too are not judged), and
+a static drop of 0.71% at 58.0 mW. The skew is 25 ps, the port registers lie
+within 15 ps of the mean arrival and the clock slew is 31 ps:
+
+::
+
+   figures: ... power_mw=57.968 period_ns=0.909 setup_slack_ns=0.004979 hold_slack_ns=0.002599 ...
+   FAIL  slack        36 of 37 items passed, 1291 s
+           fail pending/*: nothing fails under the pending row llc_tag:slack: remove the row
+
+As in s1, most checks are marked as failing only because their rows in the
+pending list now fail nothing. The bench fails the tests ``near`` and
+``ecc_data`` on the RTL, through the bank's testbench, with a corrected count
+of 1 where no flip was injected, so coverage and mutants stop on ``near``
+too, and the gate-level check fails the same two tests on both netlists. The
+record check still wants a row in ``runs/signoff.csv`` from a run with
+``--record``:
+
+::
+
+   FAIL  bench        13 of 15 items passed, 960 s
+           fail run/test=near: BENCH FAIL: 2 errors in test near, after: ERROR at cycle 36204: corrected count after 0 single flips in the near way: register 040 reads 00000001, expected 00000000 (mask ffffffff)
+           fail run/test=ecc_data: BENCH FAIL: 8 errors in test ecc_data, after: ERROR at cycle 36520: corrected count after 0 single flips in quadrant 0: register 030 reads 00000001, expected 00000000 (mask ffffffff)
+
+What was not checked: the bank's timing with the new views, and flat timing
+across the bank, which can take a few ps off the hold of the two register
+inputs left under the margin. The fast view's own report, made
+without the driving cells, puts ``install_addr[43]`` at -5.6 ps of hold,
+against +2.8 ps with them. A rebuild of the ECO stage from the committed
+scripts gave a final DEF identical to e4's and a GDS that differs only in its
+date stamps.
+
+The bench failures above came from two new checks of a double flip with
+equal indices, which the RTL did not meet. The RTL was fixed after s4 (the
+two compares are combined by XOR), and the bench passes 16 of 16 (run
+``llc_bank.tb5``).
+
+Rebudget (run t9)
+-----------------
+
+Run t9 is the whole flow on the rebudgeted port delays (*Flat timing of the
+bank*, run f1): the request, install and injection inputs and most command
+outputs now take 593 to 681 ps outside the partition, and ``rq_ready``,
+``inst_ready``, ``qd_data``, ``c_valid``, ``c_set``, ``q_rd``, ``q_rd_way``,
+``q_merge``, ``c_near_wr``, ``c_wb_src`` and ``sweep_busy`` keep 682 ps. The
+ECO stage is now the common one (``flow/common/eco.tcl``), which gives the same
+final DEF as the partition's own script did. The ECO put in 3 buffers.
+
+.. list-table:: Before and after the rebudget (final summary, ps)
+   :header-rows: 1
+
+   * - Run
+     - Setup (slow)
+     - Hold (fast)
+     - Router violations
+     - Unrouted nets
+     - Utilization
+   * - e4
+     - +4.4
+     - +2.8
+     - 0
+     - 0
+     - 63.8%
+   * - t9
+     - +1.9
+     - +5.4
+     - 0
+     - 0
+     - 64.1%
+
+Run t9 has had no whole sign-off run yet.

@@ -38,7 +38,9 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained by location after global placement"
 
 # partition budgets: a path between partitions gives each partition 25% of the
-# period and the top's wire 50%, so the outside of a tag port takes 75%
+# period and the top's wire 50%, so the outside of a tag port takes 75%;
+# after the rebudget from flat timing (run f1) the least bus budget is 593 ps
+# in and 611 ps out
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
@@ -49,8 +51,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.6817]
-output_ns = [0.0, 0.6817]
+input_ns = [0.0, 0.593]
+output_ns = [0.0, 0.611]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

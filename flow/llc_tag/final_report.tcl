@@ -24,8 +24,8 @@ foreach scene {slow fast} {
   }
 }
 
-# router violations of the last detailed route
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
+# router violations of the last detailed route, the ECO's
+set report $::env(REPORTS_DIR)/eco_drc.rpt
 if {[file exists $report]} {
   set drc [open $report]
   set violations [regexp -all -line {^\s*violation type} [read $drc]]
@@ -46,7 +46,7 @@ puts $file "unrouted nets $unrouted"
 set hold 0
 set hold_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match hold* [$inst getName]]} continue
+  if {![string match hold* [$inst getName]] && ![string match eco_hold* [$inst getName]]} continue
   set master [$inst getMaster]
   incr hold
   set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / 1e6}]

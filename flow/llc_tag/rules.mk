@@ -10,14 +10,15 @@ TAG_REPORTS := $(TAG)/reports/asap7/llc_tag/base
 TAG_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_tag/config.mk \
   WORK_HOME=$(TAG) NUM_CORES=$(NUM_CORES)
 
-.PHONY: tag-synth tag-floorplan tag-place tag-cts tag-grt tag-route tag-gds tag-report tag-image tag-route-image tag-early \
-  tag-abstract
+.PHONY: tag-synth tag-floorplan tag-place tag-cts tag-grt tag-route tag-eco tag-gds tag-report tag-image tag-route-image \
+  tag-early tag-abstract
 tag-synth: $(TAG)/synth/llc_tag.v
 tag-floorplan: $(TAG)/llc_tag_floorplan.def
 tag-place: $(TAG)/llc_tag_place.def
 tag-cts: $(TAG)/llc_tag_cts.def
 tag-grt: $(TAG)/llc_tag_grt.def
-tag-route: $(TAG)/llc_tag_final.def
+tag-route: $(TAG)/llc_tag_route.def
+tag-eco: $(TAG)/llc_tag_final.def
 tag-gds: $(TAG)/llc_tag_final.gds
 
 $(TAG)/synth.sum: FORCE
@@ -62,10 +63,24 @@ $(TAG)/llc_tag_grt.def: $(TAG)/grt.sum $(TAG)/llc_tag_cts.def
 	$(call write_def,$(TAG_RESULTS)/5_1_grt.odb,$@)
 	@cat $(TAG_REPORTS)/grt_summary.rpt
 
-# routed, filled and extracted; the flow's final DEF is the routed database's,
-# written before extraction
-$(TAG)/llc_tag_final.def: $(TAG)/llc_tag_grt.def
-	$(TAG_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+# routed and filled
+$(TAG)/llc_tag_route.def: $(TAG)/llc_tag_grt.def
+	$(TAG_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(TAG_RESULTS)/5_route.odb,$@)
+
+# The ECO repairs hold on the routed database and reroutes what it changed,
+# and the flow's last stage then writes the final database, DEF and netlist
+# from it. Its constraints are those it wrote, with the port delays taken from
+# the routed tree.
+$(TAG)/eco.sum: $(TAG)/llc_tag_route.def FORCE
+	$(call stamp,$@,$< flow/common/eco.tcl constraints/llc_tag_func.sdc,)
+
+$(TAG)/llc_tag_final.def: $(TAG)/eco.sum
+	$(TAG_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=constraints/llc_tag_func.sdc > $(TAG)/eco.log 2>&1 \
+	  || { tail -20 $(TAG)/eco.log; exit 1; }
+	@grep '^eco: ' $(TAG)/eco.log
+	cp $(TAG_RESULTS)/6_1_fill.sdc $(TAG_RESULTS)/6_final.sdc
+	$(TAG_FLOW) do-6_report
 	cp $(TAG_RESULTS)/6_final.def $@
 
 $(TAG)/llc_tag_final.gds: $(TAG)/llc_tag_final.def
