@@ -16,7 +16,7 @@ BANK_EQ_ODB ?= $(call latest_db,$(BANK_RESULTS))
 .PHONY: quad-eq tag-eq bank-eq quad-eq-mutant tag-eq-mutant
 quad-eq:
 	@EQ_RTL="$(QUAD_RTL)" EQ_LIBS="$(EQ_KIT_LIBS) $(QUAD_LIBS)" \
-	  tools/eq/check.sh llc_quad $(QUAD_EQ_ODB) $(QUAD)/synth/stages tools/eq/block.yaml $(EQ)/llc_quad
+	  tools/eq/check.sh llc_quad $(QUAD_EQ_ODB) $(QUAD)/synth/stages tools/eq/quad.yaml $(EQ)/llc_quad
 
 tag-eq:
 	@EQ_RTL="$(TAG_RTL)" EQ_LIBS="$(EQ_KIT_LIBS) $(TAG_LIBS)" \

@@ -12,6 +12,11 @@ fail() {
 echo "$top equivalence: $odb against the RTL"
 [ -f "$stages/ladder.txt" ] || fail "no synthesis stages in $stages"
 
+# A database older than the stages comes from an earlier synthesis, whose
+# netlist the stages no longer guide. The check then ends without an answer
+# or finds the RTL's later changes, so it is refused until the flow catches up.
+[ "$stages/ladder.txt" -nt "$odb" ] && fail "$odb is older than the synthesis in $stages"
+
 # eqcheck refuses paths through a symbolic link and inputs in its own folder
 mkdir -p "$out/in"
 dir=$(realpath "$out")
