@@ -35,17 +35,25 @@ set_max_transition 200 [current_design]
 set outside [at_mean_arrival clk]
 set budget [expr {0.75 * $period}]
 
+# The hold side of the command and write-bus inputs counts 20 ps of outside
+# delay, where it first counted none. Every one of them comes from a register
+# of the tag partition or the top, and in flat timing (run f1, FF) each met
+# hold by 71 ps or more while the quadrant alone had 1 ps. With none, the
+# registers at the pins needed more hold buffers than their setup slack
+# carries (run q38, -8.7 ps after the ECO).
+set hold_outside 20
+
 # command from the tag partition
 foreach {ports delay} {cmd_rd 654 cmd_wr 638 cmd_merge 641 cmd_set[*] 668 cmd_rd_way[*] 673 cmd_wr_way[*] 643} {
   set_input_delay {*}$outside -max $delay [get_ports $ports]
-  set_input_delay {*}$outside -min 0 [get_ports $ports]
+  set_input_delay {*}$outside -min $hold_outside [get_ports $ports]
 }
 
 # write bus from the top
 foreach {ports delay} {wr_data[*] 682 wr_be[*] 682 wr_poison[*] 682 wr_inj 663 wr_inj_word[*] 663
     wr_inj_bit0[*] 666 wr_inj_bit1[*] 682 wr_inj_double 662} {
   set_input_delay {*}$outside -max $delay [get_ports $ports]
-  set_input_delay {*}$outside -min 0 [get_ports $ports]
+  set_input_delay {*}$outside -min $hold_outside [get_ports $ports]
 }
 
 # read bus to the top

@@ -305,6 +305,59 @@ them is a fix at the top.
      - 0
      - 55.1%
 
-Run q36 misses hold by 3.6 ps on four ``wr_be`` inputs into their
-``bus_keep`` registers, which an ECO on the routed database is to take. The
-whole sign-off runs s1 and s2 read q33 and q34, before the rebudget.
+Run q36 missed hold by 3.6 ps on four ``wr_be`` inputs into their
+``bus_keep`` registers.
+
+Runs on the frozen RTL
+----------------------
+
+The double-flip fix of the injection compare (commit 23f04cb) changed every
+slice, and the next placement (q37) left global routing 7 tracks over on
+five edges at the mouth of channel 3, at (169.9, 61.6) um, below the
+``u_way3.u_data67`` column. Global routing now goes on with such a remainder
+(``-allow_congestion``), since the detailed router has cleared every one so
+far and its violations are gated. On q37 it did not: 65 violations, shorts
+among them, at the same mouth. The band below the mouths of channel 3 and
+the check column is now held to half its density for the 10 um under the
+placer's 20% strip (q38), and detailed routing ended with none.
+
+Run q38 then missed hold by 8.7 ps at the fast corner on write-bus inputs,
+and the ECO stage that the tag partition uses (``flow/common/eco.tcl``, now
+run after the quadrant's detailed route as well) fixed only 20 of them: a
+buffer in front of ``bus_keep[44]`` would take more than the 19.8 ps of setup
+it has. The inputs' hold window is narrow because the port delays count from
+the mean clock arrival with a minimum of 0, while flat timing (run f1, FF)
+found every quadrant input meeting hold by 71 ps or more. The command and
+write-bus inputs now count 20 ps of outside delay on the hold side, part of
+the same rebudget, and run q39 needed one ECO buffer.
+
+.. list-table:: Runs on the frozen RTL (final summary, ps)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup (slow)
+     - Hold (fast)
+     - Router violations
+     - Hold buffers
+   * - q37
+     - frozen RTL
+     - not routed
+     - not routed
+     - 65
+     -
+   * - q38
+     - half density below the channel 3 and check mouths, ECO stage
+     - +5.0
+     - -8.7
+     - 0
+     - 2,602
+   * - q39
+     - 20 ps outside on the hold side of the command and write-bus inputs
+     - +4.6
+     - +0.4
+     - 0
+     - 1,666
+
+Run q39 has 0 unrouted nets, 55.1% utilization and 13.6% SLVT cells, and
+has had no whole sign-off run. The whole runs s1 and s2 read q33 and q34.

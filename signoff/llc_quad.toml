@@ -40,7 +40,8 @@ reason = "scan flip-flops are swapped in after the floorplan and chained by loca
 # partition budgets: a path between partitions gives each partition 25% of the
 # period and the top's wire 50%, so the outside of a quadrant port takes 75%;
 # after the rebudget from flat timing (run f1) the least bus budget is 638 ps
-# in and 643 ps out
+# in and 643 ps out, and the hold side of the command and write-bus inputs
+# counts at most 20 ps outside
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
@@ -51,7 +52,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.638]
+input_ns = [0.02, 0.638]
 output_ns = [0.0, 0.643]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

@@ -30,8 +30,8 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap} \
   > $::env(REPORTS_DIR)/final_hold.rpt
 
-# router violations after the last iteration
-set drc [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+# router violations of the last detailed route, the ECO's
+set drc [open $::env(REPORTS_DIR)/eco_drc.rpt]
 puts $summary "router violations [regexp -all -line {^\s*violation type} [read $drc]]"
 close $drc
 
@@ -47,7 +47,7 @@ puts $summary "unrouted nets $unrouted"
 set count 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match hold* [$inst getName]]} continue
+  if {![string match hold* [$inst getName]] && ![string match eco_hold* [$inst getName]]} continue
   set master [$inst getMaster]
   incr count
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / 1e6}]

@@ -89,11 +89,18 @@ proc partial_blockage {block box density} {
 }
 
 set column_bottom [expr {$column_top - 4 * $check_height - 3 * $gap}]
+set dbu [$block getDbUnitsPerMicron]
+set die_east [expr {double([[$block getDieArea] xMax]) / $dbu}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set left [expr {[lindex $columns [expr {2 * $pair}]] + $data_width}]
   set right [lindex $columns [expr {2 * $pair + 1}]]
   partial_blockage $block [list $left $column_bottom $right $column_top] 50
 }
 partial_blockage $block [list 0 [expr {$column_bottom - 8}] [expr {$check_x + $data_width}] $column_bottom] 20
-set die_east [expr {double([[$block getDieArea] xMax]) / $dbu}]
+# Below the mouths of channel 3 and of the check column the band turns the
+# most wires towards the pins. Packed to the placer's density there, global
+# routing left 7 tracks over at (169.9, 61.6) um and detailed routing 65
+# violations (run q37), so the next 10 um of band there are held to half.
+set mouth_west [expr {[lindex $columns 6] + $data_width}]
+partial_blockage $block [list $mouth_west [expr {$column_bottom - 18}] $die_east [expr {$column_bottom - 8}]] 50
 partial_blockage $block [list [expr {$check_x + $data_width}] $column_bottom $die_east $column_top] 20

@@ -59,10 +59,16 @@ $(QUAD)/llc_quad_grt.def: $(QUAD)/grt.sum $(QUAD)/llc_quad_cts.def
 	$(call write_def,$(QUAD_RESULTS)/5_1_grt.odb,$@)
 	@cat $(QUAD_REPORTS)/grt_summary.rpt
 
-# routed and filled; the flow's final DEF is the routed database's, written
-# before extraction, and rewritten after the threshold swaps on input paths
-$(QUAD)/llc_quad_final.def: $(QUAD)/llc_quad_grt.def flow/llc_quad/vt_choose.tcl flow/llc_quad/vt_apply.tcl
-	$(QUAD_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+# Routed and filled, then the ECO stage repairs hold on the routed database
+# and reroutes what it changed, the flow's last stage writes the final
+# database from it, and the threshold swaps on input paths follow.
+$(QUAD)/llc_quad_final.def: $(QUAD)/llc_quad_grt.def flow/common/eco.tcl flow/llc_quad/vt_choose.tcl flow/llc_quad/vt_apply.tcl
+	$(QUAD_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(QUAD_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=constraints/llc_quad_func.sdc > $(QUAD)/eco.log 2>&1 \
+	  || { tail -20 $(QUAD)/eco.log; exit 1; }
+	@grep '^eco: ' $(QUAD)/eco.log
+	cp $(QUAD_RESULTS)/6_1_fill.sdc $(QUAD_RESULTS)/6_final.sdc
+	$(QUAD_FLOW) do-6_report
 	$(QUAD_FLOW) run RUN_SCRIPT=flow/llc_quad/vt_choose.tcl RUN_LOG_NAME_STEM=vt_choose
 	$(QUAD_FLOW) run RUN_SCRIPT=flow/llc_quad/vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply
 	cp $(QUAD_RESULTS)/6_final.def $@
