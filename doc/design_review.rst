@@ -149,7 +149,9 @@ doubly stuck entry can again loop as in the failing case.
      - Each bump feeds the M9 straps over its pad's footprint (about 1.3%
        estimated), and the 3% limit is shared as 0.75% in each partition and
        2.25% at the top.
-     - IR drop by the sign-off command at each level
+     - IR drop by the sign-off command at each level: quadrant 0.58%
+       (``llc_quad.s2``), tag partition 0.69% (``llc_tag.s1``), top 2.45% on
+       VDD and 3.15% on VSS (``llc_bank.r2``)
      - open
    * - R13
      - The plan counted 1,750 vertical signals past the tag partition. The
@@ -160,8 +162,9 @@ doubly stuck entry can again loop as in the failing case.
      - The tag partition takes requests on its south edge and gives queue
        data on its north edge, and victim and near writeback data share one
        northbound bus. The count is 2,300.
-     - global routing of the trunk
-     - open
+     - global and detailed routing of the top, run b8: 0 router markers,
+       0 unrouted nets
+     - closed
    * - R14
      - The SRAMs block M1 to M4, so the quadrant's port wires reach the
        trunk-facing edge only on M2 and M4 through macro-free rows. Columns
@@ -170,8 +173,9 @@ doubly stuck entry can again loop as in the failing case.
      - serious (for whole-way columns)
      - Macro columns no taller than two ``fakeram_256x128``, and a macro-free
        strip of at least 40 um along the pin end.
-     - the quadrant's first global route
-     - open
+     - the quadrant's routing, run q34: 0 router violations, 0 unrouted
+       nets
+     - closed
    * - R15
      - The budgets gave the command path from the tag partition to a
        quadrant 409 ps in each partition and 500 ps of top wire, 1,318 ps in
@@ -179,8 +183,9 @@ doubly stuck entry can again loop as in the failing case.
      - minor
      - A path between partitions gives 25% of the period to each partition
        and 50% to the top, followed by one rebudget from flat timing.
-     - none
-     - open
+     - flat timing run f1 and the rebudget of the partitions' ports
+       (*Flat timing of the bank* in ``runs/``)
+     - closed
    * - R16
      - The width came to 592 um before channels, and the tag partition at
        100 x 210 um was 72% full with its queue data.
@@ -188,24 +193,28 @@ doubly stuck entry can again loop as in the failing case.
      - The first estimate is a 598 x 478 um bank with 214 x 234 um
        quadrants, a 170 um trunk and a 110 x 250 um tag partition, hold
        buffers counted, fixed at RTL freeze from measured areas.
-     - none
-     - open
+     - outlines at RTL freeze: quadrant 214.272 x 241.92 um at 55.1%
+       (run q34), tag partition 126.576 x 252.72 um at 63.8% (run t8), bank
+       615.168 x 492.48 um
+     - closed
    * - R17
      - About 206 AXI and scan pins needed more tracks than an 8 um channel
        has, and their long unbuffered nets came near the slew limit on M4.
      - minor
      - The west pins lie on M6 along the west edge and reach the trunk on
        M6 over the west quadrants.
-     - global routing of the trunk (the top's route includes the west pins)
-     - open
+     - the top's routing with the west pins, run b8: 0 router markers
+     - closed
    * - R18
      - Eight chains per level gave about 1,500 flip-flops in a tag chain
        against 500 in a quadrant chain.
      - minor
-     - The 48 chains are shared by flip-flop count (5 per quadrant, 18 in the
-       tag partition, 10 at the top), none longer than about 1,000.
-     - none
-     - open
+     - The 48 chains are shared by flip-flop count (3 per quadrant, 20 in the
+       tag partition, 16 at the top), none longer than about 1,000.
+     - ``make quad-scan``, ``tag-scan`` and ``bank-scan``: every chain shifts,
+       the longest 969 (quadrant), 924 (tag partition) and 980 (top)
+       flip-flops
+     - closed
    * - R19
      - The locked cell counts of 90,000, 80,000 and 70,000 were read as the
        planned sizes, twice the estimates.

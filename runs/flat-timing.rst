@@ -279,3 +279,97 @@ What is open
   nothing. With the kit's own libraries the same registers are clocked
   (all but the 64 spare flip-flops of the quadrants, whose clocks are
   tied), and the func SS and shift SS slacks of p0's data are equal.
+
+Routed bank (run f1)
+--------------------
+
+Run f1 read the sign-off command's data of the routed levels: the top from
+run ``llc_bank.r2`` (layout b8), the tag partition from ``llc_tag.c4``
+(layout t8) and the quadrant from ``llc_quad.s2`` (layout q34), with every
+loaded driver annotated from their extracted SPEF files. The four session
+reports and the budget table are in ``runs/flat/`` (written by ``make
+flat-timing`` and ``make flat-budget``).
+
+.. list-table:: Run f1 (ps, time in s, memory in MB)
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+     - Time
+     - Memory
+   * - func SS
+     - -45.6
+     - -766.8
+     - +10.4
+     - 0
+     - 23.7
+     - 1,410
+   * - func FF
+     - +166.9
+     - 0
+     - -0.8
+     - -0.8
+     - 22.7
+     - 1,421
+   * - shift SS
+     - +6,884.8
+     - 0
+     - +2.6
+     - 0
+     - 25.8
+     - 1,424
+   * - shift FF
+     - +7,342.8
+     - 0
+     - -6.7
+     - -7.5
+     - 27.7
+     - 1,408
+
+The partitions' registers are clocked within 25 ps of the top's at the slow
+corner (mean arrival 624.4 ps at the top, 634.1 ps in the tag partition and
+635.9 to 649.0 ps in the quadrants), so the top's tree met its target of
+balancing against the partitions. The setup misses of func SS are the top's
+own paths that its sign-off run r2 also reports (-45.5 ps), and at the
+partition edges only the function-mode scan outputs (-28.9 ps) and one write
+data bit into ``u_quad2`` (-16.4 ps, ``u_wbus.source_data[174]`` to
+``bus_data[174]``) miss. Every hold path across a partition edge meets by
+29 ps or more at FF. The hold misses at FF are the top's own (one near-way
+pin in func, the ``axi_rst_n`` synchronizer in shift), as in r2.
+
+.. code-block:: text
+
+   == crossing setup
+   slack_ps  levels                   startpoint endpoint
+   -28.9     u_quad1>top              u_quad1/g_slice[7].u_slice.raw8[71]$_DFF_P_/QN scan_out[5]
+   -16.4     top>u_quad2              u_wbus.source_data[174]$_DFF_P_/QN u_quad2/bus_data[174]$_DFF_P_/D
+
+The quadrant's reading here agrees with its own sign-off (-16.4 ps against
+the quadrant's +6.1 ps): the quadrant keeps to its budget and the top uses
+722 ps of its 682 ps on the write data.
+
+Rebudget
+--------
+
+``make flat-budget`` on f1 gave a new delay for every partition bus (the
+outside's use plus 75% of the path's slack). The rebudget took those that
+give the partition more room: the quadrant's commands, read bus and injection
+settings (638 to 673 ps), and the tag partition's request, install and
+injection inputs and most of its command outputs (593 to 681 ps). Where the
+outside needs more than 682 ps (the write data, byte enables and poison into
+a quadrant, the tag partition's ``rq_ready``, ``c_valid`` and some command
+outputs), the 682 ps stays, because each of those ports is registered at the
+pins and the partition has nothing left to give but its buffers and hold
+buffers. A trial that gave the write data 745 ps (quadrant run q35) missed
+hold by 33 ps. The top closes those paths itself. The reset and scan ports
+keep 682 ps, since their flat paths run through the reset bypass and the scan
+muxes, which the function constraints still time.
+
+On the hold side, every quadrant input met hold by 71 ps or more in the FF
+session while the quadrant alone, counting no outside delay, had 1 ps. The
+quadrant's command and write-bus inputs now count 20 ps of outside delay for
+hold, which took its hold buffers from 2,602 to 1,666 and its fast-corner
+hold from -8.7 to +0.4 ps (runs q38 and q39).
