@@ -34,15 +34,20 @@ set_max_transition 200 [current_design]
 set outside [at_mean_arrival clk]
 set budget [expr {0.75 * $period}]
 
+# The hold side of the command and write-bus inputs counts 20 ps of outside
+# delay, as in function mode: each comes from a register of the tag partition
+# or the top (flat timing run f1).
+set hold_outside 20
+
 # command from the tag partition
 set command [get_ports {cmd_rd cmd_wr cmd_merge cmd_set[*] cmd_rd_way[*] cmd_wr_way[*]}]
 set_input_delay {*}$outside -max $budget $command
-set_input_delay {*}$outside -min 0 $command
+set_input_delay {*}$outside -min $hold_outside $command
 
 # write bus from the top
 set write [get_ports {wr_data[*] wr_be[*] wr_poison[*] wr_inj wr_inj_word[*] wr_inj_bit0[*] wr_inj_bit1[*] wr_inj_double}]
 set_input_delay {*}$outside -max $budget $write
-set_input_delay {*}$outside -min 0 $write
+set_input_delay {*}$outside -min $hold_outside $write
 
 # read bus to the top
 set read [get_ports {rd_valid rd_code[*] rd_ce[*] rd_ue[*]}]

@@ -60,7 +60,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 7.5]
+input_ns = [0.02, 7.5]
 output_ns = [0.0, 7.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
