@@ -361,3 +361,26 @@ the same rebudget, and run q39 needed one ECO buffer.
 
 Run q39 has 0 unrouted nets, 55.1% utilization and 13.6% SLVT cells, and
 has had no whole sign-off run. The whole runs s1 and s2 read q33 and q34.
+
+Sign-off of q39
+---------------
+
+The whole run s3 (``--record``, 23 minutes) read q39 and passed 25 checks:
+bench, coverage and mutants, gate-level runs (24 of 24), equivalence, the
+RTL match, placement, macros, grid, routing, IR drop (0.60% on VDD, 0.56% on
+VSS), DRC, LVS, clocks, constraints and exceptions. Slack and electrical
+failed:
+
+::
+
+   FAIL  slack        32 of 36 items passed, 249 s
+           fail hold/func/FF: -0.000319 ns (at least 0), scan_in[2] to bus_data[433]$_DFF_P_/SI
+           fail hold/shift/FF: -0.008953 ns (at least 0), wr_data[7] to bus_data[7]$_DFF_P_/D; 501 of 8323 endpoints miss
+   FAIL  electrical   11 of 13 items passed, 247 s
+           fail slew/func/SS: 3 pins over; worst g_slice[1].u_slice.u_icg_raw8.u_icg/SE 0.2097 ns (at most 0.2)
+
+The shift constraints still counted no outside delay on the hold side of
+the write bus, which the function constraints now do. With the same 20 ps
+there, run c6 (``--only slack,electrical``) left one scan input 0.3 ps
+short at FF in both modes, and the three pins over the slew limit, which
+are listed as pending.
