@@ -272,3 +272,38 @@ Failed or unchecked
 - axi_clk's register mean is 35.5 ps ahead of clk's at the fast corner
   (7.7 ps at the slow one): its delay chain of BUFx4f cells scales
   differently from the clk tree.
+
+ECO stage and denser mesh (runs b9 to b12)
+------------------------------------------
+
+The top now has an ECO stage on its routed database (``make bank-eco``,
+``flow/llc_bank/eco.tcl``). It reads the extracted wires for each corner,
+takes the port delays from the routed tree, frees the kit's hold buffers
+that the platform's list bars at global route, repairs slew (with
+``scan_en`` and ``scan_mode`` freed for that repair alone, since no other
+repair sees their trees), setup at the slow corner and hold at both, and
+reroutes only the changed nets. Each partition's reset select, which
+synthesis built as an OA222 whose third term is the consensus of the other
+two, becomes an OA22 of the first two, so that ``rst_n`` no longer reaches the
+partitions' reset pins in function mode; the equivalence check of the top
+passes on the result. The M8 and M9 straps of each rail now stand 8.334 um
+apart, a sixth of the bump pitch, so that every pad lies over two straps of
+its own rail.
+
+On run b12 (frozen RTL, the partitions' views of q38 and t9), the ECO log
+reads:
+
+::
+
+   eco: before slow setup wns -107.8 ps tns -10896.6 ps hold wns 13.1 ps tns 0.0 ps
+   eco: before fast setup wns 146.3 ps tns 0.0 ps hold wns -8.8 ps tns -27.7 ps
+   eco: 5 reset selects without the consensus term
+   eco: 0 router markers
+   eco: final slow setup wns -14.2 ps tns -2052.6 ps hold wns 27.8 ps tns 0.0 ps
+   eco: final fast setup wns 172.9 ps tns 0.0 ps hold wns 9.8 ps tns 0.0 ps
+   eco: final slew 2 capacitance 0
+
+These are the stage's own figures on extracted wires. A whole sign-off run
+of b12 (``llc_bank.s2``) was started and had not finished when this record
+was written, so the IR drop with the denser mesh, DRC and LVS of the merged
+GDS and the top's slack at sign-off are not known yet.

@@ -30,10 +30,14 @@ set m7_first [expr {[lindex $m7_tracks 1] / 1000.0}]
 set m7_pitch [expr {([lindex $m7_tracks 168] - [lindex $m7_tracks 0]) / 1000.0}]
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pitch -offset $m7_first -starts_with POWER
 
-# M8 and M9 mesh, each rail 25 um apart on both layers, so that bumps of one
-# rail 50 um apart sit over its M9 straps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 11.7 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 11.7 -starts_with POWER
+# M8 and M9 mesh, the two rails alternating every 4.167 um on both layers.
+# The partitions draw most of the bank's current through the top's M6 straps,
+# which reach M8 only over the single-track M7 straps, and those carry it at
+# most half an M8 pitch. A rail's pitch is a sixth of the 50 um bump pitch,
+# rounded up to what the generator takes, so every pad lies over two straps
+# of its own rail.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.567 -pitch 8.334 -offset 3.367 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.567 -pitch 8.334 -offset 3.367 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -10,3 +10,15 @@
 # long buses (run b6), so every signal layer keeps back 0.10 here. The placer
 # still sees the platform's figure.
 set_global_routing_layer_adjustment M2-M7 0.10
+
+# The stage bars the platform's list of cells again before its repairs, and
+# that list's *xp* pattern takes the kit's hold buffers with the weak cells.
+# It reads the list from the environment after this hook, so it gets the same
+# cells by name here, with the hold buffers free as after the clock tree.
+set barred {}
+foreach cell [get_lib_cells $::env(DONT_USE_CELLS)] {
+  set name [get_name $cell]
+  if {[string match {HB*xp67_ASAP7_75t_[RL]} $name]} continue
+  lappend barred $name
+}
+set ::env(DONT_USE_CELLS) [lsort -unique $barred]

@@ -22,13 +22,14 @@ BANK_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
   WORK_HOME=$(BANK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: bank-synth bank-floorplan bank-place bank-report bank-image bank-sources bank-early \
-  bank-cts bank-grt bank-route bank-gds bank-clock-report bank-final-report bank-run bank-route-image
+  bank-cts bank-grt bank-route bank-eco bank-gds bank-clock-report bank-final-report bank-run bank-route-image
 bank-synth: $(BANK)/synth/llc_bank.v
 bank-floorplan: $(BANK)/llc_bank_floorplan.def
 bank-place: $(BANK)/llc_bank_place.def
 bank-cts: $(BANK)/llc_bank_cts.def
 bank-grt: $(BANK)/llc_bank_grt.def
-bank-route: $(BANK)/llc_bank_final.def
+bank-route: $(BANK)/llc_bank_route.def
+bank-eco: $(BANK)/llc_bank_final.def
 bank-gds: $(BANK)/llc_bank_final.gds
 
 $(BANK)/synth.sum: FORCE
@@ -75,12 +76,26 @@ $(BANK)/llc_bank_grt.def: $(BANK)/grt.sum $(BANK)/llc_bank_cts.def
 	$(call write_def,$(BANK_RESULTS)/5_1_grt.odb,$@)
 	@cat $(BANK_REPORTS)/grt_summary.rpt
 
-# routed, filled and extracted; the flow's final DEF is the routed database's
-$(BANK)/llc_bank_final.def: $(BANK)/grt.sum $(BANK)/llc_bank_grt.def
-	$(BANK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+# routed and filled
+$(BANK)/llc_bank_route.def: $(BANK)/grt.sum $(BANK)/llc_bank_grt.def
+	$(BANK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(BANK_RESULTS)/5_route.odb,$@)
+
+# The ECO repairs slew, setup and hold on the routed database and reroutes
+# the nets it changed. The flow's last stage then extracts it and writes the
+# final database, DEF and netlist.
+$(BANK)/eco.sum: $(BANK)/llc_bank_route.def FORCE
+	$(call stamp,$@,$< flow/llc_bank/eco.tcl flow/llc_bank/pre_grt.tcl constraints/llc_bank_func.sdc,)
+
+$(BANK)/llc_bank_final.def: $(BANK)/eco.sum $(BANK)/llc_bank_route.def
+	$(BANK_FLOW) run RUN_SCRIPT=flow/llc_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(BANK)/eco.log 2>&1 \
+	  || { tail -20 $(BANK)/eco.log; exit 1; }
+	@grep '^eco: ' $(BANK)/eco.log
+	cp $(BANK_RESULTS)/6_1_fill.sdc $(BANK_RESULTS)/6_final.sdc
+	$(BANK_FLOW) do-6_report
 	cp $(BANK_RESULTS)/6_final.def $@
 
-$(BANK)/gds.sum: $(BANK)/grt.sum FORCE
+$(BANK)/gds.sum: $(BANK)/eco.sum FORCE
 	$(call stamp,$@,$< $(wildcard $(BANK_QUAD_GDS) $(BANK_TAG_GDS)),)
 
 $(BANK)/llc_bank_final.gds: $(BANK)/gds.sum $(BANK)/llc_bank_final.def
@@ -126,7 +141,7 @@ bank-report: $(BANK)/llc_bank_place.def
 # Bump feed points for the sign-off command's power.sources. The file is
 # committed, since signoff/llc_bank.toml includes it whole.
 bank-sources: signoff/llc_bank.sources.toml
-signoff/llc_bank.sources.toml: $(BANK)/llc_bank_floorplan.def scripts/bumps.py
+signoff/llc_bank.sources.toml: $(BANK)/llc_bank_final.def scripts/bumps.py
 	python3 scripts/bumps.py $< > $@
 
 bank-image: doc/images/llc_bank_place.png
