@@ -64,5 +64,27 @@ ci-tag: tag-route tag-final-report tag-scan tag-eq
 	cat $(TAG_REPORTS)/final_summary.rpt $(TAG_REPORTS)/supply_check.rpt > $(TAG)/ci_summary.rpt
 	$(call ci_level,llc_tag,$(TAG)/llc_tag_place.def,$(TAG_LEFS),--summary $(TAG)/ci_summary.rpt,$(TAG)/llc_tag_final.def)
 
-ci-bank: bank-place bank-report
-	$(call ci_level,llc_bank,$(BANK)/llc_bank_place.def,$(BANK_LEFS),--timing $(BANK_REPORTS)/place_summary.rpt,$(BANK)/llc_bank_place.def)
+# The top reads the partitions' views and GDS, so it follows their flows.
+ci-bank: ci-quad ci-tag
+	$(MAKE) --no-print-directory quad-abstract tag-abstract
+	$(MAKE) --no-print-directory bank-eco
+	$(MAKE) --no-print-directory bank-final-report bank-eq
+	$(call supply_check,$(BANK_FLOW),$(BANK_REPORTS),llc_bank)
+	cat $(BANK_REPORTS)/final_summary.rpt $(BANK_REPORTS)/supply_check.rpt > $(BANK)/ci_summary.rpt
+	$(call ci_level,llc_bank,$(BANK)/llc_bank_place.def,$(BANK_LEFS),--summary $(BANK)/ci_summary.rpt,$(BANK)/llc_bank_final.def)
+
+# Every level from a clean checkout to GDS, ECO stages included, then the
+# sign-off command at each level with its record, and flat timing on its data.
+# It runs outside CI; a level that fails does not stop the others.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory quad-gds quad-abstract tag-gds tag-abstract
+	$(MAKE) --no-print-directory bank-gds
+	status=0; \
+	for level in llc_quad llc_tag llc_bank; do \
+	  signoff run signoff/$$level.toml --record --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing FLAT_RUN=signoff FLAT_BANK_OUT=$(SIGNOFF_OUT)/llc_bank \
+	  FLAT_TAG_OUT=$(SIGNOFF_OUT)/llc_tag FLAT_QUAD_OUT=$(SIGNOFF_OUT)/llc_quad || status=1; \
+	exit $$status
