@@ -54,12 +54,15 @@ supply-test: $(QUAD)/llc_quad_final.def
 	grep -q '^supply grid VSS broken$$' build/supply_test/reports/supply_check.rpt
 	grep -q '^supply grid VDD connected$$' build/supply_test/reports/supply_check.rpt
 
-ci-quad: quad-route quad-final-report quad-scan quad-eq supply-test
+# The checks follow the route, since the scan check reads the placed database.
+ci-quad: quad-route
+	$(MAKE) --no-print-directory quad-final-report quad-scan quad-eq supply-test
 	$(call supply_check,$(QUAD_FLOW),$(QUAD_REPORTS),llc_quad)
 	cat $(QUAD_REPORTS)/final_summary.rpt $(QUAD_REPORTS)/supply_check.rpt > $(QUAD)/ci_summary.rpt
 	$(call ci_level,llc_quad,$(QUAD)/llc_quad_place.def,$(QUAD_LEFS),--summary $(QUAD)/ci_summary.rpt,$(QUAD)/llc_quad_final.def)
 
-ci-tag: tag-route tag-final-report tag-scan tag-eq
+ci-tag: tag-route
+	$(MAKE) --no-print-directory tag-final-report tag-scan tag-eq
 	$(call supply_check,$(TAG_FLOW),$(TAG_REPORTS),llc_tag)
 	cat $(TAG_REPORTS)/final_summary.rpt $(TAG_REPORTS)/supply_check.rpt > $(TAG)/ci_summary.rpt
 	$(call ci_level,llc_tag,$(TAG)/llc_tag_place.def,$(TAG_LEFS),--summary $(TAG)/ci_summary.rpt,$(TAG)/llc_tag_final.def)
