@@ -54,14 +54,15 @@ supply-test: $(QUAD)/llc_quad_final.def
 	grep -q '^supply grid VSS broken$$' build/supply_test/reports/supply_check.rpt
 	grep -q '^supply grid VDD connected$$' build/supply_test/reports/supply_check.rpt
 
-# The checks follow the route, since the scan check reads the placed database.
-ci-quad: quad-route
+# The checks follow the route, since the scan check reads the placed database,
+# and the simulation cells are made once for both partitions.
+ci-quad: quad-route $(SIM_CELLS)
 	$(MAKE) --no-print-directory quad-final-report quad-scan quad-eq supply-test
 	$(call supply_check,$(QUAD_FLOW),$(QUAD_REPORTS),llc_quad)
 	cat $(QUAD_REPORTS)/final_summary.rpt $(QUAD_REPORTS)/supply_check.rpt > $(QUAD)/ci_summary.rpt
 	$(call ci_level,llc_quad,$(QUAD)/llc_quad_place.def,$(QUAD_LEFS),--summary $(QUAD)/ci_summary.rpt,$(QUAD)/llc_quad_final.def)
 
-ci-tag: tag-route
+ci-tag: tag-route $(SIM_CELLS)
 	$(MAKE) --no-print-directory tag-final-report tag-scan tag-eq
 	$(call supply_check,$(TAG_FLOW),$(TAG_REPORTS),llc_tag)
 	cat $(TAG_REPORTS)/final_summary.rpt $(TAG_REPORTS)/supply_check.rpt > $(TAG)/ci_summary.rpt

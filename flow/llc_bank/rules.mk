@@ -18,7 +18,9 @@ export BANK_TAG_GDS := $(TAG)/llc_tag_final.gds
 
 BANK_LIBS := $(foreach macro,$(BANK_MACROS),$(KIT)/lib/NLDM/$(macro).lib) $(BANK_TAG_SLOW) $(BANK_QUAD_SLOW)
 BANK_LEFS := $(foreach macro,$(BANK_MACROS),$(KIT)/lef/$(macro).lef) $(BANK_TAG_LEF) $(BANK_QUAD_LEF)
-BANK_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_bank/config.mk \
+# The flow's stage targets name no order among themselves, so they run one at
+# a time even when make itself runs with jobs.
+BANK_FLOW := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_bank/config.mk \
   WORK_HOME=$(BANK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: bank-synth bank-floorplan bank-place bank-report bank-image bank-sources bank-early \

@@ -7,7 +7,9 @@ QUAD_LIBS := $(foreach macro,$(QUAD_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 QUAD_LEFS := $(foreach macro,$(QUAD_MACROS),$(KIT)/lef/$(macro).lef)
 QUAD_RESULTS := $(QUAD)/results/asap7/llc_quad/base
 QUAD_REPORTS := $(QUAD)/reports/asap7/llc_quad/base
-QUAD_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_quad/config.mk \
+# The flow's stage targets name no order among themselves, so they run one at
+# a time even when make itself runs with jobs.
+QUAD_FLOW := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_quad/config.mk \
   WORK_HOME=$(QUAD) NUM_CORES=$(NUM_CORES)
 
 .PHONY: quad-synth quad-floorplan quad-place quad-cts quad-grt quad-route quad-gds quad-abstract quad-report quad-image \

@@ -7,7 +7,9 @@ TAG_LIBS := $(foreach macro,$(TAG_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 TAG_LEFS := $(foreach macro,$(TAG_MACROS),$(KIT)/lef/$(macro).lef)
 TAG_RESULTS := $(TAG)/results/asap7/llc_tag/base
 TAG_REPORTS := $(TAG)/reports/asap7/llc_tag/base
-TAG_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_tag/config.mk \
+# The flow's stage targets name no order among themselves, so they run one at
+# a time even when make itself runs with jobs.
+TAG_FLOW := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_tag/config.mk \
   WORK_HOME=$(TAG) NUM_CORES=$(NUM_CORES)
 
 .PHONY: tag-synth tag-floorplan tag-place tag-cts tag-grt tag-route tag-eco tag-gds tag-report tag-image tag-route-image \
