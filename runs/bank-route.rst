@@ -273,37 +273,356 @@ Failed or unchecked
   (7.7 ps at the slow one): its delay chain of BUFx4f cells scales
   differently from the clk tree.
 
-ECO stage and denser mesh (runs b9 to b12)
-------------------------------------------
+Closure
+-------
 
-The top now has an ECO stage on its routed database (``make bank-eco``,
-``flow/llc_bank/eco.tcl``). It reads the extracted wires for each corner,
-takes the port delays from the routed tree, frees the kit's hold buffers
-that the platform's list bars at global route, repairs slew (with
-``scan_en`` and ``scan_mode`` freed for that repair alone, since no other
-repair sees their trees), setup at the slow corner and hold at both, and
-reroutes only the changed nets. Each partition's reset select, which
-synthesis built as an OA222 whose third term is the consensus of the other
-two, becomes an OA22 of the first two, so that ``rst_n`` no longer reaches the
-partitions' reset pins in function mode; the equivalence check of the top
-passes on the result. The M8 and M9 straps of each rail now stand 8.334 um
-apart, a sixth of the bump pitch, so that every pad lies over two straps of
-its own rail.
+Runs b9 to b12 took the top again from the floorplan and closed it with a
+scripted ECO on the routed database. Each rebuild followed a change of its
+inputs: the tag partition's pins (b9), the RTL (b10) and both partitions'
+views once more (b12). b12 is the delivered layout.
 
-On run b12 (frozen RTL, the partitions' views of q38 and t9), the ECO log
-reads:
+.. list-table:: Runs
+   :header-rows: 1
 
-::
+   * - Run
+     - RTL at
+     - Tag views of
+     - Quadrant views of
+     - Use
+   * - b9
+     - 48cf912
+     - 16:47
+     - 15:08
+     - first ECO, checked by sign-off run e9
+   * - b10
+     - 23f04cb
+     - 16:47
+     - 15:08
+     - ECO with a second round, then stale against the tag's new views
+   * - b11
+     - 23f04cb
+     - 16:47
+     - 15:08
+     - an 8-thread rerun by mistake, stopped
+   * - b12
+     - 23f04cb
+     - 18:16
+     - 18:31
+     - delivered
 
-   eco: before slow setup wns -107.8 ps tns -10896.6 ps hold wns 13.1 ps tns 0.0 ps
-   eco: before fast setup wns 146.3 ps tns 0.0 ps hold wns -8.8 ps tns -27.7 ps
-   eco: 5 reset selects without the consensus term
-   eco: 0 router markers
-   eco: final slow setup wns -14.2 ps tns -2052.6 ps hold wns 27.8 ps tns 0.0 ps
-   eco: final fast setup wns 172.9 ps tns 0.0 ps hold wns 9.8 ps tns 0.0 ps
-   eco: final slew 2 capacitance 0
+Tag views
+---------
 
-These are the stage's own figures on extracted wires. A whole sign-off run
-of b12 (``llc_bank.s2``) was started and had not finished when this record
-was written, so the IR drop with the denser mesh, DRC and LVS of the merged
-GDS and the top's slack at sign-off are not known yet.
+The tag partition's views were written again from its routed database
+after b8, and its pins moved. Of its 1,501 signal pin shapes 1,394 now lie
+elsewhere. b8's wires end within 10 nm of the old places and between 0.2
+and 11 um from the new ones (15 pins sampled), so every layout check of b8
+against the tag's present LEF and GDS would have found opens and shorts at
+the tag.
+
+Power grid and bumps
+--------------------
+
+The drop check of r2 counted the top's own cells and macros only (61 mW),
+because no whole run of either partition had reported power yet. The
+quadrant's whole run (llc_quad.s2) now does, and the sign-off command adds
+the power of a partition's own run to each instance whose GDS it checked:
+129.0 mW for each quadrant and, from the tag's last whole run, 57.2 mW. The
+top's drop analysis then carries 634 mW.
+
+These figures come from scratch solves of b8's database (the layout that r2
+exported), with the sign-off command's layer resistances and r2's instance
+powers, the partitions' figures added, and the feed points of the bump plan
+under test. They are not sign-off figures. Each solve took about 4 minutes.
+
+.. list-table:: Drop of b8's grid with the partitions' power
+   :header-rows: 1
+
+   * - Trial
+     - Grid
+     - Bumps
+     - Worst drop
+   * - i1
+     - b8 (rails 25 um apart on M8 and M9)
+     - b8 plan
+     - VSS 127.3 mV (18.18%)
+   * - i2
+     - M8 and M9 straps every 4.167 um, alternating rails
+     - two straps under each pad
+     - VSS 67.9 mV (9.70%), VDD 70.3 mV (10.04%)
+
+The worst points of i2 are the partitions themselves (quadrants 62 to
+68 mV, the tag 47 mV). The top's own cells reach 21 mV beside the
+quadrants' corners and stay under 8 mV elsewhere in the trunk. To find where
+the rest is lost, i2 was solved again with the resistance of some layers cut
+to a tenth:
+
+.. list-table:: Drop of i2 with layers at a tenth of their resistance (VSS)
+   :header-rows: 1
+
+   * - Trial
+     - Layers at a tenth
+     - Worst drop
+     - Quadrant
+   * - i3
+     - M7, V7
+     - 7.25%
+     - 50.8 mV
+   * - i4
+     - M6, V5, V6
+     - 8.27%
+     - 57.4 mV
+   * - i5
+     - M5
+     - 3.02%
+     - 20.8 mV
+   * - i6
+     - M5 to V7
+     - 1.81%
+     - 12.4 mV
+
+The solver puts each partition's current into the middle of each of its
+supply pin shapes, and a quadrant's pins are its 40 M5 straps of each rail,
+0.12 um wide and 242 um tall. The currents of i2 show it: 175 of a
+quadrant's 185 mA enter the top's V5 vias between 100 and 140 um of its
+height, and the M5 segments beside the middle of each strap carry 2.5 mA
+each. The nearest V5 vias of the rail lie 1.6 and 3.8 um from that middle,
+and cutting M5 alone to a tenth takes 47 of the quadrant's 68 mV away, so
+most of the drop lies in the partition's own pin. No top grid brings that under 2.25%: with
+everything from M5 to V7 at a tenth of its resistance the drop is still
+1.81%, and the single-track M7 straps that the chip mesh leaves are the
+only way from M6 to M8.
+
+b9 to b12 keep the denser M8 and M9 mesh of i2 (``pdn.tcl``) and its bump plan
+(``scripts/bumps.py``): every rail's strap pitch is a sixth of the 50 um
+bump pitch, so each 16 um pad lies over two straps of its own rail, and the
+first straps lie 3.4 um from the south edge. A pin of each partition cut
+into segments centred on the top's M6 straps would put the current where
+the top's vias are, which is a change in the partitions' views.
+
+RTL
+---
+
+The near way's data injection changed at commit 23f04cb (a double flip
+with equal indices leaves the word unchanged) after b9 had been routed, so
+b9 served only to try the ECO. b10 and b12 start from synthesis of the
+present RTL (46,496 cells, 14,860 registers).
+
+Global route
+------------
+
+The flow's global route stage applies the platform's list of barred cells
+again before its repairs, and the list's ``*xp*`` pattern also bars the
+kit's hold buffers. ``pre_grt.tcl`` now hands the stage the same cells by
+name without the HB cells. Hold repair at global route then used them, but
+its count hardly fell: on the global route's parasitics 1,179 endpoints of
+b12 missed hold, and the repair added 14,429 buffers for them (17,889 in
+b8). b12 holds 28,139 HB cells in all.
+
+ECO
+---
+
+``make bank-eco`` runs ``flow/llc_bank/eco.tcl`` on the routed database
+(``5_route.odb``) and then the flow's final report stage, which extracts
+the result and writes ``6_final``. ``make bank-gds`` merges the GDS from it.
+The script extracts the routed wires for both corners, reads the function
+SDC with the port delays taken from the tree and frees the HB cells. Then
+it takes these steps:
+
+- It replaces each partition's reset select (an OA222 whose third term is the
+  consensus of the other two) by an OA22 of the first two terms, which
+  drops ``rst_n`` from the partitions' reset cone in function mode.
+- It repairs slew and capacitance with ``scan_en`` and ``scan_mode`` free of
+  their case analysis, since no earlier repair saw their trees.
+- It repairs setup at the slow corner with a margin of 40 ps, hold at both
+  corners with the flow's 5 ps, and setup again.
+- It puts a hold buffer in front of the AXI synchronizer's first stage, and of
+  any register behind an AXI input with less than 12 ps of hold at the fast
+  corner, for the shift mode.
+- It locks every cell whose master is unchanged around the detailed placement,
+  destroys the wires of every net whose pins changed, and routes them
+  (incremental global route, detailed route).
+- It extracts again and, while setup still misses, sizes cells alone and
+  routes the changed nets once more.
+
+On b9 a first version (5 ps of setup margin, no second round) closed the
+flow's own figures, but sign-off (run e9, ``--only slack,electrical``)
+found setup 82 ps short. The worst path passed a hold buffer from global
+route (129 ps) and three new buffers whose wires the repair had only
+estimated. The 11 slew misses were all on the ``scan_en`` tree, which is
+constant in both modes. The margin, the second round and the freed scan
+trees came from that run.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.082448 ns (at least 0), u_near.out_q[354]$_DFF_P_/QN to u_quad0/wr_data[354]; 12 of 34188 endpoints miss, by 0.2194 ns in all
+   fail slew/func/SS: 11 pins over; worst load_slew48147/A 0.3772 ns (at most 0.32), u_wbus.source_data[177]$_DFF_P_/SE 0.3739 ns (at most 0.32)
+
+.. list-table:: ECO of b12, the script's own figures (ps)
+   :header-rows: 1
+
+   * - Step
+     - Slow setup WNS
+     - Slow setup TNS
+     - Fast hold WNS
+     - Slew misses
+     - Nets rerouted
+     - Router markers
+   * - routed
+     - -107.8
+     - -10,896.6
+     - -8.8
+     - 16
+     -
+     -
+   * - repaired, estimated
+     - -47.1
+     - -8,988.7
+     - +9.8
+     - 0
+     - 6,050
+     - 0
+   * - routed, extracted
+     - -92.5
+     - -8,540.7
+     - +9.8
+     - 17
+     -
+     -
+   * - sized, routed, extracted
+     - -14.2
+     - -2,052.6
+     - +9.8
+     - 2
+     - 2,029
+     - 0
+
+The first round added 100 buffers for slew and 2,977 hold buffers, and
+replaced all five reset selects. The worst setup paths are the write bus
+from the near datapath's output register to the north-west quadrant
+(``u_near.out_q`` to ``u_quad2/wr_data``), a trip of some 300 um past the
+tag partition. A second call of the stage, made by ``make bank-gds`` after a
+fault in the stage's stamp (now mended), gave the same figures line for
+line.
+
+b10 went through the same ECO (5,588 and 4,698 nets rerouted, 0 router
+markers) to -77.2 ps of slow setup and +11.6 ps of fast hold, against the
+tag's views of 16:47. A later call of ``make bank-sources`` without
+``NUM_CORES=4`` took the floorplan's stamp as changed and ran the top again
+with 8 threads (b11). b11 placed differently and came out worse (slow setup
+-120.9 ps and fast hold -45.0 ps before its ECO), and was stopped.
+
+Partition views again
+---------------------
+
+The tag partition's views were written again at 18:16 from its ECO, and
+the quadrant's at 18:31 from its new RTL. b10's wires reach the tag's pins
+of 16:47, and against the new view 1,400 of the tag's 1,501 pins have no
+wire at them. The sign-off command's extraction of b10 then wrote a net
+with no connections (``_014861_``, ``u_tag/c_count``), and every timing
+check stopped on it (run t10):
+
+.. code-block:: text
+
+   error run: openroad exited with 1: [ERROR STA-1670] .../llc_bank.t10/parasitics/SS.spef line 1275745, syntax error
+
+The crossings check of t10 ran on the netlist alone and passed, so only
+its pending row is left. b12 was built against both new views.
+
+Sign-off
+--------
+
+Run s2 (``flock /var/cache/llc/signoff.lock signoff run
+signoff/llc_bank.toml --out build/signoff/llc_bank.s2``) took the whole
+configuration on b12 from 19:34, with ``signoff/llc_bank.sources.toml`` written from
+b12's final DEF. Lock, size, placement, structure, design, bench (16 of
+16), grid, equiv, coverage, gatesim, parasitics, corners, mutants, power,
+macros and rtl passed. Crossings passed its items, and only its pending row, which
+nothing fails under now, is left:
+
+.. code-block:: text
+
+   FAIL  crossings    4 of 5 items passed, 268 s
+           fail pending/*: nothing fails under the pending row llc_bank:crossings: remove the row
+   OPEN  electrical   7 of 13 items passed, 732 s
+           fail slew/func/SS: 2 pins over; worst load_slew49907/A 0.5176 ns (at most 0.32), load_slew76283/Y 0.3975 ns (at most 0.32)
+   OPEN  slack        32 of 36 items passed, 740 s
+           fail setup/func/SS: -0.020296 ns (at least 0), scan_in[24] to u_tag/scan_in[12]; 312 of 34188 endpoints miss, by 1.077 ns in all
+           fail hold/shift/SS: -0.029262 ns (at least 0), axi_rst_n to u_reset.u_axi_sync.meta$_DFF_P_/D; 1 of 34167 endpoints miss, by 0.02926 ns in all
+           fail hold/shift/FF: -0.026905 ns (at least 0), axi_rst_n to u_reset.u_axi_sync.meta$_DFF_P_/D; 1 of 34167 endpoints miss, by 0.0269 ns in all
+
+Function-mode hold now passes at every corner. The one shift-mode miss is
+the AXI reset into its synchronizer: shift mode gives that input a hold
+bound of 0 from the mean ``axi_clk`` arrival, and the first stage is
+clocked 52 ps after the mean at the fast corner. The ECO's one HB1 buffer
+adds 16 ps there, and 27 ps are still missing. The ECO times function mode
+only, so it placed that buffer without timing shift mode. The slew misses are
+two repair buffers that the ECO's last round left behind.
+
+The drop check carried 578 mW: the top's own cells and macros and 129.1 mW
+for each quadrant from its whole run llc_quad.s3, which checked the
+quadrant's present GDS. No whole run has checked the tag's GDS of 18:16, so
+the tag counted with no power of its own.
+
+.. code-block:: text
+
+   Net              : VDD
+   Total power      : 5.78e-01 W
+   Worstcase IR drop: 7.04e-02 V
+   Percentage drop  : 10.06 %
+
+At 20:18, 44 minutes in, s2 had not reported VSS's drop, routing,
+clocks, sdc, constrained, exceptions, DRC or LVS, and this record closes
+without them.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Run
+     - Slow setup WNS (ps)
+     - Endpoints missing setup
+     - Hold (ps)
+     - Slew misses
+     - IR drop, VDD
+     - Router markers
+     - Cells
+   * - b8 (r2)
+     - -45.5
+     - 51
+     - -0.7 func, -6.5 shift
+     - 47
+     - 2.45% (top's cells only)
+     - 0
+     - 95,610
+   * - b12 (s2)
+     - -20.3
+     - 312
+     - -29.3 shift
+     - 2
+     - 10.06% (with the quadrants)
+     - 0
+     - 98,921
+
+Cells exclude taps, fill and macros. The two drop figures differ mainly in
+what they count: r2 carried 61 mW, s2 578 mW.
+
+Failed or unchecked
+-------------------
+
+- IR drop is 10.06% on VDD against 2.25%. Most of it lies in each
+  partition's own M5 pin straps, where the solver feeds the partition's
+  current (trials i2 to i6). No top grid can mend that, and the tag's power
+  is not yet counted at all.
+- Setup misses at the slow corner by 20.3 ps on 312 endpoints (1,077 ps in
+  all). The paths that sign-off lists run from the scan ports to the tag
+  partition's scan inputs in function mode, and the ECO's own worst was the
+  write bus into the north-west quadrant.
+- Hold misses by 29.3 ps in shift mode from ``axi_rst_n`` into its
+  synchronizer. The ECO's buffer there is too small, and the ECO does not
+  time shift mode.
+- Two pins exceed the 320 ps slew limit at SS, on repair buffers.
+- The pending row of crossings has to go, since nothing fails under it.
+- b12 ran with a setup repair option (``-skip_cell_moves``) that OpenROAD
+  lacks. The committed ECO leaves it out and has not been run since.
+- The tag partition's views changed twice while the top was rebuilt (16:47
+  and 18:16), each time with the pins in new places.
