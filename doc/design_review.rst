@@ -150,8 +150,8 @@ doubly stuck entry can again loop as in the failing case.
        estimated), and the 3% limit is shared as 0.75% in each partition and
        2.25% at the top.
      - IR drop by the sign-off command at each level: quadrant 0.58%
-       (``llc_quad.s2``), tag partition 0.69% (``llc_tag.s1``), top 2.45% on
-       VDD and 3.15% on VSS (``llc_bank.r2``)
+       (``llc_quad.s2``), tag partition 0.69% (``llc_tag.s1``), top 10.06% on
+       VDD with the quadrants' power counted (``llc_bank.s2``)
      - open
    * - R13
      - The plan counted 1,750 vertical signals past the tag partition. The
