@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of a level's flow at full size, with the commit whose
 scripts and RTL it ran. Slack is at the slow corner for setup and the fast
-corner for hold, in ps, with ideal clocks before the clock tree. Overflow is
+corner for hold, in ps, with ideal clocks before the clock tree and on
+extracted wires after routing (the level's final summary). Overflow is
 the global router's (or, before routing, a trial global route of the placed
 database, marked "trial"). Area is the standard-cell area in um2 without
 taps and fill. The records below the table describe the runs that decided
@@ -89,6 +90,149 @@ something.
      - not run
      - 65,994
      - 85.7%
+   * - q34
+     - ``llc_quad``
+     - b0159ca
+     - routed
+     - +2.1
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 22,844
+     - 55.1%
+   * - q35
+     - ``llc_quad``
+     - 45444e4, write bus at 745 ps (not kept)
+     - routed
+     - -8.4
+     - -232
+     - -33.2
+     - 0
+     - 0
+     - 21,188
+     - 55.0%
+   * - q36
+     - ``llc_quad``
+     - 45444e4
+     - routed
+     - +2.9
+     - 0
+     - -3.6
+     - 0
+     - 0
+     - 22,857
+     - 55.1%
+   * - q37
+     - ``llc_quad``
+     - 23f04cb
+     - detailed route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 7
+     - 65
+     - not reached
+     - not reached
+   * - q38
+     - ``llc_quad``
+     - 67f975b without the hold budget
+     - routed, ECO
+     - +5.0
+     - 0
+     - -8.7
+     - 3, cleared by detailed routing
+     - 0
+     - 23,407
+     - 55.2%
+   * - q39
+     - ``llc_quad``
+     - 67f975b
+     - routed, ECO
+     - +4.6
+     - 0
+     - +0.4
+     - 6, cleared by detailed routing
+     - 0
+     - 22,401
+     - 55.1%
+   * - t7
+     - ``llc_tag``
+     - 27698e5
+     - routed
+     - -0.4
+     - -0.4
+     - -7.9
+     - 0
+     - 0
+     - 62,191
+     - 63.4%
+   * - t8
+     - ``llc_tag``
+     - c412b4f
+     - routed
+     - +2.1
+     - 0
+     - -4.1
+     - 0
+     - 2
+     - 64,106
+     - 63.8%
+   * - e4
+     - ``llc_tag``
+     - 1972423 (ECO on t8)
+     - routed, ECO
+     - +4.4
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 64,200
+     - 63.8%
+   * - t9
+     - ``llc_tag``
+     - 1972423
+     - routed, ECO
+     - +1.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 65,706
+     - 64.1%
+   * - b8
+     - ``llc_bank``
+     - 48cf912
+     - routed
+     - -63.1
+     - -1,845
+     - +0.6
+     - 25
+     - 0
+     - 95,610
+     - 86.6%
+   * - b12
+     - ``llc_bank``
+     - 9041056
+     - routed, ECO
+     - -14.2
+     - -2,053
+     - +9.8
+     - not recorded
+     - 0
+     - 98,921
+     - 86.6%
+   * - ci
+     - ``llc_bank``
+     - 9239acc (clean-clone CI)
+     - routed, ECO
+     - -10.5
+     - -15.5
+     - +11.2
+     - not recorded
+     - 0
+     - 96,173
+     - 86.5%
 
 .. list-table:: Records
    :header-rows: 1
@@ -105,3 +249,17 @@ something.
      - top outline, lanes and the trunk congestion
    * - *First bench runs and model checks*
      - the same-line issue latency, the pipeline model's two rules
+   * - *Quadrant route*
+     - the quadrant's route, ECO stage, rebudget and its sign-off runs s1 to s3
+   * - *Tag partition clock tree and routing*
+     - the tag's tree, route, ECO stage, injection registers and sign-off run s4
+   * - *Top clock tree and routing*
+     - the top's tree balanced to the partitions, its route, ECO stage and drop trials
+   * - *Flat timing of the bank*
+     - flat timing run f1 and the rebudget of the partitions' ports
+
+Whole sign-off runs: ``llc_quad.s1`` (q33), ``s2`` (q34) and ``s3`` (q39,
+with ``--record``, ``runs/signoff.csv``), ``llc_tag.s1`` (t7) and ``s4`` (e4),
+``llc_bank.s1`` (b8, ran out of memory) and ``s2`` (b12, unfinished at the
+stop). The pictures of the routed levels are ``doc/images/llc_quad_route.png``
+(q39), ``llc_tag_route.png`` (t9) and ``llc_bank_route.png`` (b12).
