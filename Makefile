@@ -4,6 +4,11 @@ NUM_CORES := 8
 export FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
+# The partitions' views draw each supply strap as segments of the top's M6
+# strap pitch, so that the top's drop analysis takes their current along the
+# straps (scripts/segment_supply_pins.py).
+SUPPLY_SEGMENT := 5.4
+
 .PHONY: FORCE
 FORCE:
 

@@ -136,5 +136,15 @@ expect vt_pass 0 '^PASS vt_mix: SLVT 0\.0%' -- python3 scripts/vt_mix.py "$out/v
 expect vt_slvt 1 '^FAIL vt_mix: SLVT 100\.0%' -- python3 scripts/vt_mix.py $cases/vt_all_slvt.def
 expect vt_unparsed 1 '^FAIL vt_mix: no COMPONENTS section' -- python3 scripts/vt_mix.py $cases/quad.mk
 
+expect segments_pass 0 '^segment_supply_pins: 2 supply shapes on M5 written as 8 segments' \
+  -- python3 scripts/segment_supply_pins.py $cases/supply_pins.lef "$out/segmented.lef" M5 5.4
+expect segments_cut 0 '^        RECT 1\.200 -0\.009 1\.320 5\.400 ;$' '^        RECT 1\.200 16\.200 1\.320 20\.009 ;$' \
+  '^        RECT  0\.000 0\.000 10\.000 0\.018 ;$' '^        RECT  5\.000 0\.000 5\.020 0\.100 ;$' -- cat "$out/segmented.lef"
+expect segments_none 1 'has no supply pin shape on M7' \
+  -- python3 scripts/segment_supply_pins.py $cases/supply_pins.lef "$out/none.lef" M7 5.4
+sed 's/RECT  1\.392 -0\.009 1\.512 20\.009 ;/RECT  1.392 -0.009 ;/' $cases/supply_pins.lef > "$out/supply_broken.lef"
+expect segments_unparsed 1 'cannot parse: RECT  1\.392 -0\.009 ;' \
+  -- python3 scripts/segment_supply_pins.py "$out/supply_broken.lef" "$out/broken.lef" M5 5.4
+
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -48,10 +48,43 @@ proc net_entries {block} {
 
 remove_fillers
 set before [net_entries $block]
-set kept {}
-foreach inst [$block getInsts] { dict set kept [$inst getName] 1 }
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 global_route -start_incremental
+
+# port buffers
+# Timing repair takes a port's buffer out where the buffer only cost delay,
+# and sign-off wants a buffer or inverter behind every input. Each input whose
+# net reaches anything else gets a buffer beside its pin again.
+set clocks [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clocks} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match {[BHI][UBN]*} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [$net getName]] -location $location \
+    -buffer_name eco_port -net_name eco_port_net
+  puts "eco: port buffer on [$bterm getName]"
+  incr port_buffers
+}
+puts "eco: $port_buffers port buffers"
+
+# slew and capacitance
+# Where the function constraints hold scan_en low, no repair has seen the
+# slew of its tree, which sign-off checks all the same. It is free for this
+# repair alone.
+set file [open $::env(ECO_SDC)]
+set held [regexp {set_case_analysis\s+0\s+\[get_ports scan_en\]} [read $file]]
+close $file
+if {$held} { unset_case_analysis [get_ports scan_en] }
+repair_design -slew_margin 10 -cap_margin 10
+if {$held} { set_case_analysis 0 [get_ports scan_en] }
+report_slack slew
 
 # hold
 # The misses are port paths into registers at the pins, whose shared stages
@@ -84,6 +117,44 @@ proc take_out {buffer} {
   odb::dbNet_destroy $output
 }
 
+# Where no buffer fits, the cells of the fast path take a slower threshold
+# voltage, or a delay cell the next size up, one at a time while setup keeps
+# its floor.
+proc slower {master} {
+  if {![regexp {^(\w+?)(\d?)(xp67)?_ASAP7_75t_(SL|L|R)$} $master -> stem size xp flavour]} { return {} }
+  set flavours [lrange {SL L R} [expr {[lsearch {SL L R} $flavour] + 1}] end]
+  set candidates [lmap next $flavours { string cat $stem $size $xp _ASAP7_75t_ $next }]
+  if {$stem eq "HB" && $size < 4} {
+    foreach next [lrange {SL L R} [lsearch {SL L R} $flavour] end] {
+      lappend candidates HB[expr {$size + 1}]xp67_ASAP7_75t_$next
+    }
+  }
+  return $candidates
+}
+
+proc slow_path {pin margin setup_floor} {
+  global swapped_cells
+  set path [find_timing_paths -to $pin -path_delay min -scenes fast]
+  foreach point [lrange [get_property $path points] 1 end-1] {
+    if {[hold_slack $pin] >= $margin} break
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} continue
+    set master [get_property $cell ref_name]
+    foreach candidate [slower $master] {
+      set before [hold_slack $pin]
+      replace_cell $cell $candidate
+      if {[hold_slack $pin] > $before && [path_slack $pin max slow] >= $setup_floor} {
+        puts "eco: [get_full_name $cell] $master to $candidate"
+        incr swapped_cells
+        set master $candidate
+      } else {
+        replace_cell $cell $master
+      }
+    }
+  }
+}
+
+set swapped_cells 0
 set margin $::env(HOLD_SLACK_MARGIN)
 set setup_floor 5
 set delays {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
@@ -116,15 +187,18 @@ foreach name $ends {
     }
     incr inserted
   }
+  if {[hold_slack $pin] < $margin} { slow_path $pin $margin $setup_floor }
   puts [format "eco: %s hold %.1f ps setup %.1f ps" $name [hold_slack $pin] [path_slack $pin max slow]]
 }
-puts "eco: $inserted hold buffers"
+puts "eco: $inserted hold buffers, $swapped_cells cells slowed"
 report_slack repaired
 
-# Only new cells move.
+# Only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $kept [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }

@@ -61,11 +61,18 @@ $(QUAD)/llc_quad_grt.def: $(QUAD)/grt.sum $(QUAD)/llc_quad_cts.def
 	$(call write_def,$(QUAD_RESULTS)/5_1_grt.odb,$@)
 	@cat $(QUAD_REPORTS)/grt_summary.rpt
 
-# Routed and filled, then the ECO stage repairs hold on the routed database
-# and reroutes what it changed, the flow's last stage writes the final
-# database from it, and the threshold swaps on input paths follow.
-$(QUAD)/llc_quad_final.def: $(QUAD)/llc_quad_grt.def flow/common/eco.tcl flow/llc_quad/vt_choose.tcl flow/llc_quad/vt_apply.tcl
+# routed and filled
+$(QUAD)/llc_quad_route.def: $(QUAD)/llc_quad_grt.def
 	$(QUAD_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(QUAD_RESULTS)/5_route.odb,$@)
+
+# The ECO stage repairs the routed database and reroutes what it changed, the
+# flow's last stage writes the final database from it, and the threshold
+# swaps on input paths follow.
+$(QUAD)/eco.sum: $(QUAD)/llc_quad_route.def FORCE
+	$(call stamp,$@,$< flow/common/eco.tcl flow/llc_quad/vt_choose.tcl flow/llc_quad/vt_apply.tcl constraints/llc_quad_func.sdc,)
+
+$(QUAD)/llc_quad_final.def: $(QUAD)/eco.sum
 	$(QUAD_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=constraints/llc_quad_func.sdc > $(QUAD)/eco.log 2>&1 \
 	  || { tail -20 $(QUAD)/eco.log; exit 1; }
 	@grep '^eco: ' $(QUAD)/eco.log
@@ -85,13 +92,15 @@ $(QUAD)/llc_quad_final.gds: $(QUAD)/llc_quad_final.def
 QUAD_ABSTRACT = $(QUAD)/abstract
 QUAD_TYPICAL_LIBS := '$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'
 quad-abstract: $(QUAD_ABSTRACT)/llc_quad.lef
-$(QUAD_ABSTRACT)/llc_quad.lef: $(QUAD)/llc_quad_final.def flow/llc_quad/abstract.tcl constraints/llc_quad_func.sdc
+$(QUAD_ABSTRACT)/llc_quad.lef: $(QUAD)/llc_quad_final.def flow/llc_quad/abstract.tcl constraints/llc_quad_func.sdc \
+  scripts/segment_supply_pins.py
 	@mkdir -p $(QUAD_ABSTRACT)
 	for corner in slow typical fast; do \
 	  $(QUAD_FLOW) run RUN_SCRIPT=flow/llc_quad/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
 	    TYPICAL_LIB_FILES=$(QUAD_TYPICAL_LIBS) ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(QUAD_ABSTRACT) \
 	    > $(QUAD_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
+	python3 scripts/segment_supply_pins.py $@ $@.segmented M5 $(SUPPLY_SEGMENT) && mv $@.segmented $@
 
 # Summary of the routed database; CI fails on a missing line.
 QUAD_SECTIONS := 'slow setup' 'slow hold' 'fast setup' 'fast hold' 'router violations' 'unrouted nets' \

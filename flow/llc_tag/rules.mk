@@ -127,9 +127,11 @@ tag-early: $(TAG)/llc_tag_place.def
 # typical view serves the sign-off command's typical corner.
 TAG_TYPICAL_LIBS := '$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'
 tag-abstract: $(TAG)/views/llc_tag.lef
-$(TAG)/views/llc_tag.lef: $(TAG)/llc_tag_final.def flow/llc_tag/abstract.tcl constraints/llc_tag_func.sdc
+$(TAG)/views/llc_tag.lef: $(TAG)/llc_tag_final.def flow/llc_tag/abstract.tcl constraints/llc_tag_func.sdc \
+  scripts/segment_supply_pins.py
 	for corner in slow typical fast; do \
 	  $(TAG_FLOW) run RUN_SCRIPT=flow/llc_tag/abstract.tcl CORNERS=$$corner ABSTRACT_SOURCE=6_final \
 	    ABSTRACT_SDC=constraints/llc_tag_func.sdc ABSTRACT_DIR=$(TAG)/views TYPICAL_LIB_FILES=$(TAG_TYPICAL_LIBS) \
 	    > $(TAG)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+	python3 scripts/segment_supply_pins.py $@ $@.segmented M5 $(SUPPLY_SEGMENT) && mv $@.segmented $@
