@@ -384,3 +384,48 @@ the write bus, which the function constraints now do. With the same 20 ps
 there, run c6 (``--only slack,electrical``) left one scan input 0.3 ps
 short at FF in both modes, and the three pins over the slew limit, which
 are listed as pending.
+
+Layout q40 and its sign-off
+---------------------------
+
+Run q40 repeats q39 up to the routed database and changes only the ECO
+stage, which now also puts back port buffers, repairs slew with
+``scan_en`` freed from its case analysis, and slows the cells of a fast
+path where no hold buffer keeps the setup floor. The scan input that missed
+hold in c6 runs through two delay cells, and the second went from LVT to
+RVT (``bus_data[433]`` SI, flow hold 0.4 to 2.8 ps). Slew repair resized
+five cells and added three buffers, one of them behind ``scan_en``.
+
+.. list-table:: q39 and q40
+   :header-rows: 1
+
+   * - Run
+     - Slow setup (ps)
+     - Fast hold (ps)
+     - Router violations
+     - Cells
+   * - q39
+     - +4.6
+     - +0.4
+     - 0
+     - 22,401
+   * - q40
+     - +3.9
+     - +2.2
+     - 0
+     - 22,405
+
+The whole run s4 (``--record``, 24 minutes) read q40 and passed every
+check:
+
+::
+
+   PASS  slack        36 of 36 items passed, 183 s
+   PASS  electrical   13 of 13 items passed, 179 s
+   PASS  ir           2 of 2 items passed, 1181 s
+   PASS  drc          3 of 3 items passed, 1404 s
+   PASS  lvs          7 of 7 items passed, 340 s
+   SIGNOFF PASS llc_quad: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup +5.1 ps (function, SS), hold +2.0 ps (FF, both modes),
+IR drop 0.60%, 129.1 mW, 22,405 placed cells, 55.1% utilization.
