@@ -457,3 +457,34 @@ final DEF as the partition's own script did. The ECO put in 3 buffers.
      - 64.1%
 
 Run t9 has had no whole sign-off run yet.
+
+Layout t10 and its sign-off
+---------------------------
+
+Run t10 repeats t9 up to the routed database. Its ECO stage, now shared
+with the quadrant, put a buffer back behind the three inputs that timing
+repair had left without one (``inst_addr[18]``, ``[21]`` and ``[22]``) and
+added three hold buffers. The final summary reads setup +1.9 ps, hold
++5.4 ps, 0 router violations, 0 unrouted nets, 65,709 cells and 64.1%
+utilization.
+
+The whole run s7 (``--record``, 31 minutes; s5 and s6 were stopped, s6 by
+the kernel for lack of memory) passed 26 checks, slack and electrical
+among them, and failed IR drop by 0.003 points:
+
+::
+
+   PASS  slack        36 of 36 items passed, 543 s
+   PASS  electrical   13 of 13 items passed, 528 s
+   PASS  drc          3 of 3 items passed, 1296 s
+   PASS  lvs          7 of 7 items passed, 581 s
+   FAIL  ir           1 of 2 items passed, 1802 s
+           fail drop/VDD: 0.75257 % (at most 0.75), 5.27 mV at macro_clock_buffer_2 (18.36, 252.45)
+   SIGNOFF FAIL llc_tag (not signed off): 26 passed; failed: ir
+
+Its figures: setup +3.3 ps, hold +3.8 ps, 57.6 mW. The worst point is
+the clock buffer of the north-west register-file column, a BUFx12f at the
+west end of a row segment that starts beside the macro to its west. The
+two buffers of the same column further south read 0.69%. Moving the buffer
+next to the nearest strap, or splitting its load, is a change of the clock
+stage, and was not made in this session.
