@@ -396,9 +396,33 @@ only way from M6 to M8.
 b9 to b12 keep the denser M8 and M9 mesh of i2 (``pdn.tcl``) and its bump plan
 (``scripts/bumps.py``): every rail's strap pitch is a sixth of the 50 um
 bump pitch, so each 16 um pad lies over two straps of its own rail, and the
-first straps lie 3.4 um from the south edge. A pin of each partition cut
-into segments centred on the top's M6 straps would put the current where
-the top's vias are, which is a change in the partitions' views.
+first straps lie 3.4 um from the south edge.
+
+Physically a partition's current enters its M5 straps at every crossing
+with the top's M6 straps, 5.4 um apart, and spreads along them to its cells.
+The partitions' views now draw each strap as abutting 5.4 um segments
+(``scripts/segment_supply_pins.py``, run by the views' rules), so the solver
+takes the current in at about 44 points of each strap. Trial i7 solved the
+routed top b12 (the layout of run llc_bank.s2) read again from its DEF with
+the segmented views, the sign-off command's resistances, feed points and
+instance powers of llc_bank.s2, and the tag partition's 57.2 mW added:
+
+.. list-table:: Drop of b12 with segmented partition views (trial i7)
+   :header-rows: 1
+
+   * - Rail
+     - llc_bank.s2, whole straps
+     - i7, segmented straps
+   * - VDD
+     - 70.4 mV (10.06%)
+     - 7.4 mV (1.06%)
+   * - VSS
+     - not reported
+     - 8.3 mV (1.19%)
+
+The union of each view's supply shapes is unchanged, so the router and the
+top's grid see the same metal. The drop inside a partition, from its pins
+to its cells, is its own run's (quadrant 0.60%, tag 0.71%).
 
 RTL
 ---

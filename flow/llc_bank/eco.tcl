@@ -3,29 +3,54 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
 
-# extracted wires, read for each corner
+# modes
+# Shift keeps a hold check on the AXI inputs and on both reset pins, which
+# function leaves false, so every repair below sees shift at both corners too.
+set_mode func
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
+
+# extracted wires, read for every scene
 define_process_corner -ext_model_index 0 X
 proc extract_wires {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/eco.spef
   write_spef $spef
-  foreach scene {slow fast} { read_spef -corner $scene $spef }
+  read_spef $spef
   file delete $spef
 }
 extract_wires
 
-# Port delays follow the routed tree, as after the clock tree stage, and the
-# hold buffers are free again, which the platform's list bars at global route.
+# Port delays follow the routed tree, as after the clock tree stage.
 set ::clock_tree_built 1
 source $::env(BANK_SDC)
 set_propagated_clock [all_clocks]
+set_mode shift
+read_sdc constraints/llc_bank_shift.sdc
+set_propagated_clock [all_clocks]
+set_mode func
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+
+# The hold cells, which the platform's list bars, are free for hold repair
+# alone. Slew and length repair took HB1 as its smallest buffer, and one such
+# cell on a 50 fF wire cost 160 ps of setup.
+proc repair_hold {percent} {
+  set cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $percent
+  set_dont_use $cells
+}
 
 proc report_eco {label} {
   foreach scene {slow fast} {
     puts [format "eco: %s %s setup wns %.1f ps tns %.1f ps hold wns %.1f ps tns %.1f ps" $label $scene \
       [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  foreach scene {shift_slow shift_fast} {
+    puts [format "eco: %s %s hold wns %.1f ps tns %.1f ps" $label $scene \
       [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
   }
   if {![catch {sta::max_slew_violation_count} slews]} {
@@ -34,7 +59,9 @@ proc report_eco {label} {
 }
 report_eco before
 
-# each signal net with its pins, their cells' masters, places and orientations
+# each signal net with its pins, their cells' footprints, places and orientations
+# The kit's three threshold voltages share every pin shape, so a swap between
+# them leaves the wires as they are.
 proc net_entries {block} {
   set entries {}
   foreach net [$block getNets] {
@@ -42,8 +69,8 @@ proc net_entries {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
+      regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
     dict set entries [$net getName] [lsort $pins]
@@ -107,38 +134,122 @@ unset_case_analysis $held
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $held
 
-# Setup at the slow corner, then hold at both. The new buffers' wires are
-# estimated here, and came out up to 87 ps slower once routed, so setup aims
-# 40 ps further than its last round after routing.
-repair_timing -setup -setup_margin 40 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
-repair_timing -setup -setup_margin 40 -skip_last_gasp
-report_eco repaired
-
-# Shift mode times the AXI inputs and axi_rst_n as ports with a hold bound
-# (no exception on the reset), and their scan cells' checks there read a few
-# ps worse than in function. Each such register input with less than 12 ps
-# of hold at the fast corner takes a hold buffer, which its setup affords.
-proc hold_at {pin scene} {
-  set paths [find_timing_paths -to $pin -path_delay min -scenes $scene]
+# Hold cells on late paths
+# Hold cells from the earlier stages leave some paths into registers with
+# 70 ps more hold than they need at the fast corner while setup misses. Along
+# each late end, the hold cells that lead into it shrink one size at a time,
+# as long as every path through the cell keeps 15 ps of hold at the fast
+# corner in both modes.
+proc fast_hold_through {pin} {
+  set slack 1e9
+  foreach path [find_timing_paths -through $pin -path_delay min -scenes {fast shift_fast}] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+proc slow_setup {pin} {
+  set paths [find_timing_paths -to $pin -path_delay max -scenes slow]
   expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
 }
-set delay_cell HB1xp67_ASAP7_75t_R
-set ends [get_pins -quiet {u_reset.u_axi_sync.meta$_DFF_P_/D}]
-foreach path [find_timing_paths -from [get_ports {axi_a* axi_w* axi_b* axi_r*}] -path_delay min -scenes fast \
-  -group_path_count 1000 -endpoint_path_count 1 -slack_max 12] {
-  lappend ends [get_property $path endpoint]
+proc hold_chain {block pin} {
+  set chain {}
+  set net [[$block findITerm [get_full_name $pin]] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match HB*xp67_* [[$inst getMaster] getName]]} break
+    set input [[$inst findITerm A] getNet]
+    # the port's own buffer stays
+    if {$input eq "NULL" || [llength [$input getBTerms]]} break
+    lappend chain $inst
+    set net $input
+  }
+  return $chain
 }
-set index 0
-foreach pin $ends {
-  set name [get_full_name $pin]
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_shift_hold_$index -net_name eco_shift_hold_net_$index
-  puts [format "eco: %s shift hold buffer, fast hold %.1f ps" $name [hold_at $pin fast]]
-  incr index
+proc trim_hold_cells {target} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $target] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set smaller 0
+  set met 0
+  foreach name $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ![llength [set chain [hold_chain $block $pin]]]} continue
+    set kept {}
+    while {[slow_setup $pin] < $target} {
+      set largest ""
+      foreach inst $chain {
+        if {$inst in $kept || ![regexp {^HB(\d)xp67_(.*)$} [[$inst getMaster] getName] -> size vt] || $size == 1} continue
+        if {$largest eq "" || $size > $largest_size} { lassign [list $inst $size $vt] largest largest_size largest_vt }
+      }
+      if {$largest eq ""} break
+      set master [$largest getMaster]
+      $largest swapMaster [$db findMaster HB[expr {$largest_size - 1}]xp67_$largest_vt]
+      if {[fast_hold_through [get_pins [$largest getName]/Y]] < 15} {
+        $largest swapMaster $master
+        lappend kept $largest
+      } else {
+        incr smaller
+      }
+    }
+    if {[slow_setup $pin] >= $target} { incr met }
+  }
+  puts "eco: [llength $ends] ends under $target ps, $smaller hold cells smaller, $met ends met"
 }
+
+# Setup at the slow corner, then hold at both. The new buffers' wires are
+# estimated here and come out slower once routed, so setup aims 20 ps
+# further. An aim of 40 ps changed 22,000 nets in the top b13, and the
+# router left 4,308 markers among them in the trunk beside the tag
+# partition.
+repair_timing -setup -setup_margin 20 -skip_last_gasp
+repair_hold 5
+trim_hold_cells 40
+repair_timing -setup -setup_margin 20 -skip_last_gasp
+report_eco repaired
+
+# Port hold in shift
+# Shift bounds the hold of every input from the mean clock arrival, and port
+# paths read 3 to 6 ps worse in sign-off than here, more than the hold
+# repair's margin. Each port path with less than 12 ps at either shift corner
+# takes delay cells at its register until it has that, unless function setup
+# there is short.
+proc shift_hold {pin} {
+  set slack 1e9
+  foreach path [find_timing_paths -to $pin -path_delay min -scenes {shift_slow shift_fast}] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+proc pad_shift_ports {round} {
+  set block [ord::get_db_block]
+  set ends {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes {shift_slow shift_fast} \
+    -group_path_count 10000 -endpoint_path_count 1 -slack_max 12] {
+    set pin [get_property $path endpoint]
+    if {[get_pins -quiet [get_full_name $pin]] ne ""} { lappend ends [get_full_name $pin] }
+  }
+  set index 0
+  foreach name [lsort -unique $ends] {
+    set pin [get_pins $name]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set added 0
+    while {[shift_hold $pin] < 12 && [slow_setup $pin] > 40 && $added < 4} {
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -location $location \
+        -buffer_name eco_${round}_shift_hold_$index -net_name eco_${round}_shift_hold_net_$index
+      incr index
+      incr added
+    }
+    puts [format "eco: %s %d shift hold cells, shift hold %.1f ps, setup %.1f ps" $name $added \
+      [shift_hold $pin] [slow_setup $pin]]
+  }
+}
+pad_shift_ports first
 report_eco shift
 
 # Only new and resized cells move, and every net whose pins changed loses
@@ -175,31 +286,50 @@ proc reroute {before masters} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$options
   set file [open $::env(REPORTS_DIR)/eco_drc.rpt]
-  puts "eco: [regexp -all {violation type:} [read $file]] router markers"
+  set markers [regexp -all {violation type:} [read $file]]
   close $file
+  puts "eco: $markers router markers"
+  return $markers
 }
 reroute $before $masters
 extract_wires
 report_eco routed
 
-# A second round on the routed wires sizes cells alone where setup still
-# misses, and mends any hold that the sizes take.
-if {[worst_slack -max -scene slow] < 0} {
+# A second round on the routed wires mends slew on the real loads, sizes
+# cells alone where setup still misses, and mends any hold that the sizes
+# take. New buffers there can land on long wires that route slower than their
+# estimate, so the database is kept before the round, and a round that
+# leaves router markers, more slew misses, or as many with a worse setup
+# slack, is not taken (eco_finish.tcl writes the kept database). In the top
+# b13 a third round changed 11,748 nets, and the router had not come below
+# 3,000 markers after 9 minutes.
+set kept $::env(RESULTS_DIR)/6_0_eco.odb
+foreach round {second} {
+  set slews [sta::max_slew_violation_count]
+  set worst [worst_slack -max -scene slow]
+  write_db $kept
+  if {$worst >= 0 && $slews == 0} break
   set before [net_entries $block]
   set masters {}
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_last_gasp
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1
-  report_eco resized
-  reroute $before $masters
+  if {$slews || [sta::max_capacitance_violation_count]} {
+    unset_case_analysis $held
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 $held
+  }
+  trim_hold_cells 20
+  repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_last_gasp
+  repair_hold 1
+  pad_shift_ports $round
+  report_eco "$round resized"
+  set markers [reroute $before $masters]
   extract_wires
-  report_eco final
+  report_eco "$round routed"
+  set now [sta::max_slew_violation_count]
+  if {$markers || $now > $slews || ($now == $slews && [worst_slack -max -scene slow] <= $worst)} {
+    puts "eco: $round round not kept"
+    break
+  }
+  write_db $kept
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
