@@ -94,7 +94,14 @@ global_route -start_incremental
 # nothing, but keeps rst_n structurally in the partitions' reset cone with
 # scan_mode held low, so the select becomes an OA22 of the first two terms.
 # The trace from the partition's pin passes buffers, hold buffers and
-# inverters.
+# inverters, and the select's inputs are compared behind their repair
+# buffers.
+proc source_net {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match {[BH][UB]*} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
 set oa22 [[ord::get_db] findMaster OA22x2_ASAP7_75t_R]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -108,10 +115,11 @@ foreach inst [$block getInsts] {
   set select [$driver getInst]
   if {![string match OA222x* [[$select getMaster] getName]]} continue
   foreach pin {A1 A2 B1 B2 C1 C2 Y} { set on($pin) [[$select findITerm $pin] getNet] }
-  if {[lsort [list $on(C1) $on(C2)]] ne [lsort [list $on(A2) $on(B2)]]} continue
-  set inverter [$on(A1) getFirstOutput]
+  set consensus [lsort [list [source_net $on(C1)] [source_net $on(C2)]]]
+  if {$consensus ne [lsort [list [source_net $on(A2)] [source_net $on(B2)]]]} continue
+  set inverter [[source_net $on(A1)] getFirstOutput]
   if {$inverter eq "NULL" || ![string match INV* [[[$inverter getInst] getMaster] getName]]} continue
-  if {[[[$inverter getInst] findITerm A] getNet] ne $on(B1)} continue
+  if {[source_net [[[$inverter getInst] findITerm A] getNet]] ne [source_net $on(B1)]} continue
   set name [$select getName]
   set location [$select getLocation]
   set orient [$select getOrient]

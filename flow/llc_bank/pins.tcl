@@ -6,13 +6,8 @@
 # North edge, within the trunk: the memory read, fill and writeback ports,
 # each fill word beside the writeback word of the same bytes, with the
 # control bits at the centre.
-# The partitions' scan chains enter and leave on the south and north edges,
-# next to their own scan pins: the tag partition's in the middle (chains 12 to
-# 21 south, 22 to 31 north), and each quadrant's at the end of the trunk
-# beside it (chains 0 to 5 south, 6 to 11 north).
-# West edge, on M6: AXI4-Lite and the other scan pins, around the channel
-# between the west quadrants, from where they cross the west quadrants to the
-# trunk on M6.
+# West edge, on M6: AXI4-Lite and scan, around the channel between the west
+# quadrants, from where they cross the west quadrants to the trunk on M6.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,12 +43,6 @@ proc bits {name first count} {
   return $names
 }
 
-proc chains {first count} {
-  set names {}
-  for {set chain $first} {$chain < $first + $count} {incr chain} { lappend names "scan_in\[$chain\]" "scan_out\[$chain\]" }
-  return $names
-}
-
 # Each group takes a share of the span in proportion to its pins, at least 2 um.
 proc edge_groups {edge low high groups} {
   set weights [lmap names $groups { expr {max([llength $names], 20)} }]
@@ -67,7 +56,7 @@ proc edge_groups {edge low high groups} {
 }
 
 # south edge, west to east
-set south [list [chains 0 3]]
+set south {}
 for {set word 0} {$word < 4} {incr word} {
   lappend south [concat [bits req_data [expr {64 * $word}] 64] [bits req_be [expr {8 * $word}] 8] \
     [bits rsp_data [expr {64 * $word}] 64]]
@@ -76,29 +65,26 @@ lappend south [ports req_valid req_ready req_addr* req_op* req_id* rsp_valid rsp
 for {set word 4} {$word < 8} {incr word} {
   lappend south [concat [bits req_data [expr {64 * $word}] 64] [bits req_be [expr {8 * $word}] 8] \
     [bits rsp_data [expr {64 * $word}] 64]]
-  if {$word == 5} { lappend south [chains 12 10] }
 }
-lappend south [chains 3 3]
 edge_groups bottom $trunk_low $trunk_high $south
 
 # north edge, west to east
-set north [list [chains 6 3]]
+set north {}
 for {set word 0} {$word < 2} {incr word} {
   lappend north [concat [bits fill_data [expr {64 * $word}] 64] [bits wb_data [expr {64 * $word}] 64]]
 }
 lappend north [ports mrd_* fill_valid fill_ready fill_id* fill_last fill_poison* wb_valid wb_ready wb_addr* wb_last wb_poison*]
 for {set word 2} {$word < 4} {incr word} {
   lappend north [concat [bits fill_data [expr {64 * $word}] 64] [bits wb_data [expr {64 * $word}] 64]]
-  if {$word == 2} { lappend north [chains 22 10] }
 }
-lappend north [chains 9 3]
 edge_groups top $trunk_low $trunk_high $north
 
 # West edge, on every second M6 track around the channel between the west
 # quadrants, the only place over there where buffers can stand. The scan pins
-# of the top's own chains take the middle, each chain's input beside its
-# output, since their paths have a quarter of the period outside the bank.
-# The AXI4-Lite pins, with twice that, lie on either side. These pins are set one by one, because the pin placer keeps
+# take the middle, each chain's input beside its output, since their paths
+# have a quarter of the period outside the bank and reach the partitions'
+# scan pins across the trunk. The AXI4-Lite pins, with twice that, lie on
+# either side. These pins are set one by one, because the pin placer keeps
 # away from edges where a block abuts the die, on every layer.
 set channel_low 0.0
 set channel_high $height
@@ -140,7 +126,10 @@ proc on_strap {position straps half_width clearance} {
   return 0
 }
 
-set scan [concat [ports scan_en scan_mode] [chains 32 [expr {[llength [get_ports scan_in*]] - 32}]]]
+set scan [ports scan_en scan_mode]
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set axi [ports axi_*]
 set half [expr {[llength $axi] / 2}]
 set west [concat [lrange $axi 0 [expr {$half - 1}]] $scan [lrange $axi $half end]]
