@@ -156,6 +156,17 @@ something.
      - 0
      - 22,401
      - 55.1%
+   * - q40
+     - ``llc_quad``
+     - 548a3eb
+     - routed, ECO
+     - +3.9
+     - 0
+     - +2.2
+     - 6, cleared by detailed routing
+     - 0
+     - 22,405
+     - 55.1%
    * - t7
      - ``llc_tag``
      - 27698e5
@@ -200,6 +211,17 @@ something.
      - 0
      - 65,706
      - 64.1%
+   * - t10
+     - ``llc_tag``
+     - 548a3eb
+     - routed, ECO
+     - +1.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 65,709
+     - 64.1%
    * - b8
      - ``llc_bank``
      - 48cf912
@@ -222,6 +244,28 @@ something.
      - 0
      - 98,921
      - 86.6%
+   * - b13
+     - ``llc_bank``
+     - b5efee0
+     - routed, ECO
+     - -163.4
+     - -1,611
+     - +10.5
+     - 178
+     - 0
+     - 99,179
+     - 86.6%
+   * - b14
+     - ``llc_bank``
+     - 93bc10a
+     - routed, ECO
+     - -141.4
+     - -330
+     - +9.7
+     - 129
+     - 0
+     - 100,730
+     - 86.7%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)
@@ -258,8 +302,10 @@ something.
    * - *Flat timing of the bank*
      - flat timing run f1 and the rebudget of the partitions' ports
 
-Whole sign-off runs: ``llc_quad.s1`` (q33), ``s2`` (q34) and ``s3`` (q39,
-with ``--record``, ``runs/signoff.csv``), ``llc_tag.s1`` (t7) and ``s4`` (e4),
-``llc_bank.s1`` (b8, ran out of memory) and ``s2`` (b12, unfinished at the
-stop). The pictures of the routed levels are ``doc/images/llc_quad_route.png``
-(q39), ``llc_tag_route.png`` (t9) and ``llc_bank_route.png`` (b12).
+Whole sign-off runs: ``llc_quad.s1`` (q33), ``s2`` (q34), ``s3`` (q39) and
+``s4`` (q40, SIGNOFF PASS), ``llc_tag.s1`` (t7), ``s4`` (e4) and ``s7`` (t10),
+``llc_bank.s1`` (b8, ran out of memory), ``s2`` (b12, stopped unfinished)
+and ``s3`` (b13, stopped), and the run ``llc_bank.c8`` (b14, every check
+but DRC and LVS). The runs with ``--record`` wrote ``runs/signoff.csv``.
+The pictures of the routed levels are ``doc/images/llc_quad_route.png``
+(q40), ``llc_tag_route.png`` (t10) and ``llc_bank_route.png`` (b14).

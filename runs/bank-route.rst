@@ -650,3 +650,110 @@ Failed or unchecked
   lacks. The committed ECO leaves it out and has not been run since.
 - The tag partition's views changed twice while the top was rebuilt (16:47
   and 18:16), each time with the pins in new places.
+
+Layout b13 and sign-off run s3
+------------------------------
+
+Run b13 rebuilt the top from the floorplan on the quadrant's q40 and the tag
+partition's t10 views, which draw the supply straps as segments. It also
+moved the partitions' scan pins to the south and north edges beside their
+own scan pins. That placement is against the requirements, which put the
+scan ports on the west edge, and the pin script went back to b12's
+afterwards (commit 93bc10a). The route ended with 0 markers, and the ECO
+stage of the trials on b12 (shift mode timed, hold cells trimmed, rounds
+kept only when they help) then gave:
+
+.. list-table:: ECO stage on b13 (flow figures, slow setup and fast hold)
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Slew misses
+   * - routed, before the ECO
+     - -128.6
+     - -6,794
+     - -15.3 (shift -32.4)
+     - 34
+   * - first round, routed (5,317 nets changed)
+     - -156.0
+     - -3,502
+     - +9.2
+     - 34
+   * - second round, routed (1,889 nets changed)
+     - -162.4
+     - -1,592
+     - +10.5
+     - 21
+
+Single nets carry the worst paths, each detoured by the router through the
+30 um strip between the tag partition and the east quadrants. The victim
+data into ``u_wbbuf.wb_data[181]`` passes a 34 um connection with 63 fF on
+it and a slew of 726 ps. With a 40 ps setup aim the first round changed
+22,031 nets and left 4,308 router markers there, and a full reroute after
+the first round stopped above 1,000 markers, so the committed stage aims
+20 ps and keeps a single further round.
+
+The whole run s3 (``--record``) read b13 and was stopped after 63 minutes,
+once the pin placement was found against the requirements, with routing,
+DRC and LVS still running. What it reported:
+
+::
+
+   PASS  ir           2 of 2 items passed, 2834 s
+   PASS  clocks       16 of 16 items passed, 3465 s
+   PASS  sdc          21 of 21 items passed, 3472 s
+   PASS  constrained  19 of 19 items passed, 3465 s
+   PASS  exceptions   3 of 3 items passed, 3462 s
+   PASS  gatesim      24 of 24 items passed, 680 s
+   FAIL  crossings    3 of 4 items passed, 277 s
+           fail reset/rst_n: rst_n reaches u_quad1.rst_n, which is no flip-flop
+
+Drop is 1.05% on VDD and 1.15% on VSS with every partition's own power
+counted (129.1 mW for each quadrant and 57.56 mW for the tag), against
+10.06% in s2. Hold passes in both modes at SS, TT and FF (worst +10.4 ps
+at FF), so the shift-mode miss on ``axi_rst_n`` is gone. Setup misses by
+133.0 ps at SS on 23 endpoints, all on the detoured nets above, and 23
+pins exceed the slew limit. The crossing failed because a repair buffer
+had split the OA222 select's C1 input from A2 in the north-east quadrant's
+reset path, so the ECO's match of the consensus term missed that one; the
+match now compares the inputs behind their buffers.
+
+Layout b14
+----------
+
+Run b14 is the committed flow at 93bc10a: b13's views with the scan pins
+back on the west edge. Global routing ended with an overflow of 129 and
+detailed routing with 0 markers after 265 s. The ECO stage matched all
+five reset selects.
+
+.. list-table:: ECO stage on b14 (flow figures, slow setup and fast hold)
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Slew misses
+   * - routed, before the ECO
+     - -58.1
+     - -2,821
+     - -6.4 (shift -47.7)
+     - 9
+   * - first round, routed (14,056 nets changed)
+     - -175.6
+     - -645
+     - +9.7
+     - 15
+   * - second round, routed (1,503 nets changed)
+     - -141.0
+     - -324
+     - +9.7
+     - 8
+
+The final summary reads setup -141.4 ps (TNS -330 ps), hold +9.7 ps, 0
+router markers, 0 unrouted nets, 100,730 cells and 86.7% utilization. As
+in b13, each round's repair estimates the changed nets near zero, and the
+few paths that stay short after routing run over nets that the router
+detours in the lanes beside the tag partition.
