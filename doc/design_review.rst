@@ -149,9 +149,10 @@ doubly stuck entry can again loop as in the failing case.
      - Each bump feeds the M9 straps over its pad's footprint (about 1.3%
        estimated), and the 3% limit is shared as 0.75% in each partition and
        2.25% at the top.
-     - IR drop by the sign-off command at each level: quadrant 0.58%
-       (``llc_quad.s2``), tag partition 0.69% (``llc_tag.s1``), top 10.06% on
-       VDD with the quadrants' power counted (``llc_bank.s2``)
+     - IR drop by the sign-off command at each level: quadrant 0.60%
+       (``llc_quad.s4``), tag partition 0.7526% at one clock buffer
+       (``llc_tag.s7``), top 1.06% on VDD and 1.15% on VSS with every
+       partition's power counted (``llc_bank.c8``)
      - open
    * - R13
      - The plan counted 1,750 vertical signals past the tag partition. The

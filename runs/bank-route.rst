@@ -757,3 +757,29 @@ router markers, 0 unrouted nets, 100,730 cells and 86.7% utilization. As
 in b13, each round's repair estimates the changed nets near zero, and the
 few paths that stay short after routing run over nets that the router
 detours in the lanes beside the tag partition.
+
+Run c8 (``--record``, every check but DRC and LVS, 61 minutes) read b14:
+
+::
+
+   PASS  crossings    4 of 4 items passed, 279 s
+   PASS  ir           2 of 2 items passed, 1698 s
+   PASS  routing      6 of 6 items passed, 2227 s
+   PASS  clocks       16 of 16 items passed, 3630 s
+   PASS  sdc          21 of 21 items passed, 3634 s
+   OPEN  slack        35 of 36 items passed, 771 s
+           fail setup/func/SS: -0.12069 ns (at least 0), u_trunk.g_bus[3].code_q[367]$_DFF_P_/QN to u_near.g_data[2].u_ram.u_ram/wd_in[71]; 9 of 34188 endpoints miss, by 0.2286 ns in all
+   OPEN  electrical   7 of 13 items passed, 753 s
+           fail slew/func/SS: 9 pins over; worst rebuffer83646/A 0.5625 ns (at most 0.32)
+   OPEN  levels       1 of 2 items passed, 0 s
+           fail llc_tag: build/signoff/llc_tag.s7/report.json says FAIL
+   SIGNOFF PARTIAL llc_bank (not signed off): 24 passed; open: slack, electrical, levels; not run: drc, lvs
+
+IR drop is 1.06% on VDD and 1.15% on VSS, hold +9.7 ps at FF in both
+modes. The worst setup path crosses one net, from ``load_slew83589`` at
+(378.8, 243.8) to ``rebuffer83646`` at (378.6, 231.7), 12 um apart, whose
+route carries 53.6 fF and reaches the input at 563 ps of slew. Both cells
+stand in the east lane beside the tag partition, at the mouth of the
+channel between the east quadrants. DRC and LVS of the merged GDS were left
+out: run s3 split the die into 620 windows, each about 4.5 minutes on one
+core, so the deck alone takes about three hours on this machine.
