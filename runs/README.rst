@@ -294,11 +294,12 @@ something.
    * - *First bench runs and model checks*
      - the same-line issue latency, the pipeline model's two rules
    * - *Quadrant route*
-     - the quadrant's route, ECO stage, rebudget and its sign-off runs s1 to s3
+     - the quadrant's route, ECO stage, rebudget and its sign-off runs s1 to s4
    * - *Tag partition clock tree and routing*
-     - the tag's tree, route, ECO stage, injection registers and sign-off run s4
+     - the tag's tree, route, ECO stage, injection registers and sign-off runs s4 and s7
    * - *Top clock tree and routing*
-     - the top's tree balanced to the partitions, its route, ECO stage and drop trials
+     - the top's tree balanced to the partitions, its route, ECO stage, drop trials,
+       segmented partition views and sign-off runs s3 and c8
    * - *Flat timing of the bank*
      - flat timing run f1 and the rebudget of the partitions' ports
 
