@@ -35,10 +35,11 @@ bank-eco: $(BANK)/llc_bank_final.def
 bank-gds: $(BANK)/llc_bank_final.gds
 
 $(BANK)/synth.sum: FORCE
-	$(call stamp,$@,$(BANK_RTL) constraints/llc_bank_func.sdc tools/synth.tcl tools/flow.mk,$(BANK_LIBS) $(BANK_LEFS))
+	$(call stamp,$@,$(BANK_RTL) constraints/llc_bank_func.sdc tools/synth.tcl tools/flow.mk $(BANK_LIBS) $(BANK_LEFS),)
 
-# The partitions' views enter by content through the stamp, and are never
-# remade from here, since their engineers rewrite them from their own runs.
+# The partitions' views enter by content through the stamp (a view rewritten
+# by its partition's flow redoes the synthesis), and are never remade from
+# here, since their engineers rewrite them from their own runs.
 $(BANK)/synth/llc_bank.v: $(BANK)/synth.sum
 	$(call synthesize,llc_bank,$(BANK_RTL),constraints/llc_bank_func.sdc,$(BANK_LIBS),$(BANK_LEFS),$(BANK)/synth)
 	@grep -E '^(cells|registers|area|worst slack)' $(BANK)/synth/results.rpt
