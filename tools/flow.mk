@@ -9,3 +9,6 @@ define synthesize
 	SYNTH_OUT=$(6) NUM_CORES=$(NUM_CORES) \
 	$(SYNTHESIS) tools/synth.tcl > $(6)/synth.log 2>&1 || { tail -30 $(6)/synth.log; exit 1; }
 endef
+
+# Routed repair after the top's ECO stage, on the database that it kept
+ECO_ROUTED_REPAIR := tools/eco_routed.tcl
