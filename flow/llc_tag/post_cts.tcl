@@ -63,6 +63,15 @@ foreach entry $::macro_clock_pins {
   set box [[lindex $pins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # The grid has no M5 strap over a macro's halo, so the first sites beside a
+  # macro draw their current along 5 um of M2 rail. A buffer placed there
+  # (x = 17.9 um) read 0.7526% of static drop in run llc_tag.s7, against
+  # 0.69% for its neighbours. It goes 4 um further from the macro, nearer the
+  # first strap of the rows.
+  set macro_box [$macro getBBox]
+  set centre [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+  set shift [expr {int(4.0 * [$block getDbUnitsPerMicron])}]
+  set x [expr {$x < $centre ? $x - $shift : $x + $shift}]
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
