@@ -1,62 +1,5 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set block [ord::get_db_block]
-set_thread_count $::env(NUM_CORES)
-
-# modes
-# Shift keeps a hold check on the AXI inputs and on both reset pins, which
-# function leaves false, so every repair below sees shift at both corners too.
-set_mode func
-set_mode shift
-define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
-define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
-set_mode func
-
-# extracted wires, read for every scene
-define_process_corner -ext_model_index 0 X
-proc extract_wires {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-}
-extract_wires
-
-# Port delays follow the routed tree, as after the clock tree stage.
-set ::clock_tree_built 1
-source $::env(BANK_SDC)
-set_propagated_clock [all_clocks]
-set_mode shift
-read_sdc constraints/llc_bank_shift.sdc
-set_propagated_clock [all_clocks]
-set_mode func
-set_dont_use $::env(DONT_USE_CELLS)
-
-# The hold cells, which the platform's list bars, are free for hold repair
-# alone. Slew and length repair took HB1 as its smallest buffer, and one such
-# cell on a 50 fF wire cost 160 ps of setup.
-proc repair_hold {percent} {
-  set cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-  unset_dont_use $cells
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $percent
-  set_dont_use $cells
-}
-
-proc report_eco {label} {
-  foreach scene {slow fast} {
-    puts [format "eco: %s %s setup wns %.1f ps tns %.1f ps hold wns %.1f ps tns %.1f ps" $label $scene \
-      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-  }
-  foreach scene {shift_slow shift_fast} {
-    puts [format "eco: %s %s hold wns %.1f ps tns %.1f ps" $label $scene \
-      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-  }
-  if {![catch {sta::max_slew_violation_count} slews]} {
-    puts "eco: $label slew $slews capacitance [sta::max_capacitance_violation_count]"
-  }
-}
+set ::eco_start 5_route.odb
+source flow/llc_bank/eco_session.tcl
 report_eco before
 
 # each signal net with its pins, their cells' footprints, places and orientations
@@ -309,8 +252,11 @@ report_eco routed
 # estimate, so the database is kept before the round, and a round that
 # leaves router markers, more slew misses, or as many with a worse setup
 # slack, is not taken (eco_finish.tcl writes the kept database). In the top
-# b13 a third round changed 11,748 nets, and the router had not come below
-# 3,000 markers after 9 minutes.
+# b13 a third round that also buffered changed 11,748 nets, and the router had
+# not come below 3,000 markers after 9 minutes; in b15 a third round that only
+# sized, within 5 ps of the target, changed 42 nets and gained nothing
+# (-24.7 ps before and after). The paths left go to the routed repair step
+# that follows this script.
 set kept $::env(RESULTS_DIR)/6_0_eco.odb
 foreach round {second} {
   set slews [sta::max_slew_violation_count]

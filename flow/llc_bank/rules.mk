@@ -85,15 +85,20 @@ $(BANK)/llc_bank_route.def: $(BANK)/grt.sum $(BANK)/llc_bank_grt.def
 	$(call write_def,$(BANK_RESULTS)/5_route.odb,$@)
 
 # The ECO repairs slew, setup and hold on the routed database and reroutes
-# the nets it changed. The flow's last stage then extracts it and writes the
-# final database, DEF and netlist.
+# the nets it changed; the routed repair (tools/flow.mk) then works on the
+# database that it kept. The flow's last stage extracts the result and writes
+# the final database, DEF and netlist.
 $(BANK)/eco.sum: $(BANK)/llc_bank_route.def FORCE
-	$(call stamp,$@,$< flow/llc_bank/eco.tcl flow/llc_bank/eco_finish.tcl flow/llc_bank/pre_grt.tcl constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc,)
+	$(call stamp,$@,$< flow/llc_bank/eco_session.tcl flow/llc_bank/eco.tcl $(ECO_ROUTED_REPAIR) flow/llc_bank/eco_finish.tcl \
+	  flow/llc_bank/pre_grt.tcl constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc,)
 
 $(BANK)/llc_bank_final.def: $(BANK)/eco.sum $(BANK)/llc_bank_route.def
 	$(BANK_FLOW) run RUN_SCRIPT=flow/llc_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(BANK)/eco.log 2>&1 \
 	  || { tail -20 $(BANK)/eco.log; exit 1; }
 	@grep '^eco: ' $(BANK)/eco.log
+	$(BANK_FLOW) run RUN_SCRIPT=$(ECO_ROUTED_REPAIR) RUN_LOG_NAME_STEM=6_0_eco_routed > $(BANK)/eco_routed.log 2>&1 \
+	  || { tail -20 $(BANK)/eco_routed.log; exit 1; }
+	@grep '^eco: ' $(BANK)/eco_routed.log
 	$(BANK_FLOW) run RUN_SCRIPT=flow/llc_bank/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish > $(BANK)/eco_finish.log 2>&1 \
 	  || { tail -20 $(BANK)/eco_finish.log; exit 1; }
 	cp $(BANK_RESULTS)/6_1_fill.sdc $(BANK_RESULTS)/6_final.sdc

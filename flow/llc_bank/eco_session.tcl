@@ -1,0 +1,63 @@
+# The ECO session: the database named by ::eco_start with the routed stage's
+# constraints, both modes at both corners, the extracted wires, and the
+# report that each step of the ECO prints. eco.tcl starts it on the routed
+# database; a later step may start it on the ECO's kept database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::eco_start 5_route.sdc
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+
+# modes
+# Shift keeps a hold check on the AXI inputs and on both reset pins, which
+# function leaves false, so every repair below sees shift at both corners too.
+set_mode func
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
+
+# extracted wires, read for every scene
+define_process_corner -ext_model_index 0 X
+proc extract_wires {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+extract_wires
+
+# Port delays follow the routed tree, as after the clock tree stage.
+set ::clock_tree_built 1
+source $::env(BANK_SDC)
+set_propagated_clock [all_clocks]
+set_mode shift
+read_sdc constraints/llc_bank_shift.sdc
+set_propagated_clock [all_clocks]
+set_mode func
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The hold cells, which the platform's list bars, are free for hold repair
+# alone. Slew and length repair took HB1 as its smallest buffer, and one such
+# cell on a 50 fF wire cost 160 ps of setup.
+proc repair_hold {percent} {
+  set cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $percent
+  set_dont_use $cells
+}
+
+proc report_eco {label} {
+  foreach scene {slow fast} {
+    puts [format "eco: %s %s setup wns %.1f ps tns %.1f ps hold wns %.1f ps tns %.1f ps" $label $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  foreach scene {shift_slow shift_fast} {
+    puts [format "eco: %s %s hold wns %.1f ps tns %.1f ps" $label $scene \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  if {![catch {sta::max_slew_violation_count} slews]} {
+    puts "eco: $label slew $slews capacitance [sta::max_capacitance_violation_count]"
+  }
+}
