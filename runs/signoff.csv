@@ -33,15 +33,15 @@ llc_quad,wire_length_um,518196
 llc_tag,bench_cycles,6766
 llc_tag,bench_hit_latency_max,11
 llc_tag,bench_line_gbps,70.41
-llc_tag,cell_area_um2,11691.8
+llc_tag,cell_area_um2,11682.8
 llc_tag,core_area_um2,23008.6
 llc_tag,die_area_um2,31988.3
 llc_tag,excepted_endpoints,0
 llc_tag,exceptions,1
-llc_tag,hold_slack_ns,0.003792
+llc_tag,hold_slack_ns,0.005248
 llc_tag,period_ns,0.909
-llc_tag,power_mw,57.5575
-llc_tag,setup_slack_ns,0.003294
+llc_tag,power_mw,57.4853
+llc_tag,setup_slack_ns,0.002247
 llc_tag,synth_cells,44812
 llc_tag,timed_endpoints,96693
-llc_tag,wire_length_um,602476
+llc_tag,wire_length_um,599062
