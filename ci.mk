@@ -54,19 +54,32 @@ supply-test: $(QUAD)/llc_quad_final.def
 	grep -q '^supply grid VSS broken$$' build/supply_test/reports/supply_check.rpt
 	grep -q '^supply grid VDD connected$$' build/supply_test/reports/supply_check.rpt
 
+# The sign-off command's slack check on a routed partition, which then judges
+# its setup and hold in the gate: the flow's own timer can read a few ps
+# apart from sign-off's (tag t11: -0.9 ps in the flow, +2.2 ps in sign-off).
+# The run empties its folder first, so a run that ends without a report
+# leaves none, and the gate fails on it.
+define ci_slack
+	signoff run signoff/$(1).toml --only slack --out $(CI_OUT)/$(1).slack || true
+endef
+
 # The checks follow the route, since the scan check reads the placed database,
 # and the simulation cells are made once for both partitions.
 ci-quad: quad-route $(SIM_CELLS)
-	$(MAKE) --no-print-directory quad-final-report quad-scan quad-eq supply-test
+	$(MAKE) --no-print-directory quad-final-report quad-scan quad-eq supply-test quad-gds
 	$(call supply_check,$(QUAD_FLOW),$(QUAD_REPORTS),llc_quad)
 	cat $(QUAD_REPORTS)/final_summary.rpt $(QUAD_REPORTS)/supply_check.rpt > $(QUAD)/ci_summary.rpt
-	$(call ci_level,llc_quad,$(QUAD)/llc_quad_place.def,$(QUAD_LEFS),--summary $(QUAD)/ci_summary.rpt,$(QUAD)/llc_quad_final.def)
+	$(call ci_slack,llc_quad)
+	$(call ci_level,llc_quad,$(QUAD)/llc_quad_place.def,$(QUAD_LEFS),--summary $(QUAD)/ci_summary.rpt \
+	  --signoff $(CI_OUT)/llc_quad.slack/report.json,$(QUAD)/llc_quad_final.def)
 
 ci-tag: tag-route $(SIM_CELLS)
-	$(MAKE) --no-print-directory tag-final-report tag-scan tag-eq
+	$(MAKE) --no-print-directory tag-final-report tag-scan tag-eq tag-gds
 	$(call supply_check,$(TAG_FLOW),$(TAG_REPORTS),llc_tag)
 	cat $(TAG_REPORTS)/final_summary.rpt $(TAG_REPORTS)/supply_check.rpt > $(TAG)/ci_summary.rpt
-	$(call ci_level,llc_tag,$(TAG)/llc_tag_place.def,$(TAG_LEFS),--summary $(TAG)/ci_summary.rpt,$(TAG)/llc_tag_final.def)
+	$(call ci_slack,llc_tag)
+	$(call ci_level,llc_tag,$(TAG)/llc_tag_place.def,$(TAG_LEFS),--summary $(TAG)/ci_summary.rpt \
+	  --signoff $(CI_OUT)/llc_tag.slack/report.json,$(TAG)/llc_tag_final.def)
 
 # The top reads the partitions' views and GDS, so it follows their flows.
 ci-bank: ci-quad ci-tag

@@ -38,6 +38,11 @@ route (zero). --summary takes a routed level's final summary, whose lines
 give setup and hold WNS and TNS in ps for each corner, the router's
 violations, the unrouted nets, the unconnected supply pins and whether the
 VDD and VSS grids are each in one piece; every one of them must be there.
+--signoff takes the report.json of a sign-off run that made the slack check
+(signoff run --only slack). Its slack items then judge setup and hold, each
+under the key LEVEL:slack, and the summary's slack lines are printed as
+notes, since the flow's timer can differ from sign-off's by a few ps. A
+report without a finished slack check fails.
 """
 
 
@@ -289,7 +294,7 @@ def routing(gate, paths):
         gate.item("routing", "unrouted", unrouted == 0, f"unrouted nets: {unrouted} ({sources['unrouted']})")
 
 
-def summary(gate, path):
+def summary(gate, path, judge_slack=True):
     text = read(path)
     if text is None:
         gate.item("summary", "report", False, f"cannot read {path}", listable=False)
@@ -326,6 +331,12 @@ def summary(gate, path):
         if match:
             grids[match.group(1)] = match.group(2).lower() == "connected"
     for check in ("setup", "hold"):
+        if not judge_slack:
+            if worst[check]:
+                value, corner = min(worst[check])
+                print(f"{'NOTE':<8} slack:{check}  flow figure {value:g} ps at {corner} ({name}), "
+                      f"not judged: the sign-off report decides", flush=True)
+            continue
         if not worst[check]:
             gate.item("slack", check, False, f"no {check} figure in {name}", listable=False)
             continue
@@ -354,6 +365,27 @@ def summary(gate, path):
             gate.item("supply", net, False, f"no {net} grid line in {name}", listable=False)
 
 
+def signoff(gate, path):
+    import json
+    try:
+        report = json.load(open(path))
+        check = report["checks"]["slack"]
+        status = check["status"]
+        items = check["items"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        gate.item("slack", "signoff", False, f"no slack check in {path}: {error}", listable=False)
+        return
+    if status not in ("pass", "fail", "open") or not items:
+        gate.item("slack", "signoff", False, f"the slack check of {path} did not finish ({status})", listable=False)
+        return
+    for item in items:
+        name = item.get("name", "")
+        if item.get("status") not in ("pass", "fail"):
+            gate.item("slack", name, False, f"item {name} is {item.get('status')} in {path}", listable=False)
+            continue
+        gate.item("slack", name, item["status"] == "pass", f"{item.get('text', '')} (sign-off)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=USAGE, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level")
@@ -364,6 +396,7 @@ def main():
     parser.add_argument("--placement")
     parser.add_argument("--route", nargs="+", default=[])
     parser.add_argument("--summary", nargs="+", default=[])
+    parser.add_argument("--signoff", help="report.json of a sign-off run with the slack check")
     parser.add_argument("--pending", help="default: signoff/pending, when it exists")
     args = parser.parse_args()
 
@@ -372,7 +405,7 @@ def main():
     if pending.error:
         gate.item("pending", "file", False, pending.error, listable=False)
     if not (args.timing or args.floorplan or args.setup or args.log or args.placement or args.route
-            or args.summary):
+            or args.summary or args.signoff):
         gate.item("gate", "inputs", False, "no report given", listable=False)
     if args.timing:
         timing(gate, args.timing)
@@ -387,7 +420,9 @@ def main():
     if args.route:
         routing(gate, args.route)
     for path in args.summary:
-        summary(gate, path)
+        summary(gate, path, judge_slack=args.signoff is None)
+    if args.signoff:
+        signoff(gate, args.signoff)
 
     counts = gate.counts
     print(f"ci_gate {args.level}: {counts['PASS']} passed, {counts['PENDING']} pending, {counts['FAIL']} failed")

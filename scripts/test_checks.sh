@@ -130,6 +130,22 @@ expect gate_summary_missing 1 '^FAIL +summary:report  cannot read' \
   -- python3 scripts/ci_gate.py llc_quad --summary $cases/absent.rpt --pending $cases/pending_setup
 expect gate_no_input 1 '^FAIL +gate:inputs  no report given' \
   -- python3 scripts/ci_gate.py llc_quad --pending $cases/pending_setup
+expect gate_signoff_pass 0 '^PASS +slack:setup/func/SS  0\.002247 ns' '^NOTE +slack:setup  flow figure -0\.9 ps at slow' \
+  '^ci_gate llc_tag: 7 passed, 0 pending, 0 failed$' \
+  -- python3 scripts/ci_gate.py llc_tag --summary $cases/summary_flow_negative.rpt --signoff $cases/signoff_slack_pass.json \
+  --pending $cases/pending_setup
+expect gate_flow_negative 1 '^FAIL +slack:setup  worst slack -0\.9 ps at slow' \
+  -- python3 scripts/ci_gate.py llc_tag --summary $cases/summary_flow_negative.rpt --pending $cases/pending_setup
+expect gate_signoff_fail 1 '^FAIL +slack:setup/func/SS  -0\.024932 ns' \
+  -- python3 scripts/ci_gate.py llc_tag --summary $cases/summary_clean.rpt --signoff $cases/signoff_slack_fail.json \
+  --pending $cases/pending_setup
+expect gate_signoff_listed 0 '^PENDING +slack:setup/func/SS  -0\.024932 ns' \
+  -- python3 scripts/ci_gate.py llc_quad --summary $cases/summary_clean.rpt --signoff $cases/signoff_slack_fail.json \
+  --pending $cases/pending_slack
+expect gate_signoff_unrun 1 '^FAIL +slack:signoff  no slack check in' \
+  -- python3 scripts/ci_gate.py llc_quad --signoff $cases/signoff_slack_unrun.json --pending $cases/pending_setup
+expect gate_signoff_missing 1 '^FAIL +slack:signoff  no slack check in' \
+  -- python3 scripts/ci_gate.py llc_quad --signoff $cases/absent.json --pending $cases/pending_setup
 
 printf 'COMPONENTS 2 ;\n- u_a BUFx2_ASAP7_75t_L ;\n- u_b INVx1_ASAP7_75t_R ;\nEND COMPONENTS\n' > "$out/vt_mixed.def"
 expect vt_pass 0 '^PASS vt_mix: SLVT 0\.0%' -- python3 scripts/vt_mix.py "$out/vt_mixed.def"
