@@ -3,6 +3,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
+# The stock report reads the SPEF once for all corners, which left fast-corner
+# hold a few ps off the sign-off figure; each corner reads it here.
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {![file exists $spef]} { error "no extracted parasitics: $spef" }
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
 # Port delays count from this layout's mean clock arrival, as at sign-off.
 # 6_final.sdc keeps the reference register that the route stage chose, and the
 # routed repair may move that register's clock: in top b16 it came to arrive
@@ -11,14 +19,6 @@ load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 source $::env(BANK_SDC)
 set_propagated_clock [all_clocks]
-
-# The stock report reads the SPEF once for all corners, which left fast-corner
-# hold a few ps off the sign-off figure; each corner reads it here.
-set spef $::env(RESULTS_DIR)/6_final.spef
-if {![file exists $spef]} { error "no extracted parasitics: $spef" }
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
 
 set summary [open $::env(REPORTS_DIR)/final_summary.rpt w]
 
