@@ -222,6 +222,17 @@ something.
      - 0
      - 65,709
      - 64.1%
+   * - t11
+     - ``llc_tag``
+     - b4c16ca
+     - routed, ECO
+     - -0.9 (sign-off +2.2)
+     - -0.9
+     - +5.9
+     - 0
+     - 0
+     - 65,818
+     - 64.1%
    * - b8
      - ``llc_bank``
      - 48cf912
@@ -266,6 +277,28 @@ something.
      - 0
      - 100,730
      - 86.7%
+   * - b15
+     - ``llc_bank``
+     - 0d89b66 (with a trial third ECO round)
+     - routed, ECO
+     - -24.7 (ECO session)
+     - -560
+     - +11.5
+     - 17
+     - 0
+     - not counted
+     - 86.7%
+   * - b16
+     - ``llc_bank``
+     - 8d3ff88
+     - routed, ECO, routed repair
+     - -28.6 (sign-off -24.9)
+     - -110
+     - +6.0
+     - 33
+     - 0
+     - 102,345
+     - 86.7%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)
@@ -296,17 +329,20 @@ something.
    * - *Quadrant route*
      - the quadrant's route, ECO stage, rebudget and its sign-off runs s1 to s4
    * - *Tag partition clock tree and routing*
-     - the tag's tree, route, ECO stage, injection registers and sign-off runs s4 and s7
+     - the tag's tree, route, ECO stage, injection registers, the macro clock
+       buffers' place and sign-off runs s4, s7 and s8
    * - *Top clock tree and routing*
      - the top's tree balanced to the partitions, its route, ECO stage, drop trials,
-       segmented partition views and sign-off runs s3 and c8
+       segmented partition views, the synthesis stamp, the routed repair and
+       sign-off runs s3, c8, c9 and s4
    * - *Flat timing of the bank*
      - flat timing run f1 and the rebudget of the partitions' ports
 
 Whole sign-off runs: ``llc_quad.s1`` (q33), ``s2`` (q34), ``s3`` (q39) and
-``s4`` (q40, SIGNOFF PASS), ``llc_tag.s1`` (t7), ``s4`` (e4) and ``s7`` (t10),
-``llc_bank.s1`` (b8, ran out of memory), ``s2`` (b12, stopped unfinished)
-and ``s3`` (b13, stopped), and the run ``llc_bank.c8`` (b14, every check
-but DRC and LVS). The runs with ``--record`` wrote ``runs/signoff.csv``.
-The pictures of the routed levels are ``doc/images/llc_quad_route.png``
-(q40), ``llc_tag_route.png`` (t10) and ``llc_bank_route.png`` (b14).
+``s4`` (q40, SIGNOFF PASS), ``llc_tag.s1`` (t7), ``s4`` (e4), ``s7`` (t10)
+and ``s8`` (t11, SIGNOFF PASS), ``llc_bank.s1`` (b8, ran out of memory),
+``s2`` (b12, stopped unfinished), ``s3`` (b13, stopped) and ``s4`` (b16),
+and the run ``llc_bank.c8`` (b14, every check but DRC and LVS). The runs
+with ``--record`` wrote ``runs/signoff.csv``. The pictures of the routed
+levels are ``doc/images/llc_quad_route.png`` (q40), ``llc_tag_route.png``
+(t10) and ``llc_bank_route.png`` (b16).

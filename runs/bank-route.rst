@@ -783,3 +783,112 @@ stand in the east lane beside the tag partition, at the mouth of the
 channel between the east quadrants. DRC and LVS of the merged GDS were left
 out: run s3 split the die into 620 windows, each about 4.5 minutes on one
 core, so the deck alone takes about three hours on this machine.
+
+Layouts b15 and b16
+-------------------
+
+**A stale netlist.** CI's clean-clone top of commit 070a379 came out at
+-22.8 ps where the local b14 of the same scripts read -141.4 ps. The two
+synthesized netlists differed: the stamp of the top's synthesis named the
+partitions' views without hashing them, so the local top had kept a
+netlist synthesized against views that the partitions' flows had since
+rewritten. The stamp now takes the views' content (commit 0d89b66). Run
+b15, the local top after that fix, reproduced CI's top file for file
+(netlist, floorplan and placement databases) and its ECO figures to the
+tenth of a ps: second round routed at -24.7 ps, TNS -559.6 ps, 716 nets
+changed. So the top's flow repeats exactly with its pinned thread count.
+
+**A third sizing round** (b15, in the working tree only): sizing within
+5 ps of the target after the second round changed 42 nets and left
+-24.7 ps; it was dropped.
+
+**Routed repair.** On b15's kept database, the routed repair step
+(``tools/eco_routed.tcl``; it repairs on extracted wires, reroutes the
+changed nets and undoes a round that loses) took the ECO session's figure
+from -24.8 ps, TNS -559.7 ps, to -23.2 ps, TNS -70.9 ps in 137 s. A second
+trial with area priced lower and more rounds, on the t11 views, left the
+same -23.2 ps (TNS -86.5 ps) on 9 endpoints: ``wb_ready`` into the
+writeback buffer's entry count (-23.2 ps) and its clock-gate enables, and
+the near way's ECC checks and check-bit writes (-13.0 to -3.6 ps). The
+scan output paths of the partitions, which led b15 at -22.8 ps, closed.
+The step now follows the ECO stage in the flow and keeps its result only
+with 0 router markers, no new slew miss, no worse hold and a setup gain.
+
+**Layout b16** is the committed flow at 8d3ff88 (scripts of 6c23e80, tag
+views of t11). Global routing ended with an overflow of 33 and detailed
+routing with 0 violations.
+
+.. list-table:: ECO stage on b16 (ECO session, slow setup, fast and shift hold)
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Slew misses
+   * - routed, before the ECO
+     - -90.1
+     - -4,303
+     - -13.7 (shift -62.1)
+     - 15
+   * - first round, routed (17,746 nets changed)
+     - -44.6
+     - -274
+     - +6.0
+     - 2
+   * - second round, routed (2,243 nets changed)
+     - -30.7
+     - -173
+     - +6.0
+     - 0
+   * - routed repair, kept
+     - -28.6
+     - -110
+     - +6.1
+     - 0
+
+Rebuilding the ECO stage from the committed scripts gave the same final DEF
+byte for byte. The final summary first read -77.0 ps and TNS -42,087 ps,
+all on input paths: it timed the ports from ``6_final.sdc``, whose
+reference register (the one nearest the mean clock arrival at the route
+stage) now receives its clock 146 ps after the input registers. The final
+report now sources the constraints on the final layout and its extracted
+wires, as sign-off does, and reads setup -28.6 ps (TNS -109.6 ps), hold
++6.0 ps, 0 router markers, 0 unrouted nets, 102,345 cells and 86.7%
+utilization, as the ECO session did.
+
+Run c9 (``--only slack,electrical``) read b16:
+
+::
+
+   OPEN  slack        35 of 36 items passed, 522 s
+           fail setup/func/SS: -0.024932 ns (at least 0), wb_ready to u_wbbuf.used[5]$_DFF_P_/D; 11 of 34188 endpoints miss, by 0.1046 ns in all
+   FAIL  electrical   13 of 14 items passed, 520 s
+           fail pending/*: nothing fails under the pending row llc_bank:electrical: remove the row
+
+No pin exceeds a slew or load limit, and hold is +8.0 ps. The 11 endpoints:
+
+.. list-table:: Setup misses of b16 at SS (run c9)
+   :header-rows: 1
+
+   * - Path
+     - Slack (ps)
+   * - ``wb_ready`` to ``u_wbbuf.used[5]``, ``used[4]``
+     - -24.9, -13.6
+   * - ``wb_ready`` to the enables of ``u_wbbuf.u_out_icg`` and ``u_spare_icg``
+     - -18.9, -11.3
+   * - ``u_cmd_pipe.wsrc[9][1]`` to ``wr_data`` of ``u_quad2`` and ``u_quad3``
+     - -16.9, -5.3, -3.2, -0.8
+   * - ``scan_in[21]`` to ``u_tag/scan_in[9]`` (function mode)
+     - -5.2
+   * - ``u_axi_slave.wdata[6]`` to ``u_regs.inj_data[6]``
+     - -3.9
+
+The worst path starts at the north pin 455 ps after the mean clock arrival
+and runs 294 ps through a port buffer, two AND gates and a chain of three
+full adders to ``used[5]``, whose clock arrives 123 ps before the mean: the
+entry count adds the allocation and subtracts the retirement (which needs
+``wb_ready``) in one adder, so ``wb_ready`` enters at its carry. Computing
+both counts from registers and letting ``wb_ready`` select between them is
+an RTL change after the freeze, with this report as its reason; it was not
+made in this session.

@@ -373,3 +373,69 @@ session while the quadrant alone, counting no outside delay, had 1 ps. The
 quadrant's command and write-bus inputs now count 20 ps of outside delay for
 hold, which took its hold buffers from 2,602 to 1,666 and its fast-corner
 hold from -8.7 to +0.4 ps (runs q38 and q39).
+
+Final levels (run f2)
+---------------------
+
+Run f2 read the data of the levels' last whole sign-off runs: the top from
+``llc_bank.s4`` (layout b16), the tag partition from ``llc_tag.s8`` (t11)
+and the quadrant from ``llc_quad.s4`` (q40). Its four session reports are
+``runs/flat/f2_*.rpt`` (``make flat-timing FLAT_RUN=f2 FLAT_BANK_OUT=...``).
+
+.. list-table:: Run f2 (ps, time in s, memory in MB)
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+     - Time
+     - Memory
+   * - func SS
+     - -34.8
+     - -1,227.1
+     - +13.7
+     - 0
+     - 67.8
+     - 1,453
+   * - func FF
+     - +147.3
+     - 0
+     - +5.2
+     - 0
+     - 59.6
+     - 1,443
+   * - shift SS
+     - +6,806.4
+     - 0
+     - +13.7
+     - 0
+     - 61.6
+     - 1,453
+   * - shift FF
+     - +7,282.7
+     - 0
+     - +5.2
+     - 0
+     - 54.4
+     - 1,451
+
+Hold meets flat in both modes at both corners, and every hold path across
+a partition edge meets by 73 ps or more. The registers' mean clock arrival
+at SS is 786.0 ps at the top, 797.5 ps in the tag partition and 791.4 to
+818.4 ps in the quadrants. Setup at SS misses on 280 endpoints; the worst,
+-34.8 ps, lies on none of the partition edges that the report lists. Across
+the edges, the misses are the function-mode scan inputs of the tag
+partition (-19.6 to -1.9 ps on six chains) and of ``u_quad1`` (-0.1 ps), and
+the write-bus select ``u_cmd_pipe.wsrc[9][1]`` into ``u_quad2`` (-12.8 ps)
+and ``u_quad3`` (-1.4 ps), the paths that the top's own sign-off run c9
+reports at its partitions' pins.
+
+.. code-block:: text
+
+   == crossing setup
+   slack_ps  levels                   startpoint endpoint
+   -19.6     top>u_tag                scan_in[21] u_tag/u_hold.hold_row[407]$_DFF_P_/SI
+   -12.8     top>u_quad2              u_cmd_pipe.wsrc[9][1]$_DFF_P_/QN u_quad2/bus_data[284]$_DFF_P_/D
+   -11.1     top>u_tag                scan_in[27] u_tag/u_queue.qd_data[493]$_DFF_P_/SI

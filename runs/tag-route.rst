@@ -488,3 +488,44 @@ west end of a row segment that starts beside the macro to its west. The
 two buffers of the same column further south read 0.69%. Moving the buffer
 next to the nearest strap, or splitting its load, is a change of the clock
 stage, and was not made in this session.
+
+Layout t11 and its sign-off
+---------------------------
+
+The worst point of s7 had a cause in the grid: the core grid draws no M5
+strap over a macro's 1 um halo, and the strap pair that would lie at
+x = 17.3 to 17.5 um falls inside the halo of the west macro column, so the
+first 5 um of every row beside that column draw their current along the
+M2 rails from the straps at 22.7 and 22.9 um. The clock stage placed each
+macro's clock buffer at the macro's clock pin, and legalization put the
+north-west one on the first site of such a row. The clock stage
+(``flow/llc_tag/post_cts.tcl``) now starts each macro's clock buffer 4 um
+further from its macro, and legalization places it among the rows that the
+strap feeds.
+
+Run t11 is the committed flow at b4c16ca from the floorplan on. The final
+summary reads setup -0.9 ps on one input (``rq_be[36]``, through three hold
+buffers and a port buffer), hold +5.9 ps, 0 router violations, 0 unrouted
+nets, 65,818 cells and 64.1% utilization; the ECO stage again put a buffer
+back behind ``inst_addr[18]``, ``[21]`` and ``[22]``.
+
+Run c9 (``--only ir,slack,electrical``) read t11: drop 0.36% on VDD and on
+VSS (2.52 and 2.53 mV), setup +2.2 ps and hold +5.2 ps at sign-off, no slew
+or load miss. The flow's -0.9 ps and sign-off's +2.2 ps differ in the
+reference of the port delays, which sign-off takes from this layout's mean
+clock arrival. The whole run s8 (``--record``, 33 minutes) passed all 27
+checks:
+
+::
+
+   PASS  slack        36 of 36 items passed, 342 s
+   PASS  electrical   13 of 13 items passed, 339 s
+   PASS  lvs          7 of 7 items passed, 350 s
+   PASS  ir           2 of 2 items passed, 1630 s
+   PASS  drc          3 of 3 items passed, 1801 s
+   PASS  mutants      2 of 2 items passed, 1930 s
+   SIGNOFF PASS llc_tag: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup +2.2 ps, hold +5.2 ps, 57.5 mW, mutants 29 of 30 and 19
+of 20 (the two survivors of the default draw listed in ``tb/README.rst``).
+The top's views (LEF and the three Liberty corners) come from t11.
