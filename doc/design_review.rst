@@ -150,10 +150,11 @@ doubly stuck entry can again loop as in the failing case.
        estimated), and the 3% limit is shared as 0.75% in each partition and
        2.25% at the top.
      - IR drop by the sign-off command at each level: quadrant 0.60%
-       (``llc_quad.s4``), tag partition 0.7526% at one clock buffer
-       (``llc_tag.s7``), top 1.06% on VDD and 1.15% on VSS with every
-       partition's power counted (``llc_bank.c8``)
-     - open
+       (``llc_quad.s4``), tag partition 0.36% on both rails once each macro's
+       clock buffer stands beside a strap (``llc_tag.s8``), top 1.07% on VDD
+       and 1.22% on VSS with every partition's power counted
+       (``llc_bank.s4``)
+     - closed
    * - R13
      - The plan counted 1,750 vertical signals past the tag partition. The
        north read buses, the write bus and the victim bus make about 2,300,
