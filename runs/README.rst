@@ -345,4 +345,4 @@ and ``s8`` (t11, SIGNOFF PASS), ``llc_bank.s1`` (b8, ran out of memory),
 and the run ``llc_bank.c8`` (b14, every check but DRC and LVS). The runs
 with ``--record`` wrote ``runs/signoff.csv``. The pictures of the routed
 levels are ``doc/images/llc_quad_route.png`` (q40), ``llc_tag_route.png``
-(t10) and ``llc_bank_route.png`` (b16).
+(t11) and ``llc_bank_route.png`` (b16).
