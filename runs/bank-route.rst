@@ -892,3 +892,29 @@ entry count adds the allocation and subtracts the retirement (which needs
 both counts from registers and letting ``wb_ready`` select between them is
 an RTL change after the freeze, with this report as its reason; it was not
 made in this session.
+
+**Trial b17: the entry count selected late.** In a working copy, the
+writeback buffer computed both entry counts (with and without a
+retirement) and both clock-gate enables from registers, kept as wires, so
+that ``wb_ready`` only selects between them; the function is unchanged.
+The committed flow on that RTL gave, in the ECO session, -9.4 ps after the
+second round and -4.3 ps (TNS -4.3 ps) after the routed repair, with one
+slew miss. Run c10 (``--only slack,electrical``) read it: every
+``wb_ready`` path met (worst +10.3 ps), but setup missed by 22.4 ps on 23
+endpoints and 3 pins exceeded the slew limit (0.4036 ns):
+
+.. list-table:: Setup misses of trial b17 at SS (run c10)
+   :header-rows: 1
+
+   * - Path
+     - Slack (ps)
+   * - function-mode scan inputs from the west pins into ``u_quad1`` (3)
+       and the tag partition (11)
+     - -22.4 to -1.1
+   * - ``u_trunk.bus_valid[2]`` into the response, victim and near-way
+       registers (9)
+     - -14.4 to -1.8
+
+The new layout draws its misses elsewhere, so the change was not taken in
+this form: the scan inputs in function mode and the trunk's valid fanout
+need their own cure first. The RTL stays as frozen.
