@@ -299,6 +299,17 @@ something.
      - 0
      - 102,345
      - 86.7%
+   * - b17
+     - ``llc_bank``
+     - a969a1d with a trial RTL change in a working copy
+     - routed, ECO, routed repair
+     - -4.3 (sign-off -22.4)
+     - -5.3
+     - +10.4
+     - 90
+     - 0
+     - 98,577
+     - 86.5%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)
