@@ -893,6 +893,33 @@ both counts from registers and letting ``wb_ready`` select between them is
 an RTL change after the freeze, with this report as its reason; it was not
 made in this session.
 
+The whole run s4 (``--record``, 2 hours 32 minutes, alone on the machine
+but for CI and one flow at its start) read b16 and passed 28 checks, with
+setup open on its pending row:
+
+::
+
+   PASS  ir           2 of 2 items passed, 3365 s
+   PASS  lvs          7 of 7 items passed, 5324 s
+   PASS  routing      6 of 6 items passed, 5697 s
+   PASS  drc          3 of 3 items passed, 9143 s
+           note: the deck ran on 620 of the die's 3100 windows; --seed draws others
+           note: 294875 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       2 of 2 items passed, 0 s
+   OPEN  slack        35 of 36 items passed, 916 s
+           fail setup/func/SS: -0.024932 ns (at least 0), wb_ready to u_wbbuf.used[5]$_DFF_P_/D; 11 of 34188 endpoints miss, by 0.1046 ns in all
+   SIGNOFF OPEN llc_bank (not signed off): 28 passed; open: slack
+
+It is the first whole run of the top to finish, DRC and LVS of the merged
+GDS included. DRC ran the deck on 620 windows of 10 um, about 4.5 minutes
+each on one core, and reported 9,143 s after the run's start; LVS traced
+the GDS's metal and vias to the cells' pins and the partitions' and
+macros' pins, which it does not check inside. IR drop is 1.07% on VDD
+and 1.22% on VSS, hold +8.0 ps, and the levels check counts the quadrant's
+``llc_quad.s4`` and the tag partition's ``llc_tag.s8``, both PASS. Power is
+635.4 mW with each partition counted from its own run. The slack figures
+are those of c9.
+
 **Trial b17: the entry count selected late.** In a working copy, the
 writeback buffer computed both entry counts (with and without a
 retirement) and both clock-gate enables from registers, kept as wires, so
