@@ -945,3 +945,11 @@ endpoints and 3 pins exceeded the slew limit (0.4036 ns):
 The new layout draws its misses elsewhere, so the change was not taken in
 this form: the scan inputs in function mode and the trunk's valid fanout
 need their own cure first. The RTL stays as frozen.
+
+**Trial t12 and b18** (working copy, not committed): the tag partition's
+chains stitched from the west end of their bands (``SCAN_END = west``) with
+its scan pins at the west end of its edges, which put the partition at
++2.6 ps setup and +5.1 ps hold in its flow, and the top on those views with
+the late ``wb_ready`` select of b17. The top's first ECO round changed
+26,957 nets, and its reroute still left 21 router markers after more than
+an hour; the trial was stopped there, with no sign-off run.
