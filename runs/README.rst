@@ -233,6 +233,17 @@ something.
      - 0
      - 65,818
      - 64.1%
+   * - t12
+     - ``llc_tag``
+     - a969a1d with trial scan-end and pin changes in a working copy
+     - routed, ECO
+     - +2.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - not counted
+     - 63.9%
    * - b8
      - ``llc_bank``
      - 48cf912
@@ -310,6 +321,17 @@ something.
      - 0
      - 98,577
      - 86.5%
+   * - b18
+     - ``llc_bank``
+     - a969a1d with the trials of b17 and t12 in a working copy
+     - ECO reroute, stopped (21 router markers after over an hour)
+     - -28.2 (ECO estimate before the reroute)
+     - -187
+     - +31.1 (slow)
+     - not recorded
+     - 21 (stopped)
+     - not counted
+     - not measured
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)
