@@ -80,3 +80,8 @@ min = 70.0
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 12
+
+# outline at RTL freeze: 615.168 x 492.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 302958.0

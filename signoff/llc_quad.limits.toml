@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 214.272 x 241.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 51836.7

@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 126.576 x 252.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 31988.3
