@@ -29,4 +29,5 @@ include flow/flat.mk
 include tools/eq.mk
 include tests/rules.mk
 include model/murphi/model.mk
+include eco/eco.mk
 include ci.mk
