@@ -695,6 +695,37 @@ The exact counts under traffic to the injected set depend on the order in
 which lookups and scrubs issue. With one lookup of the set at a time they are
 as stated, and under traffic every request still completes with correct data.
 
+Partial writes over a correctable error
+---------------------------------------
+
+A partial write to a home way reads its line and merges the written bytes
+into it, and the merge read counts a correctable error like any other read
+(``DATA_CE``, ``DATA_FIRST``). The bytes that the write leaves unchanged come
+from the quadrant's read, and two builds of the bank differ in which copy of
+the word they take.
+
+.. list-table:: Quadrant merge of a home-way partial write
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Build
+     - Merge takes
+     - Later reads of a word that held a single-bit error
+   * - Frozen design (``make`` of the committed sources)
+     - the raw word
+     - The flipped bit is encoded again as data. Reads return it in the
+       bytes that the write left unchanged and log no error.
+   * - Late change (the ECO build, ``make eco-src``, which applies the
+       patches in ``eco/``)
+     - the corrected word
+     - Reads return the corrected bytes beside the written ones and log no
+       error.
+
+A write to a near copy merges into the corrected word in both builds, and a
+full-line write reads nothing, so neither depends on the build. A word that
+the merge read as uncorrectable is stored poisoned in both builds, unless the
+write sets all eight of its byte enables.
+
 Requests that meet
 ------------------
 

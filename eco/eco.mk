@@ -15,8 +15,9 @@ $(ECO_SRC)/applied.sum: $(ECO_SRC)/patches.sum
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	cp $< $@
 
-# the bench case of the change: eco_merge passes on the patched copy, and on the
-# frozen sources it is an expected miss, since the flipped bit is written back as data
+# bench case of the change
+# eco_merge passes on the patched copy. On the frozen sources it is an expected
+# miss, because the frozen merge writes the flipped bit back as data.
 ECO_SIM := build/eco/sim
 ECO_BENCH_FILES := $(BANK_SIM_RTL) model/llc_ref_pkg.sv tb/llc_bank_env_pkg.sv \
   $(filter-out tb/llc_bank_env_pkg.sv,$(sort $(wildcard tb/*.sv)))

@@ -21,6 +21,11 @@ RUNS = [
 
 BENCH = ["model/llc_ref_pkg.sv", "tb/llc_bank_env_pkg.sv"]
 
+# The late change of the quadrant builds from the patched copy that `make eco-src` writes. Its bench case
+# follows ecc_data in that run, because the sign-off bench takes twelve runs at most.
+ECO_SRC = "build/eco/src"
+ECO_RUNS = [run + " +eco_merge" if run == "+test=ecc_data" else run for run in RUNS]
+
 
 def rtl(folder):
     files = sorted(glob.glob(f"rtl/{folder}/*.sv"))
@@ -63,6 +68,20 @@ def design(top, files, rest, instance, macros, level):
     }
 
 
+def eco(content):
+    def patched(names):
+        return [f"{ECO_SRC}/{name}" if name.startswith(("rtl/", "model/", "tb/")) else name for name in names]
+
+    content = json.loads(json.dumps(content))
+    content["files"] = patched(content["files"])
+    content["bench"]["files"] = patched(content["bench"]["files"])
+    if not any(run.endswith(" +eco_merge") for run in ECO_RUNS):
+        sys.exit("no run of the quadrant change takes +eco_merge")
+    content["bench"]["plusargs"] = ECO_RUNS
+    content["model"] = patched([content["model"]])[0]
+    return content
+
+
 def main():
     common = rtl("common")
     quad = rtl("quad")
@@ -77,6 +96,7 @@ def main():
         "designs/llc_tag.json": design("llc_tag", common + tag, quad + top, "dut.u_tag",
                                        ["fakeram_256x128", "fakeregfile_128x64", "fakeram_256x64", "fakeram7_64x256"], "llc_tag"),
     }
+    outputs["designs/llc_quad_eco.json"] = eco(outputs["designs/llc_quad.json"])
     check = "--check" in sys.argv
     stale = []
     for path, content in outputs.items():

@@ -1673,6 +1673,88 @@ module llc_bank_tb;
     idle(12);
   endtask
 
+  // responses of single requests, for checks made apart from the reference model
+  bit [511:0] answer_data[int];
+  bit [1:0] answer_status[int];
+
+  always @(posedge clk)
+    if (rst_n && rsp_valid === 1'b1) begin
+      answer_data[int'(rsp_id)] = rsp_data;
+      answer_status[int'(rsp_id)] = rsp_status;
+    end
+
+  // A single-bit error is stored in one home way of each quadrant, then a partial write to that word leaves
+  // the flipped bit's byte unwritten. The merge must take the corrected word, so that two reads of the whole
+  // line return the old bytes without the flip beside the new ones and log no error.
+  task automatic test_eco_merge();
+    int words[4] = '{1, 6, 3, 4};
+    int flips[4] = '{17, 63, 0, 42};
+    int set = 80;
+
+    set_ctrl(1, 0);
+    for (int i = 0; i < 16; i++) begin
+      quiet_read(line_of(1, set, i));
+      if (shadow.find(line_of(1, set, i)) != i) fail($sformatf("eco_merge: line %h is not in way %0d", line_of(1, set, i), i));
+    end
+
+    for (int q = 0; q < 4; q++) begin
+      int way;
+      int word;
+      int flip;
+      int flip_byte;
+      bit [45:0] line;
+      bit [511:0] old_data;
+      bit [511:0] new_data;
+      bit [511:0] expected;
+      bit [63:0] be;
+
+      way = 5 * q;
+      word = words[q];
+      flip = flips[q];
+      flip_byte = 8 * word + flip / 8;
+      line = line_of(1, set, way);
+      old_data = rng.line();
+      new_data = rng.line();
+
+      case (q)
+        0: be = 64'h1 << (flip_byte + 1);
+        1: be = ~(64'h1 << flip_byte);
+        2: be = (64'hFF << (8 * word)) & ~(64'h1 << flip_byte);
+        default: be = (partial_be() | (64'h1 << (8 * word + (flip / 8 + 3) % 8))) & ~(64'h1 << flip_byte);
+      endcase
+      for (int b = 0; b < 64; b++) expected[8*b +: 8] = be[b] ? new_data[8*b +: 8] : old_data[8*b +: 8];
+
+      // single-bit error on a full-line write
+      reg_write(REG_INJ_DATA, inj_data(0, 0, word, flip, 0));
+      quiet(line, OP_WRITE, old_data, '1);
+      reference.inject_single(line, word, flip);
+      reg_expect(REG_INJ_DATA, 0, 32'h1, $sformatf("eco_merge: INJ_DATA arm after the write to quadrant %0d", q));
+
+      // the merge read finds and corrects it
+      reg_write(REG_LOG_CLEAR, 2);
+      quiet(line, OP_WRITE, new_data, be);
+      reg_expect(REG_DATA_CE, 1, '1, $sformatf("eco_merge: DATA_CE after the partial write in quadrant %0d", q));
+      reg_expect(REG_DATA_FIRST, data_first(set, way, word, 0), 32'h1FFFF,
+                 $sformatf("eco_merge: DATA_FIRST after the partial write in quadrant %0d", q));
+
+      for (int read = 1; read <= 2; read++) begin
+        quiet_read(line);
+        if (!answer_data.exists(last_id)) begin
+          fail($sformatf("eco_merge: quadrant %0d read %0d has no recorded response", q, read));
+          continue;
+        end
+        if (answer_status[last_id] != STATUS_OK)
+          fail($sformatf("eco_merge: quadrant %0d read %0d answered status %0d", q, read, answer_status[last_id]));
+        for (int w = 0; w < 8; w++)
+          if (answer_data[last_id][64*w +: 64] != expected[64*w +: 64])
+            fail($sformatf("eco_merge: quadrant %0d way %0d word %0d read %0d returns %h, expected %h", q, way, w, read,
+                           answer_data[last_id][64*w +: 64], expected[64*w +: 64]));
+        reg_expect(REG_DATA_CE, 1, '1, $sformatf("eco_merge: DATA_CE after read %0d of the merged line in quadrant %0d", read, q));
+        reg_expect(REG_DATA_UE, 0, '1, $sformatf("eco_merge: DATA_UE after read %0d of the merged line in quadrant %0d", read, q));
+      end
+    end
+  endtask
+
   // tag errors
   task automatic test_ecc_tag();
     bit [45:0] t[7];
@@ -2405,6 +2487,7 @@ module llc_bank_tb;
       "near": test_near();
       "order": test_order();
       "ecc_data": test_ecc_data();
+      "eco_merge": test_eco_merge();
       "ecc_tag": test_ecc_tag();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
@@ -2413,6 +2496,8 @@ module llc_bank_tb;
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    // +eco_merge adds the quadrant change's case to another test, because the sign-off bench takes twelve runs at most
+    if (test_name != "eco_merge" && $test$plusargs("eco_merge")) test_eco_merge();
     u_mesh.drain(4000);
     finish_run("");
   end
