@@ -74,6 +74,10 @@ set_input_delay {*}$axi -max 365 [get_ports {scan_in[47]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[47]}]
 set_output_delay {*}$axi -max 365 [get_ports {scan_out[47]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[47]}]
+# With scan_en held low no scan input reaches a register's next state, which
+# the equivalence checks of every level prove with scan_en at 0, so their setup
+# is timed in shift mode only. Their hold stays checked here.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # resets
 # rst_n and axi_rst_n are asynchronous and reach only the first stage of their

@@ -332,6 +332,17 @@ something.
      - 21 (stopped)
      - not counted
      - not measured
+   * - b19
+     - ``llc_bank``
+     - this row's commit (closure RTL and constraints)
+     - routed, ECO, routed repair
+     - +2.3 (sign-off +9.4)
+     - 0
+     - +13.1
+     - 213
+     - 0
+     - 99,444
+     - 86.7%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)

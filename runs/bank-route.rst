@@ -953,3 +953,67 @@ its scan pins at the west end of its edges, which put the partition at
 the late ``wb_ready`` select of b17. The top's first ECO round changed
 26,957 nets, and its reroute still left 21 router markers after more than
 an hour; the trial was stopped there, with no sign-off run.
+
+**Run b19: the closure changes.** Report c9 on b16 and c10 on trial b17
+named four causes, and b19 takes a fix for each at once:
+
+- the writeback buffer's entry count, free-entry flag, slot count and both
+  clock-gate enables are computed for both values of ``wb_ready`` from
+  registers alone and kept as wires, so that ``wb_ready`` only selects
+  between them (c9: -24.9 ps, the retirement entered the count's adder at
+  its carry);
+- the trunk keeps one copy of each quadrant's read-valid flag for every
+  word (32 registers for 4), so that each copy drives only the masks of its
+  own word (c10: ``u_trunk.bus_valid[2]``, -14.4 ps);
+- the command pipe decodes the write bus's near-way select one cycle early
+  into one register for each destination (four quadrants and the near way),
+  each driving only the 584 muxes of its own copy of the bus (c9:
+  ``u_cmd_pipe.wsrc[9][1]`` into ``u_quad2`` and ``u_quad3``, -16.9 ps);
+- in function mode the scan inputs get no setup check
+  (``set_false_path -setup -from [get_ports {scan_in[*]}]``, with its
+  comment in the function-mode constraints). With ``scan_en`` held at 0 no
+  scan input reaches a register's next state: the equivalence checks of
+  each level prove their netlists equal to RTL that reads no scan input,
+  with ``scan_en`` and ``scan_mode`` held at 0. Hold stays checked, and
+  shift mode times the chains in full (c9: -5.2 ps, c10: -22.4 ps).
+
+The bench passed on this RTL (run ``llc_bank.tb6``, 16 of 16). The layout
+was built by the committed flow from synthesis (48,863 cells, 46,398
+before). Global routing ended with an overflow of 213 (b16: 33) and a TNS
+of -3,372 ps (b16: -31,689 ps). The ECO stage went from -20.7 ps (TNS
+-3,570 ps) to -49.5 ps after its second round, and the routed repair took
+it to +2.6 ps with 0 router markers; the final report reads +2.31 ps setup
+and +13.1 ps hold. Run ``llc_bank.c11`` (``--only slack,electrical``):
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 460 s
+           fail slew/func/SS: 25 pins over; worst wire85283/A 0.6824 ns (at most 0.32), wire85355/A 0.6574 ns (at most 0.32)
+   FAIL  slack        36 of 37 items passed, 462 s
+           fail pending/*: nothing fails under the pending row llc_bank:slack: remove the row
+   figures: period_ns=0.909 setup_slack_ns=0.009366 hold_slack_ns=0.01033
+
+.. list-table:: b16 against b19 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - b16 (c9)
+     - b19 (c11)
+   * - Setup at SS
+     - -24.9 ps on 11 endpoints
+     - +9.4 ps
+   * - Hold
+     - +8.0 ps
+     - +10.3 ps
+   * - Slew over the limit
+     - 0 pins
+     - 25 pins (0.6824 ns)
+   * - Placed cells
+     - 102,345
+     - 99,444
+
+Every setup and hold item passes. The new miss is slew: the routed repair
+left chains of repair buffers (``rebuffer*`` driving ``wire*``) across long
+wires near the die's centre, each ending on a BUFx12f whose input sees up
+to 0.68 ns. Their cause is not analysed yet, and no whole run of b19 has
+been made (DRC, LVS, IR drop and the rest were not run on it).

@@ -141,7 +141,7 @@ module llc_bank (
   logic         near_rd_c9;
   logic         near_wr_c9;
   logic         near_src_c9;
-  logic [1:0]   wsrc_c9;
+  logic [4:0]   near_sel_c9;
   logic         home_wr_c9;
   logic [3:0]   q_rd_c9;
   logic [7:0]   set_c10;
@@ -156,9 +156,9 @@ module llc_bank (
   logic         line_near_c10;
 
   // write bus
-  logic [511:0] wr_data;
-  logic [63:0]  wr_be;
-  logic [7:0]   wr_poison;
+  logic [4:0][511:0] wr_data;
+  logic [4:0][63:0]  wr_be;
+  logic [4:0][7:0]   wr_poison;
   logic         wr_inj;
   logic [2:0]   wr_inj_word;
   logic [6:0]   wr_inj_bit0;
@@ -340,9 +340,9 @@ module llc_bank (
     .cmd_set       (c_set),
     .cmd_rd_way    (q_rd_way),
     .cmd_wr_way    (q_wr_way),
-    .wr_data       (wr_data),
-    .wr_be         (wr_be),
-    .wr_poison     (wr_poison),
+    .wr_data       (wr_data[0]),
+    .wr_be         (wr_be[0]),
+    .wr_poison     (wr_poison[0]),
     .wr_inj        (wr_inj),
     .wr_inj_word   (wr_inj_word),
     .wr_inj_bit0   (wr_inj_bit0),
@@ -366,9 +366,9 @@ module llc_bank (
     .cmd_set       (c_set),
     .cmd_rd_way    (q_rd_way),
     .cmd_wr_way    (q_wr_way),
-    .wr_data       (wr_data),
-    .wr_be         (wr_be),
-    .wr_poison     (wr_poison),
+    .wr_data       (wr_data[1]),
+    .wr_be         (wr_be[1]),
+    .wr_poison     (wr_poison[1]),
     .wr_inj        (wr_inj),
     .wr_inj_word   (wr_inj_word),
     .wr_inj_bit0   (wr_inj_bit0),
@@ -392,9 +392,9 @@ module llc_bank (
     .cmd_set       (c_set),
     .cmd_rd_way    (q_rd_way),
     .cmd_wr_way    (q_wr_way),
-    .wr_data       (wr_data),
-    .wr_be         (wr_be),
-    .wr_poison     (wr_poison),
+    .wr_data       (wr_data[2]),
+    .wr_be         (wr_be[2]),
+    .wr_poison     (wr_poison[2]),
     .wr_inj        (wr_inj),
     .wr_inj_word   (wr_inj_word),
     .wr_inj_bit0   (wr_inj_bit0),
@@ -418,9 +418,9 @@ module llc_bank (
     .cmd_set       (c_set),
     .cmd_rd_way    (q_rd_way),
     .cmd_wr_way    (q_wr_way),
-    .wr_data       (wr_data),
-    .wr_be         (wr_be),
-    .wr_poison     (wr_poison),
+    .wr_data       (wr_data[3]),
+    .wr_be         (wr_be[3]),
+    .wr_poison     (wr_poison[3]),
     .wr_inj        (wr_inj),
     .wr_inj_word   (wr_inj_word),
     .wr_inj_bit0   (wr_inj_bit0),
@@ -465,7 +465,7 @@ module llc_bank (
     .near_rd_c9     (near_rd_c9),
     .near_wr_c9     (near_wr_c9),
     .near_src_c9    (near_src_c9),
-    .wsrc_c9        (wsrc_c9),
+    .near_sel_c9    (near_sel_c9),
     .home_wr_c9     (home_wr_c9),
     .q_rd_c9        (q_rd_c9),
     .set_c10        (set_c10),
@@ -485,7 +485,7 @@ module llc_bank (
     .clk           (clk),
     .scan_en       (scan_en),
     .wsrc_c8       (wsrc_c8),
-    .wsrc_c9       (wsrc_c9),
+    .near_sel_c9   (near_sel_c9),
     .home_wr_c9    (home_wr_c9),
     .qd_data       (qd_data),
     .qd_be         (qd_be),
@@ -526,9 +526,9 @@ module llc_bank (
     .near_wr_c10    (near_wr_c10),
     .near_src_c10   (near_src_c10),
     .near_merge_c9  (near_merge_c9),
-    .wr_data        (wr_data),
-    .wr_be          (wr_be),
-    .wr_poison      (wr_poison),
+    .wr_data        (wr_data[4]),
+    .wr_be          (wr_be[4]),
+    .wr_poison      (wr_poison[4]),
     .copy_code      (home_code),
     .inj_arm        (inj_arm),
     .inj_target     (inj_target),

@@ -24,7 +24,7 @@ module llc_cmd_pipe (
   output logic        near_rd_c9,
   output logic        near_wr_c9,
   output logic        near_src_c9,
-  output logic [1:0]  wsrc_c9,
+  output logic [4:0]  near_sel_c9,
   output logic        home_wr_c9,
   output logic [3:0]  q_rd_c9,
   output logic [7:0]  set_c10,
@@ -40,6 +40,7 @@ module llc_cmd_pipe (
 );
 
   localparam logic [1:0] WSRC_IDLE = 2'd3;
+  localparam logic [1:0] WSRC_NEAR = 2'd2;
   localparam logic [1:0] RSP_NEAR = 2'd1;
 
   // control stages, index is the cycle in which the value is seen
@@ -48,7 +49,8 @@ module llc_cmd_pipe (
   logic [9:6]  home_wr;
   logic [10:6] rsp;
   logic [10:6] wb;
-  logic [1:0]  wsrc [6:9];
+  logic [1:0]  wsrc [6:8];
+  logic [4:0]  near_sel;
   logic [3:0]  q_read [6:9];
 
   // data stages
@@ -69,9 +71,12 @@ module llc_cmd_pipe (
       rsp <= '0;
       wb <= '0;
       for (int cycle = 6; cycle <= 9; cycle++) begin
-        wsrc[cycle] <= WSRC_IDLE;
         q_read[cycle] <= '0;
       end
+      for (int cycle = 6; cycle <= 8; cycle++) begin
+        wsrc[cycle] <= WSRC_IDLE;
+      end
+      near_sel <= '0;
     end else begin
       near_rd <= {near_rd[8:6], c_valid & c_near_rd};
       near_wr <= {near_wr[9:6], c_valid & c_near_wr};
@@ -81,9 +86,15 @@ module llc_cmd_pipe (
       wsrc[6] <= c_valid ? c_wsrc : WSRC_IDLE;
       q_read[6] <= c_valid ? q_rd : 4'b0000;
       for (int cycle = 7; cycle <= 9; cycle++) begin
-        wsrc[cycle] <= wsrc[cycle - 1];
         q_read[cycle] <= q_read[cycle - 1];
       end
+      for (int cycle = 7; cycle <= 8; cycle++) begin
+        wsrc[cycle] <= wsrc[cycle - 1];
+      end
+      // One copy of the write bus's near-way select for each destination
+      // (quadrants 0 to 3, then the near way), so that each one drives only the
+      // 584 muxes beside the pins that it feeds.
+      near_sel <= {5{wsrc[8] == WSRC_NEAR}};
     end
   end
 
@@ -113,7 +124,7 @@ module llc_cmd_pipe (
   assign near_wr_c9 = near_wr[9];
   assign near_src_c9 = near_src[9];
   assign near_merge_c9 = near_merge[9];
-  assign wsrc_c9 = wsrc[9];
+  assign near_sel_c9 = near_sel;
   assign home_wr_c9 = home_wr[9];
   assign q_rd_c9 = q_read[9];
   assign set_c10 = set[10];

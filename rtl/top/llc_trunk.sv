@@ -21,6 +21,7 @@ module llc_trunk (
 
   logic [3:0]             bus_gclk;
   logic [3:0]             bus_valid;
+  logic [3:0][7:0]        word_valid;
   logic [3:0][7:0][71:0]  bus_code;
   logic [3:0][7:0]        bus_ce;
   logic [3:0][7:0]        bus_ue;
@@ -58,15 +59,29 @@ module llc_trunk (
     end
   end
 
+  // One copy of the valid flag for each word, so that each register drives only
+  // the masks of its own word, which lie apart along the trunk.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= '0;
+    end else begin
+      for (int quad = 0; quad < 4; quad++) begin
+        word_valid[quad] <= {8{rd_valid[quad]}};
+      end
+    end
+  end
+
   // home read bus of this operation, cycle 10
   always_comb begin
     home_code = '0;
     home_ce = '0;
     home_ue = '0;
     for (int quad = 0; quad < 4; quad++) begin
-      home_code = home_code | (bus_code[quad] & {576{bus_valid[quad]}});
-      home_ce = home_ce | (bus_ce[quad] & {8{bus_valid[quad]}});
-      home_ue = home_ue | (bus_ue[quad] & {8{bus_valid[quad]}});
+      for (int word = 0; word < 8; word++) begin
+        home_code[word] = home_code[word] | (bus_code[quad][word] & {72{word_valid[quad][word]}});
+      end
+      home_ce = home_ce | (bus_ce[quad] & word_valid[quad]);
+      home_ue = home_ue | (bus_ue[quad] & word_valid[quad]);
     end
   end
 

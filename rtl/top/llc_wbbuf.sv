@@ -86,6 +86,16 @@ module llc_wbbuf (
   logic [1:0]          slot_count_next;
   logic                load_out;
   logic                load_spare;
+  (* keep *) logic [5:0] used_on_hold;
+  (* keep *) logic [5:0] used_on_retire;
+  (* keep *) logic       avail_on_hold;
+  (* keep *) logic       avail_on_retire;
+  (* keep *) logic [1:0] slots_on_hold;
+  (* keep *) logic [1:0] slots_on_pop;
+  (* keep *) logic       load_out_on_hold;
+  (* keep *) logic       load_out_on_pop;
+  (* keep *) logic       load_spare_on_hold;
+  (* keep *) logic       load_spare_on_pop;
   logic                out_from_spare;
   logic                out_clk;
   logic                spare_clk;
@@ -191,20 +201,23 @@ module llc_wbbuf (
       if (retire) begin
         head_ptr <= head_next;
       end
-      used <= used + {5'd0, alloc} - {5'd0, retire};
+      used <= retire ? used_on_retire : used_on_hold;
     end
   end
+
+  // Both entry counts and both free-entry flags come from registers alone and
+  // are kept as wires, so that wb_ready only selects between them.
+  assign used_on_hold = used + {5'd0, alloc};
+  assign used_on_retire = used + {5'd0, alloc} - 6'd1;
+  assign avail_on_hold = alloc ? (used <= 6'd21) : (used <= 6'd22);
+  assign avail_on_retire = alloc ? (used <= 6'd22) : (used <= 6'd23);
 
   // free entries, counting the allocation in this cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_avail <= 1'b0;
-    end else if (alloc && !retire) begin
-      wb_avail <= (used <= 6'd21);
-    end else if (retire && !alloc) begin
-      wb_avail <= (used <= 6'd23);
     end else begin
-      wb_avail <= (used <= 6'd22);
+      wb_avail <= retire ? avail_on_retire : avail_on_hold;
     end
   end
 
@@ -323,11 +336,19 @@ module llc_wbbuf (
   assign push_data = read_valid ? ram_rdata : victim_beat;
   assign push_poison = read_valid ? read_poison : (fetch_beat ? victim_poison[7:4] : victim_poison[3:0]);
   assign push_last = read_valid ? read_last : fetch_beat;
-  assign slot_count_next = slot_count + {1'b0, push} - {1'b0, pop};
-
   assign out_from_spare = slot_count == 2'd2;
-  assign load_out = (slot_count == 2'd0 && push) || (slot_count == 2'd1 && pop && push) || (slot_count == 2'd2 && pop);
-  assign load_spare = push && ((slot_count == 2'd1 && !pop) || (slot_count == 2'd2 && pop));
+
+  // slot count and load enables for both values of pop, selected late by it
+  assign slots_on_hold = slot_count + {1'b0, push};
+  assign slots_on_pop = slot_count + {1'b0, push} - 2'd1;
+  assign load_out_on_hold = slot_count == 2'd0 && push;
+  assign load_out_on_pop = (slot_count != 2'd2 && push) || slot_count == 2'd2;
+  assign load_spare_on_hold = push && slot_count == 2'd1;
+  assign load_spare_on_pop = push && slot_count == 2'd2;
+
+  assign slot_count_next = pop ? slots_on_pop : slots_on_hold;
+  assign load_out = pop ? load_out_on_pop : load_out_on_hold;
+  assign load_spare = pop ? load_spare_on_pop : load_spare_on_hold;
 
   llc_icg u_out_icg (
     .clk     (clk),

@@ -2,7 +2,7 @@ module llc_wbus (
   input  logic         clk,
   input  logic         scan_en,
   input  logic [1:0]   wsrc_c8,
-  input  logic [1:0]   wsrc_c9,
+  input  logic [4:0]   near_sel_c9,
   input  logic         home_wr_c9,
   input  logic [511:0] qd_data,
   input  logic [63:0]  qd_be,
@@ -17,9 +17,9 @@ module llc_wbus (
   input  logic [6:0]   inj_bit0,
   input  logic [6:0]   inj_bit1,
   output logic         inj_applied,
-  output logic [511:0] wr_data,
-  output logic [63:0]  wr_be,
-  output logic [7:0]   wr_poison,
+  output logic [4:0][511:0] wr_data,
+  output logic [4:0][63:0]  wr_be,
+  output logic [4:0][7:0]   wr_poison,
   output logic         wr_inj,
   output logic [2:0]   wr_inj_word,
   output logic [6:0]   wr_inj_bit0,
@@ -28,14 +28,12 @@ module llc_wbus (
 );
 
   localparam logic [1:0] WSRC_QUEUE = 2'd0;
-  localparam logic [1:0] WSRC_NEAR = 2'd2;
 
   logic         source_gclk;
   logic         take_fill;
   logic [511:0] source_data;
   logic [63:0]  source_be;
   logic [7:0]   source_poison;
-  logic         send_near;
 
   // source register, end of cycle 8
   assign take_fill = wsrc_c8 != WSRC_QUEUE;
@@ -53,11 +51,12 @@ module llc_wbus (
     source_poison <= take_fill ? fl_poison : '0;
   end
 
-  // final select, cycle 9
-  assign send_near = wsrc_c9 == WSRC_NEAR;
-  assign wr_data = send_near ? near_data : source_data;
-  assign wr_be = send_near ? '1 : source_be;
-  assign wr_poison = send_near ? near_ue : source_poison;
+  // final select, cycle 9, one copy for each destination
+  for (genvar dest = 0; dest < 5; dest++) begin : g_dest
+    assign wr_data[dest] = near_sel_c9[dest] ? near_data : source_data;
+    assign wr_be[dest] = near_sel_c9[dest] ? '1 : source_be;
+    assign wr_poison[dest] = near_sel_c9[dest] ? near_ue : source_poison;
+  end
 
   // data error injection on the next home write
   assign wr_inj = inj_arm & ~inj_target & home_wr_c9;
