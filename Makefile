@@ -26,6 +26,7 @@ endef
 
 include flow/llc_quad/rules.mk flow/llc_tag/rules.mk flow/llc_bank/rules.mk
 include flow/flat.mk
+include flow/handoff.mk
 include tools/eq.mk
 include tests/rules.mk
 include model/murphi/model.mk

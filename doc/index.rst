@@ -19,3 +19,6 @@ near way beside its trunk, built on ASAP7 for 1.1 GHz.
    * - *Design review*
      - findings of the design review, their fixes and the tests that cover
        them
+   * - *LLC bank integration*
+     - what chip integration needs to place, power, clock and connect the
+       bank, and its hand-off views
