@@ -1,0 +1,411 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+read_sdc $::env(ECO_START_SDC)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# netlists
+# Each as a dictionary of cells (name to master and pins) and of the cell
+# and pin that drive each net. Names lose their escapes, as in the layout's
+# findInst.
+proc read_netlist {path} {
+  set file [open $path]
+  set text [regsub -all {/\*.*?\*/|//[^\n]*} [read $file] {}]
+  close $file
+  set cells {}
+  set drivers {}
+  foreach statement [split $text ";"] {
+    if {![regexp {^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$} $statement -> master name body]} continue
+    if {$master in {module input output inout wire assign}} continue
+    set master_object [[ord::get_db] findMaster $master]
+    if {$master_object eq "NULL"} { error "eco: no master $master for $name in $path" }
+    set name [string trimleft $name \\]
+    set pins {}
+    foreach {match port value} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+      set value [string trim $value]
+      if {[string index $value 0] eq "\{"} {
+        set bits [lmap bit [split [string trim $value "{}"] ","] { string trim $bit }]
+        set width [llength $bits]
+        set connections {}
+        foreach bit $bits { lappend connections "$port\[[incr width -1]\]" $bit }
+      } else {
+        set connections [list $port $value]
+      }
+      foreach {pin net} $connections {
+        set net [string trimleft $net \\]
+        if {$net eq "" || [regexp {^\d+'[bh]} $net]} continue
+        set mterm [$master_object findMTerm $pin]
+        if {$mterm eq "NULL"} { error "eco: $master has no pin $pin ($name in $path)" }
+        dict set pins $pin $net
+        if {[$mterm getIoType] eq "OUTPUT"} { dict set drivers $net [list $name $pin] }
+      }
+    }
+    dict set cells $name [list $master $pins]
+  }
+  return [list $cells $drivers]
+}
+
+proc registers {cells} {
+  set names {}
+  dict for {name entry} $cells {
+    if {[[[ord::get_db] findMaster [lindex $entry 0]] isSequential]} { lappend names $name }
+  }
+  return $names
+}
+
+lassign [read_netlist $::env(ECO_NETLIST)] new_cells new_drivers
+set frozen_cells [lindex [read_netlist $::env(ECO_FROZEN_NETLIST)] 0]
+set new_registers [registers $new_cells]
+set kept {}
+foreach name $new_registers { dict set kept $name 1 }
+set removed_registers {}
+foreach name [registers $frozen_cells] {
+  if {![dict exists $kept $name]} { lappend removed_registers $name }
+}
+set changed_registers [lsearch -all -inline -glob $new_registers $::env(ECO_REGISTERS)]
+puts "eco: [llength $changed_registers] registers take a new fan-in, [llength $removed_registers] are removed"
+
+# each signal net as its pins, with their cells' masters and places
+proc net_entries {block} {
+  set entries {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set entries [$net getName] [lsort $pins]
+  }
+  return $entries
+}
+
+remove_fillers
+set before [net_entries $block]
+set masters {}
+set locations {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M2 0
+set_global_routing_layer_adjustment M4 0
+global_route -start_incremental
+
+# fan-in cones
+# A gate of the new netlist is matched in the layout by a cell of the same
+# function whose inputs sit on the same nets. Where none exists, the nearest
+# free spare of that function within reach takes its place, and a new cell
+# only where no spare is in reach.
+proc function {master} {
+  regsub {x(p?\d+)(p\d+)?f?_ASAP7_75t_(R|L|SL)$} $master {} stem
+  return $stem
+}
+
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential] && [$inst isDoNotTouch]} {
+    lappend spares $inst
+  }
+}
+set spare_reach [expr {int($::env(SPARE_REACH) * $dbu)}]
+set spares_used {}
+set cells_added {}
+
+proc take_spare {stem x y} {
+  global spares spare_reach
+  set best ""
+  foreach inst $spares {
+    if {[function [[$inst getMaster] getName]] ne $stem} continue
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance <= $spare_reach && ($best eq "" || $distance < $best_distance)} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    set spares [lsearch -all -inline -not -exact $spares $best]
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+      if {[$iterm isInputSignal]} { $iterm disconnect }
+    }
+  }
+  return $best
+}
+
+proc gate_output {master output inputs x y} {
+  global block db spares_used cells_added
+  set stem [function $master]
+  foreach iterm [[lindex $inputs 1] getITerms] {
+    set inst [$iterm getInst]
+    if {[function [[$inst getMaster] getName]] ne $stem || [$inst isDoNotTouch]} continue
+    set same 1
+    foreach {pin net} $inputs {
+      set input [$inst findITerm $pin]
+      if {$input eq "NULL" || [$input getNet] ne $net} { set same 0 }
+    }
+    set net [[$inst findITerm $output] getNet]
+    if {$same && $net ne "NULL"} { return $net }
+  }
+  set inst [take_spare $stem $x $y]
+  if {$inst ne ""} {
+    lappend spares_used [$inst getName]
+  } else {
+    set inst [odb::dbInst_create $block [$db findMaster $master] eco_cell_[llength $cells_added]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend cells_added [$inst getName]
+  }
+  foreach {pin net} $inputs { [$inst findITerm $pin] connect $net }
+  set net [odb::dbNet_create $block eco_net_[$inst getName]]
+  [$inst findITerm $output] connect $net
+  return $net
+}
+
+# the layout's net for a net of the new netlist, built where it is missing
+proc layout_net {name x y} {
+  global block new_cells new_drivers mapped
+  if {[dict exists $mapped $name]} { return [dict get $mapped $name] }
+  if {![dict exists $new_drivers $name]} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "eco: $name has no driver in the new netlist" }
+    return [$port getNet]
+  }
+  lassign [dict get $new_drivers $name] cell output
+  lassign [dict get $new_cells $cell] master pins
+  if {[[[ord::get_db] findMaster $master] isSequential]} {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} { error "eco: register $cell is not in the layout" }
+    set net [[$inst findITerm $output] getNet]
+  } else {
+    set inputs {}
+    dict for {pin input} $pins {
+      if {$pin ne $output} { lappend inputs $pin [layout_net $input $x $y] }
+    }
+    if {![llength $inputs]} { error "eco: $cell ($master) has no input" }
+    set net [gate_output $master $output $inputs $x $y]
+  }
+  dict set mapped $name $net
+  return $net
+}
+
+# Only the data input changes: clock, scan and enable pins keep the layout's
+# own nets, which differ from the new netlist's by the tree and the scan.
+set mapped {}
+set loose {}
+foreach name $changed_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: register $name is not in the layout" }
+  lassign [$inst getLocation] x y
+  set target [layout_net [dict get [lindex [dict get $new_cells $name] 1] D] $x $y]
+  set iterm [$inst findITerm D]
+  set old [$iterm getNet]
+  if {$old eq $target} continue
+  $iterm disconnect
+  $iterm connect $target
+  if {$old ne "NULL"} { lappend loose [$old getName] }
+}
+
+# dead logic
+# Gates whose outputs no longer reach a pin or a port go, and so on back
+# along their inputs. Registers, spares and macros stay. Nets go by name,
+# since a net met twice may be gone by then.
+set cells_removed {}
+proc sweep {nets} {
+  global block cells_removed
+  while {[llength $nets]} {
+    set nets [lassign $nets name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set drivers {}
+    set read 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { set read 1 }
+    }
+    if {$read} continue
+    foreach inst $drivers {
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} continue
+      set inputs {}
+      set dead 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+          lappend inputs [[$iterm getNet] getName]
+        } elseif {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} {
+          set dead 0
+        }
+      }
+      if {!$dead} continue
+      lappend cells_removed [$inst getName]
+      odb::dbInst_destroy $inst
+      lappend nets {*}$inputs
+    }
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+  }
+}
+sweep $loose
+
+# removed registers
+# Each flip-flop leaves its scan chain, whose links close around it: the
+# link to the next flip-flop, with its hold buffers, takes the net that
+# drove this one's SI. A flip-flop that still drives anything but scan
+# inputs is an error.
+proc scan_only {net} {
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SI"} continue
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] || ![scan_only $output]} { return 0 }
+  }
+  return 1
+}
+
+set clock_gates {}
+foreach name $removed_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: removed register $name is not in the layout" }
+  if {[$inst findITerm SI] eq "NULL"} {
+    lappend clock_gates $inst
+    continue
+  }
+  set chain [[$inst findITerm SI] getNet]
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $net
+      if {![scan_only $net]} { error "eco: $name still drives more than its scan chain" }
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        $load disconnect
+        $load connect $chain
+      }
+      if {[llength [$net getBTerms]]} { error "eco: $name drives a port" }
+    } else {
+      lappend inputs [$net getName]
+    }
+  }
+  lappend cells_removed [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+  }
+  sweep $inputs
+}
+
+# their clock gates, once the tree behind them is swept
+foreach inst $clock_gates {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] > 1} { error "eco: [$inst getName] still gates a clock" }
+      continue
+    }
+    lappend inputs [$net getName]
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  lappend cells_removed [$inst getName]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL" && ![llength [$output getITerms]]} { odb::dbNet_destroy $output }
+  sweep $inputs
+}
+
+puts "eco: [llength $cells_added] cells added, [llength $spares_used] spares used, [llength $cells_removed] cells removed"
+foreach name $spares_used { puts "eco: spare $name" }
+foreach name $cells_added { puts "eco: added $name" }
+
+# Only new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} { incr moved }
+}
+puts "eco: $moved cells moved"
+check_placement -verbose
+
+# wires of the changed nets
+# A net that only lost pins keeps its wire, whose ends at the removed pins
+# are left as they are. Rerouted in full, these nets of the raw word and the
+# scan enable tripled the time of detailed routing in the correction logic.
+set rerouted {}
+set trimmed {}
+dict for {name pins} [net_entries $block] {
+  if {![dict exists $before $name]} {
+    lappend rerouted $name
+    continue
+  }
+  set old [dict get $before $name]
+  if {$old eq $pins} continue
+  set kept 1
+  foreach pin $pins {
+    if {$pin ni $old} { set kept 0 }
+  }
+  if {$kept} { lappend trimmed $name } else { lappend rerouted $name }
+}
+foreach name $rerouted {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set removed_nets {}
+foreach name [dict keys $before] {
+  if {[$block findNet $name] eq "NULL"} { lappend removed_nets $name }
+}
+puts "eco: [llength $rerouted] nets rerouted, [llength $trimmed] nets lost pins and keep their wires,\
+  [llength $removed_nets] nets removed"
+
+set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]
+foreach {kind names} [list spare $spares_used added $cells_added removed $cells_removed rerouted $rerouted \
+    trimmed $trimmed net_removed $removed_nets] {
+  foreach name $names {
+    set master [expr {[dict exists $masters $name] ? [dict get $masters $name] : ""}]
+    puts $report [string trim "$kind $name $master"]
+  }
+}
+close $report
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# A further call goes on from the last one's wires.
+set rounds 0
+set violations -1
+while {$violations != 0 && $rounds < 3} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set file [open $::env(REPORTS_DIR)/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  incr rounds
+  puts "eco: detailed route $rounds, $violations router violations"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

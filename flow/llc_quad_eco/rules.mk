@@ -1,0 +1,73 @@
+# late change of the data quadrant, on its frozen routed database
+QUAD_ECO := build/llc_quad_eco
+QUAD_ECO_RTL := $(addprefix $(ECO_SRC)/,$(QUAD_RTL))
+QUAD_ECO_RESULTS := $(QUAD_ECO)/results/asap7/llc_quad/base
+QUAD_ECO_REPORTS := $(QUAD_ECO)/reports/asap7/llc_quad/base
+QUAD_ECO_CORES := 4
+QUAD_ECO_FLOW := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_quad/config.mk \
+  WORK_HOME=$(QUAD_ECO) NUM_CORES=$(QUAD_ECO_CORES)
+
+.PHONY: quad-eco-synth quad-eco quad-eco-gds quad-eco-abstract quad-eco-report
+quad-eco-synth: $(QUAD_ECO)/synth/llc_quad.v
+quad-eco: $(QUAD_ECO)/llc_quad_final.def
+quad-eco-gds: $(QUAD_ECO)/llc_quad_final.gds
+quad-eco-abstract: $(QUAD_ECO)/abstract/llc_quad.lef
+
+# same script, constraints and libraries as the frozen synthesis
+$(QUAD_ECO)/synth.sum: $(ECO_SRC)/applied.sum FORCE
+	$(call stamp,$@,$(QUAD_ECO_RTL) constraints/llc_quad_func.sdc tools/synth.tcl tools/flow.mk,$(QUAD_LIBS) $(QUAD_LEFS))
+
+$(QUAD_ECO)/synth/llc_quad.v: NUM_CORES := $(QUAD_ECO_CORES)
+$(QUAD_ECO)/synth/llc_quad.v: $(QUAD_ECO)/synth.sum
+	$(call synthesize,llc_quad,$(QUAD_ECO_RTL),constraints/llc_quad_func.sdc,$(QUAD_LIBS),$(QUAD_LEFS),$(QUAD_ECO)/synth)
+	@grep -E '^(cells|registers|area|worst slack)' $(QUAD_ECO)/synth/results.rpt
+
+# The merge registers take their new fan-in from the resynthesized netlist,
+# and the registers that it no longer has leave the layout. A spare within
+# one grid pitch of the register serves where the layout has no matching gate.
+QUAD_ECO_REGISTERS := *.merge10_code?*
+QUAD_ECO_SPARE_REACH := 45
+QUAD_ECO_START := $(QUAD_RESULTS)/6_final.odb
+
+$(QUAD_ECO)/eco.sum: $(QUAD_ECO)/synth/llc_quad.v FORCE
+	$(call stamp,$@,$< $(QUAD)/synth/llc_quad.v $(QUAD_ECO_START) $(QUAD_RESULTS)/6_final.sdc flow/llc_quad_eco/eco.tcl \
+	  flow/llc_quad/config.mk,$(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH))
+
+$(QUAD_ECO)/llc_quad_final.def: $(QUAD_ECO)/eco.sum
+	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START=$(QUAD_ECO_START) ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc ECO_NETLIST=$(QUAD_ECO)/synth/llc_quad.v \
+	  ECO_FROZEN_NETLIST=$(QUAD)/synth/llc_quad.v ECO_REGISTERS='$(QUAD_ECO_REGISTERS)' SPARE_REACH=$(QUAD_ECO_SPARE_REACH) \
+	  > $(QUAD_ECO)/eco.log 2>&1 || { tail -20 $(QUAD_ECO)/eco.log; exit 1; }
+	@grep '^eco: ' $(QUAD_ECO)/eco.log | grep -v -E '^eco: (spare|added) '
+	cp $(QUAD_ECO_RESULTS)/6_1_fill.sdc $(QUAD_ECO_RESULTS)/6_final.sdc
+	$(QUAD_ECO_FLOW) do-6_report > $(QUAD_ECO)/report.log 2>&1 || { tail -20 $(QUAD_ECO)/report.log; exit 1; }
+	cp $(QUAD_ECO_RESULTS)/6_final.def $@
+
+$(QUAD_ECO)/llc_quad_final.gds: $(QUAD_ECO)/llc_quad_final.def
+	$(QUAD_ECO_FLOW) do-gds > $(QUAD_ECO)/gds.log 2>&1 || { tail -20 $(QUAD_ECO)/gds.log; exit 1; }
+	cp $(QUAD_ECO_RESULTS)/6_final.gds $@
+
+# Views for the top, as for the frozen quadrant. The top placed the frozen
+# LEF, so the new one must equal it.
+$(QUAD_ECO)/abstract/llc_quad.lef: $(QUAD_ECO)/llc_quad_final.def flow/llc_quad/abstract.tcl constraints/llc_quad_func.sdc \
+  scripts/segment_supply_pins.py
+	@mkdir -p $(dir $@)
+	for corner in slow typical fast; do \
+	  $(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
+	    TYPICAL_LIB_FILES=$(QUAD_TYPICAL_LIBS) ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(dir $@) \
+	    > $(dir $@)$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/segment_supply_pins.py $@ $@.segmented M5 $(SUPPLY_SEGMENT) && mv $@.segmented $@
+	@cmp -s $@ $(QUAD_ABSTRACT)/llc_quad.lef || { diff $(QUAD_ABSTRACT)/llc_quad.lef $@ | head -20; \
+	  echo "quad-eco-abstract: the LEF differs from the frozen quadrant's"; mv $@ $@.differs; exit 1; }
+
+# summary of the changed database, as for the frozen one
+quad-eco-report: $(QUAD_ECO)/llc_quad_final.def
+	rm -f $(QUAD_ECO_REPORTS)/final_summary.rpt
+	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad/final_report.tcl RUN_LOG_NAME_STEM=final_summary \
+	  > $(QUAD_ECO)/final_summary.log 2>&1 || { tail -20 $(QUAD_ECO)/final_summary.log; exit 1; }
+	python3 scripts/utilization.py $< $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(QUAD_LEFS) >> $(QUAD_ECO_REPORTS)/final_summary.rpt
+	@cat $(QUAD_ECO_REPORTS)/final_summary.rpt
+	@for section in $(QUAD_SECTIONS); do \
+	  grep -q "^$$section " $(QUAD_ECO_REPORTS)/final_summary.rpt || { echo "final summary: no $$section"; exit 1; }; \
+	done
