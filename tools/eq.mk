@@ -32,3 +32,13 @@ quad-eq-mutant: quad-eq
 
 tag-eq-mutant: tag-eq
 	@tools/eq/mutant.sh llc_tag $(EQ)/llc_tag
+
+# the quadrant's late change: its database against the patched RTL
+QUAD_ECO_EQ_ODB ?= $(QUAD_ECO_RESULTS)/6_final.odb
+.PHONY: quad-eco-eq quad-eco-eq-mutant
+quad-eco-eq:
+	@EQ_RTL="$(QUAD_ECO_RTL)" EQ_LIBS="$(EQ_KIT_LIBS) $(QUAD_LIBS)" \
+	  tools/eq/check.sh llc_quad $(QUAD_ECO_EQ_ODB) $(QUAD_ECO)/synth/stages tools/eq/quad.yaml $(EQ)/llc_quad_eco
+
+quad-eco-eq-mutant: quad-eco-eq
+	@tools/eq/mutant.sh llc_quad $(EQ)/llc_quad_eco
