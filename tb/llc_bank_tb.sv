@@ -906,6 +906,7 @@ module llc_bank_tb;
     u_mesh.drain(4000);
 
     woken_before_install();
+    woken_from_each_entry();
 
     // backpressure and fills out of order
     backpressure(2);
@@ -964,6 +965,36 @@ module llc_bank_tb;
                      u_mem.mrd_count(a), u_mem.mrd_count(b)));
     wait_all(ids);
     idle(20);
+    set_ctrl(1, 1);
+  endtask
+
+  // Rounds on set 18 as woken_before_install leaves it: the first miss installs into way 0, the chain's
+  // hits make way 0 the victim again, and the second miss must not install before the first has replayed.
+  // Chains of 29 to 42 reads put the first miss into queue entries 0 to 14 other than 8, which the chain
+  // of 28 above covers, because each read of the chain frees its entry as a later one arrives.
+  task automatic woken_from_each_entry();
+    bit [45:0] x = line_of(1, 18, 1);
+    int ids[$];
+    int id_a;
+    int id_b;
+    int cycles;
+
+    set_ctrl(1, 0);
+    for (int round = 0; round < 14; round++) begin
+      bit [45:0] a = line_of(2, 18, 2 * round);
+      bit [45:0] b = line_of(2, 18, 2 * round + 1);
+      ids.delete();
+      for (int i = 0; i < 29 + round; i++) ids.push_back(u_mesh.send(address_of(x), OP_READ, '0, '0));
+      id_a = u_mesh.send(address_of(a), OP_READ, '0, '0);
+      id_b = u_mesh.send(address_of(b), OP_READ, '0, '0);
+      u_mesh.wait_response(id_a, cycles);
+      u_mesh.wait_response(id_b, cycles);
+      if (u_mem.mrd_count(a) != 1 || u_mem.mrd_count(b) != 1)
+        fail($sformatf("miss: after a chain of %0d reads, lines %h and %h were read from memory %0d and %0d times while their requests waited",
+                       29 + round, a, b, u_mem.mrd_count(a), u_mem.mrd_count(b)));
+      wait_all(ids);
+      idle(20);
+    end
     set_ctrl(1, 1);
   endtask
 
@@ -1319,6 +1350,7 @@ module llc_bank_tb;
     check_events("state word");
 
     retire_table_full();
+    retire_every_entry();
     for (int k = 0; k < 16; k++) woken_replay_misses(k);
   endtask
 
@@ -1332,6 +1364,20 @@ module llc_bank_tb;
     core_reset(20);
     wait_sweep();
     retire_ways(19, second, 3);
+  endtask
+
+  // Each table entry takes every way once: pass p retires ways p to p+7 of set 19 in order and only
+  // invalidates way p+8, with a core reset to empty the table before each pass. Passes 1 and 9 are the
+  // two of retire_table_full.
+  task automatic retire_every_entry();
+    for (int pass = 0; pass < 16; pass++) begin
+      int ways[9];
+      if (pass == 1 || pass == 9) continue;
+      foreach (ways[i]) ways[i] = (pass + i) % 16;
+      core_reset(20);
+      wait_sweep();
+      retire_ways(19, ways, (pass + 12) % 16);
+    end
   endtask
 
   // the first eight ways are retired and the ninth only invalidated, each found by a read of the probe line
@@ -1801,6 +1847,9 @@ module llc_bank_tb;
     // an install between the scrub and the replay, the fill released at several points before the write
     set_ctrl(1, 0);
     for (int lead = -2; lead < 4; lead++) install_behind_scrub(98 + lead, lead);
+    // The held set's compare sees each of its bits as 1 and as 0 while an install lands. The retire table
+    // is full by now, so these use a single stuck bit, which leaves way 10 in use.
+    for (int lead = -2; lead < 2; lead++) install_behind_scrub(157 - lead, lead, 0);
 
     // Each code bit is the second flip of a double-bit entry, on its own (set, way). The retire table is
     // full, so the entry is invalidated and its line lost, and every other line of the set must still hit.
@@ -1899,7 +1948,7 @@ module llc_bank_tb;
 
   // The replay after a scrub compares against the held row, which must follow an install that commits
   // before the replay. The install evicts the line that the squashed write hits.
-  task automatic install_behind_scrub(int set, int lead);
+  task automatic install_behind_scrub(int set, int lead, bit double_bit = 1);
     bit [45:0] fill_line = line_of(1, set, 16);
     bit [45:0] written;
     int ids[$];
@@ -1912,13 +1961,13 @@ module llc_bank_tb;
     for (int k = 1; k < 16; k *= 2) quiet_read(shadow.line_at(set, victim_way ^ k));
     if (shadow.victim(set) != victim_way) fail($sformatf("ecc_tag: way %0d of set %0d is not the victim", victim_way, set));
 
-    // a miss waits for its fill, then a partial write finds the double-bit entry
+    // a miss waits for its fill, then a partial write finds the stuck entry
     u_mem.hold_fills = 1;
     ids.delete();
     ids.push_back(u_mesh.send(address_of(fill_line), OP_READ, '0, '0));
     while (u_mem.mrd_count(fill_line) == 0) @(negedge clk);
     idle(u_mem.fill_delay_max + 2);
-    reg_write(REG_INJ_TAG, inj_tag(1, 1, set, stuck_way, 7, 29));
+    reg_write(REG_INJ_TAG, inj_tag(1, double_bit, set, stuck_way, 7, 29));
     if (lead < 0) begin
       ids.push_back(u_mesh.send(address_of(written), OP_WRITE, rng.line(), partial_be()));
       idle(-lead);
@@ -1941,14 +1990,16 @@ module llc_bank_tb;
 
   // Every set is filled with sixteen lines of scattered tags, and the line of way k = set % 16 is written
   // on its miss. Hits on ways k^1, k^2, k^4 and k^8 make way k the victim, so a dirty row that takes another
-  // set's bits loses the bit of its own written line. A second miss evicts a clean line. Exactly the
-  // written lines must come back as writebacks.
+  // set's bits loses the bit of its own written line. Sixteen more misses then evict every way once while
+  // it is clean. Exactly the written lines must come back as writebacks.
   task automatic dirty_rows();
     bit [45:0] expected[$];
     int ids[$];
     int wb_before = u_mem.wb_log.size();
+    bit [15:0] evicted[256];
     set_ctrl(1, 0);
-    for (int step = 0; step < 22; step++) begin
+    foreach (evicted[set]) evicted[set] = '0;
+    for (int step = 0; step < 37; step++) begin
       ids.delete();
       for (int set = 0; set < 256; set++) begin
         int k = set % 16;
@@ -1959,6 +2010,7 @@ module llc_bank_tb;
         else if (step < 20) line = scattered(set, k ^ (1 << (step - 16)));
         else line = scattered(set, step - 4);
         if (step == 20 && shadow.victim(set) != k) fail($sformatf("dirty rows: way %0d of set %0d is not the victim", k, set));
+        if (step > 20) evicted[set][shadow.victim(set)] = 1;
         outcome = shadow.access(line, write ? OP_WRITE : OP_READ);
         if (outcome.writeback) expected.push_back(outcome.writeback_line);
         ids.push_back(u_mesh.send(address_of(line), write ? OP_WRITE : OP_READ, rng.line(), write ? '1 : '0));
@@ -1967,6 +2019,8 @@ module llc_bank_tb;
     end
     idle(40);
     if (expected.size() != 256) fail($sformatf("dirty rows: the placement model expects %0d writebacks", expected.size()));
+    foreach (evicted[set])
+      if (evicted[set] != '1) fail($sformatf("dirty rows: the clean misses of set %0d evict ways %h", set, evicted[set]));
     foreach (expected[i])
       if (u_mem.wb_count(expected[i]) != 1) fail($sformatf("dirty rows: line %h was written back %0d times", expected[i],
                                                            u_mem.wb_count(expected[i])));
