@@ -1573,6 +1573,7 @@ module llc_bank_tb;
         if (shadow.find(line_of(1, set, i)) != i) fail($sformatf("ecc_data: line %h is not in way %0d", line_of(1, set, i), i));
       end
     flip_sweep();
+    syndrome_pairs();
 
     // a double flip with equal indices leaves the word unchanged
     for (int q = 0; q < 4; q++) begin
@@ -1635,6 +1636,31 @@ module llc_bank_tb;
 
   // Quadrant q takes a batch in lines of its home ways in sets 70 to 73. Index 4 stands for the near way,
   // which takes it in the near copies of line 0 of sets 56 to 71.
+  // Word 0 takes every index paired with every check bit as a double flip, so that each syndrome is one
+  // bit away from a column of the code and must still read as uncorrectable. The pairs are spread over
+  // the four quadrants.
+  task automatic syndrome_pairs();
+    flip_t plan[4][$];
+    flip_t f;
+    int n = 0;
+    f.word = 0;
+    f.double_bit = 1;
+    for (int index = 0; index < 72; index++)
+      for (int check = 64; check < 72; check++)
+        if (index != check) begin
+          f.bit0 = index;
+          f.bit1 = check;
+          plan[n % 4].push_back(f);
+          n++;
+        end
+    for (int q = 0; q < 4; q++)
+      while (plan[q].size() > 0) begin
+        flip_t batch[$];
+        while (batch.size() < 16 && plan[q].size() > 0) batch.push_back(plan[q].pop_front());
+        flip_batch(q, batch);
+      end
+  endtask
+
   task automatic flip_batch(int q, flip_t batch[$]);
     bit near = q == 4;
     bit [45:0] lines[$];
