@@ -32,3 +32,40 @@ quad-eq-mutant: quad-eq
 
 tag-eq-mutant: tag-eq
 	@tools/eq/mutant.sh llc_tag $(EQ)/llc_tag
+
+# Survivors of the mutant draws that no run catches, each compared with the RTL at the level of its
+# module, where every output counts in every cycle. The tag array's enable is checked with
+# tools/eq/ram_port.v for its macros, because the change adds reads that only the macro pins show.
+SURVIVOR := $(EQ)/survivor
+TAG_EQ_MACROS := $(foreach macro,$(filter-out fakeram_256x128,$(TAG_MACROS)),$(KIT)/lib/NLDM/$(macro).lib)
+
+.PHONY: survivor-eq survivor-fillbuf survivor-tag-enable survivor-tag-dirty survivor-bank-wsrc survivor-eq-live
+survivor-eq: survivor-fillbuf survivor-tag-enable survivor-tag-dirty survivor-bank-wsrc
+
+survivor-fillbuf:
+	@EQ_RTL="$(BANK_RTL)" EQ_LIBS="$(EQ_KIT_LIBS) $(KIT)/lib/NLDM/fakeram7_64x256.lib" \
+	  tools/eq/survivor.sh llc_fillbuf rtl/top/llc_fillbuf.sv "(schedule && complete_head == i[4:0])" \
+	  "(schedule && 1'b0)" tools/eq/survivor.yaml $(SURVIVOR)/fillbuf
+
+survivor-tag-enable:
+	@EQ_RTL="$(TAG_RTL)" EQ_MODELS=tools/eq/ram_port.v EQ_LIBS="$(EQ_KIT_LIBS) $(TAG_EQ_MACROS)" \
+	  tools/eq/survivor.sh llc_tag rtl/tag/llc_tag_array.sv "macro_ce = row_read | row_write" \
+	  "macro_ce = 1'b1 | row_write" tools/eq/survivor.yaml $(SURVIVOR)/tag_enable fakeram_256x128_port
+
+survivor-tag-dirty:
+	@EQ_RTL="$(TAG_RTL)" EQ_LIBS="$(EQ_KIT_LIBS) $(TAG_LIBS)" \
+	  tools/eq/survivor.sh llc_tag rtl/tag/llc_tag_decide.sv "write_hit | copy_writeback | place | scrub | sweep" \
+	  "1'b1 | sweep" tools/eq/survivor.yaml $(SURVIVOR)/tag_dirty
+
+survivor-bank-wsrc:
+	@EQ_RTL="$(sort $(BANK_RTL) $(TAG_RTL) $(QUAD_RTL))" \
+	  EQ_LIBS="$(EQ_KIT_LIBS) $(foreach macro,$(sort $(BANK_MACROS) $(TAG_MACROS) $(QUAD_MACROS)),$(KIT)/lib/NLDM/$(macro).lib)" \
+	  tools/eq/survivor.sh llc_bank rtl/top/llc_cmd_pipe.sv "wsrc_c8 = wsrc[8];" \
+	  "wsrc_c8 = {1'b0, wsrc[8][0]};" tools/eq/survivor_top.yaml $(SURVIVOR)/bank_wsrc
+
+# the same proof must fail on a change that the bench catches (the install slot never loads its fill id)
+survivor-eq-live:
+	@EQ_RTL="$(TAG_RTL)" EQ_LIBS="$(EQ_KIT_LIBS) $(TAG_LIBS)" \
+	  tools/eq/survivor.sh llc_tag rtl/tag/llc_tag_issue.sv "slot_fid <= inst_fid;" \
+	  "slot_fid <= 5'd0;" tools/eq/survivor.yaml $(SURVIVOR)/live; \
+	  test $$? = 1 && echo "survivor-eq-live: PASS (the live change was found)"
