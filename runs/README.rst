@@ -343,6 +343,17 @@ something.
      - 0
      - 99,444
      - 86.7%
+   * - b20
+     - ``llc_bank``
+     - 0e9f191 with one select a word in a working copy
+     - global route; stopped in detailed routing
+     - not measured
+     - -48,912 (global route)
+     - +12.4 (global route)
+     - 814
+     - not run
+     - 98,467 (global route)
+     - 87%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)

@@ -1017,3 +1017,17 @@ left chains of repair buffers (``rebuffer*`` driving ``wire*``) across long
 wires near the die's centre, each ending on a BUFx12f whose input sees up
 to 0.68 ns. Their cause is not analysed yet, and no whole run of b19 has
 been made (DRC, LVS, IR drop and the rest were not run on it).
+
+**Trial b20: one write-bus select a word** (working copy, not committed).
+The slew misses of b19 lie on the near way's output data, which now runs to
+five copies of the write-bus mux, one beside each destination's pins, so
+that two 584-bit buses (the source register and the near way) cross the
+die where one did before. b20 kept one mux and gave each word its own copy
+of the near-way select (8 registers, each driving 73 muxes), with the rest
+of b19 unchanged. The bench passed (run ``llc_bank.tb8``, 16 of 16), but
+global routing ended with an overflow of 814 and a TNS of -48,912 ps
+(b19: 213 and -3,372 ps), so the run was stopped in detailed routing and
+b19 stays the committed layout. The two runs differ in more than the
+mux's copies, since placement moves every cell, so the slew misses of b19
+need a cure in the ECO's repair or in where the copies sit rather than a
+return to one mux.
