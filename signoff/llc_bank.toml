@@ -65,6 +65,12 @@ from = ["axi_rst_n"]
 modes = ["func"]
 reason = "AXI reset pin, asynchronous at the pin, synchronized by two stages on axi_clk"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs carry no data in function mode: with scan_en held low no scan input reaches a register's next state, which the equivalence check with scan_en at 0 proves, so the function-mode constraints take their setup check off"
+
 [[allow]]
 what = "unread_input"
 names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]

@@ -61,3 +61,62 @@ proc report_eco {label} {
     puts "eco: $label slew $slews capacitance [sta::max_capacitance_violation_count]"
   }
 }
+
+# each signal net with its pins, their cells' footprints, places and orientations
+# The kit's three threshold voltages share every pin shape, so a swap between
+# them leaves the wires as they are.
+proc net_entries {block} {
+  set entries {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] $footprint [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set entries [$net getName] [lsort $pins]
+  }
+  return $entries
+}
+
+# Only new and resized cells move, and every net whose pins changed loses
+# its wires and is routed again.
+proc reroute {before masters} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  set changed 0
+  dict for {name pins} [net_entries $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[set wire [$net getWire]] ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+  }
+  puts "eco: $changed nets changed"
+
+  global_route -end_incremental
+  set options {}
+  foreach {variable option} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+                             VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} { lappend options $option $::env($variable) }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$options
+  set file [open $::env(REPORTS_DIR)/eco_drc.rpt]
+  set markers [regexp -all {violation type:} [read $file]]
+  close $file
+  puts "eco: $markers router markers"
+  return $markers
+}

@@ -86,11 +86,21 @@ $(BANK)/llc_bank_route.def: $(BANK)/grt.sum $(BANK)/llc_bank_grt.def
 
 # The ECO repairs slew, setup and hold on the routed database and reroutes
 # the nets it changed; the routed repair (tools/flow.mk) then works on the
-# database that it kept. The flow's last stage extracts the result and writes
-# the final database, DEF and netlist.
+# database that it kept, and eco_slew.tcl puts repeaters on the long nets
+# around the tag partition. The flow's last stage extracts the result and
+# writes the final database, DEF and netlist.
+#
+# eco_slew.tcl takes the library's slew limit at the slow corner, which
+# sign-off applies, and the longest wire between two repeaters, which keeps
+# the slew at a load under that limit on the lower layers beside the tag.
+export SLEW_LIMIT_PS := 320
+export REPEATER_SPACING := 120
+export REPEATER_CELL := BUFx12f_ASAP7_75t_SL
+
 $(BANK)/eco.sum: $(BANK)/llc_bank_route.def FORCE
-	$(call stamp,$@,$< flow/llc_bank/eco_session.tcl flow/llc_bank/eco.tcl $(ECO_ROUTED_REPAIR) flow/llc_bank/eco_finish.tcl \
-	  flow/llc_bank/pre_grt.tcl constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc,)
+	$(call stamp,$@,$< flow/llc_bank/eco_session.tcl flow/llc_bank/eco.tcl $(ECO_ROUTED_REPAIR) flow/llc_bank/eco_slew.tcl \
+	  flow/llc_bank/eco_finish.tcl flow/llc_bank/pre_grt.tcl constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc,\
+	  $(SLEW_LIMIT_PS) $(REPEATER_SPACING) $(REPEATER_CELL))
 
 $(BANK)/llc_bank_final.def: $(BANK)/eco.sum $(BANK)/llc_bank_route.def
 	$(BANK_FLOW) run RUN_SCRIPT=flow/llc_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(BANK)/eco.log 2>&1 \
@@ -99,6 +109,9 @@ $(BANK)/llc_bank_final.def: $(BANK)/eco.sum $(BANK)/llc_bank_route.def
 	$(BANK_FLOW) run RUN_SCRIPT=$(ECO_ROUTED_REPAIR) RUN_LOG_NAME_STEM=6_0_eco_routed > $(BANK)/eco_routed.log 2>&1 \
 	  || { tail -20 $(BANK)/eco_routed.log; exit 1; }
 	@grep '^eco: ' $(BANK)/eco_routed.log
+	$(BANK_FLOW) run RUN_SCRIPT=flow/llc_bank/eco_slew.tcl RUN_LOG_NAME_STEM=6_0_eco_slew > $(BANK)/eco_slew.log 2>&1 \
+	  || { tail -20 $(BANK)/eco_slew.log; exit 1; }
+	@grep '^eco: ' $(BANK)/eco_slew.log | grep -v ' pins '
 	$(BANK_FLOW) run RUN_SCRIPT=flow/llc_bank/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish > $(BANK)/eco_finish.log 2>&1 \
 	  || { tail -20 $(BANK)/eco_finish.log; exit 1; }
 	cp $(BANK_RESULTS)/6_1_fill.sdc $(BANK_RESULTS)/6_final.sdc
