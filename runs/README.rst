@@ -354,6 +354,39 @@ something.
      - not run
      - 98,467 (global route)
      - 87%
+   * - r1
+     - ``llc_bank``
+     - b19's routed database, repeater step of 3cc142d in a working copy
+     - ECO repeater step
+     - +10.7
+     - 0
+     - +13.2
+     - 213 (b19)
+     - 0
+     - 99,527
+     - 86.7%
+   * - b21
+     - ``llc_bank``
+     - 3cc142d with hold repair of missed ends only, in a working copy
+     - ECO repeater step; stopped
+     - -151.0 (repeaters routed)
+     - -994.4
+     - +11.9
+     - 70
+     - 1,127
+     - not counted
+     - not measured
+   * - b22
+     - ``llc_bank``
+     - 3cc142d
+     - routed, ECO, routed repair, repeaters
+     - +10.5 (sign-off: see ``llc_bank.s7``)
+     - 0
+     - +13.2
+     - 213
+     - 0
+     - 99,527
+     - 86.7%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)

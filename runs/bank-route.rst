@@ -1031,3 +1031,112 @@ b19 stays the committed layout. The two runs differ in more than the
 mux's copies, since placement moves every cell, so the slew misses of b19
 need a cure in the ECO's repair or in where the copies sit rather than a
 return to one mux.
+
+**Run b22: repeaters around the tag partition.** The 22 slew misses that
+the ECO session reads on b19 (25 in ``llc_bank.c11``) sit on 26 nets of the
+write bus and the near way's data. Each runs from a driver below the tag
+partition, or in one of the 30 um lanes beside it, to loads in both lanes
+at y = 240 to 285 um, 300 to 555 um of wire, almost all of it on M6 and M7
+over the partition (net53170: 255 um of M6 and 281 um of M7). No cell can
+sit over the partition, and the repairs place their buffers on the
+straight line across it, so each such net had a repair buffer at each end
+and none between::
+
+   wire85283/A   max slew 320.00   slew 695.82   net53170, 555 um, driven by rebuffer54052 at (270, 117) um
+   wire85355/A   max slew 320.00   slew 666.31   net53141, 443 um, driven by rebuffer54023 at (321, 112) um
+
+A new step after the routed repair (``flow/llc_bank/eco_slew.tcl``) takes
+every net with a load over 85% of the limit and more than 120 um of wire.
+Each far load, or group of loads within 25 um, gets its own chain of
+BUFx12f repeaters from its driver. The chain follows whichever L-shaped
+path crosses no block for 120 um or more (else the shortest path around
+the blocks), with a repeater on a free row at most every 120 um. The changed
+nets are rerouted, and cells are then sized on the extracted wires. A first
+trial with paths that never crossed a block (BUFx6f every 150 um) cut the
+misses to 4 and lost 51.9 ps on ``u_quad3/wr_data[157]``, whose chain went
+round the partition instead of 133 um across it. A second, with the
+L-shaped paths and 150 um, left 13 misses from chains that ran 150 um over
+the partition and then further before the next row.
+
+.. list-table:: The step on b19's routed database (trial r1), and b22 from the committed flow
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After placing
+     - After routing
+     - After sizing
+   * - Setup at SS (session)
+     - +2.6 ps
+     - -281.4 ps (wires estimated)
+     - -2.8 ps
+     - +10.7 ps
+   * - Hold, fast corner and shift
+     - +13.1 ps
+     - +13.1 ps
+     - +13.2 ps
+     - +13.2 ps
+   * - Slew misses (session)
+     - 22
+     - 33
+     - 0
+     - 0
+   * - Nets rerouted, router markers
+     -
+     -
+     - 79, 0
+     - 70, 0
+
+55 repeaters were added. Layout b22, built by the committed flow (commit
+3cc142d) from synthesis, came out equal to trial r1 figure for figure.
+Sign-off run ``llc_bank.c13`` on r1 (``--only slack,electrical``) passed
+both: setup +11.9 ps, hold +10.3 ps, no slew, capacitance or fanout miss.
+
+The whole run ``llc_bank.s6`` on b19 (stopped during DRC, since b22 replaced
+b19) failed one further check, ``crossings``. With no setup check on
+``scan_in`` in function mode, the command takes the ports as asynchronous,
+and finds 32 crossings into the partitions' ``scan_in`` pins. They are
+listed as a static crossing in function mode, with the equivalence proof of
+the false path as the reason (``signoff/llc_bank.toml``), and run
+``llc_bank.c14`` passes ``crossings``. The other checks of s6 that had
+finished passed (lock, size, structure, placement, design, grid, equiv,
+parasitics, slack, corners, bench, coverage, macros, rtl, gatesim, power,
+ir, exceptions, constrained, clocks, sdc, mutants, lvs, routing).
+
+**Hold buffers at the top.** b19 has 24,156 hold buffers among its 99,444
+placed cells. Their chains end at top registers' D pins (15,678 buffers)
+and SI pins (6,348), and start at top registers (3,978 chains), logic
+(1,573) and the ``fill_data`` and ``req_data`` ports (about 800). The
+partitions' inputs do not dominate. The stage logs give where they come
+from:
+
+.. list-table:: Hold repair by stage in b19
+   :header-rows: 1
+
+   * - Stage
+     - Ends under the margin
+     - Hold buffers added
+   * - clock tree (hook)
+     - 2,424
+     - 6,457
+   * - global route
+     - 3,352
+     - 16,769
+   * - ECO, two rounds
+     - 1
+     - 929
+
+At global route the repair met hold at every end after 6,672 buffers
+(iteration 20, worst end +7.1 ps over the 5 ps margin) and went on for 33
+iterations and 10,097 more buffers with the worst end unchanged, because
+by default it also keeps slack in hand at ends that already meet the
+margin. Trial b21 (working copy, not committed) repaired only the ends
+under the margin, in the clock tree hook and in its own global-route repair
+(the stage's skipped): 4,033 and 3,919 hold buffers, and a global-route
+overflow of 70 against 213. Its routed repair ended at -0.5 ps with 92
+slew misses against b19's 22, and the repeater step on it placed 240
+repeaters on 98 nets, read -151.0 ps once routed, and its sizing changed
+4,524 nets and left 1,127 router markers, so the trial was stopped. Why
+fewer hold buffers bring more slew misses was not analysed (the hold
+buffers on b19's long nets may also serve as repeaters). b22 keeps b19's
+hold repair, and the buffers kept in hand stay an open item.

@@ -439,3 +439,69 @@ reports at its partitions' pins.
    -19.6     top>u_tag                scan_in[21] u_tag/u_hold.hold_row[407]$_DFF_P_/SI
    -12.8     top>u_quad2              u_cmd_pipe.wsrc[9][1]$_DFF_P_/QN u_quad2/bus_data[284]$_DFF_P_/D
    -11.1     top>u_tag                scan_in[27] u_tag/u_queue.qd_data[493]$_DFF_P_/SI
+
+Final bank (run f3)
+-------------------
+
+Run f3 read the top from its whole run ``llc_bank.s7`` (layout b22) and the
+partitions from runs ``llc_tag.p1`` and ``llc_quad.p1`` (``--only
+parasitics`` on layouts t11 and q40, the layouts of ``llc_tag.s9`` and
+``llc_quad.s5``). Its reports are ``runs/flat/f3_*.rpt`` and its budget
+table ``runs/flat/f3_budget.txt`` (``make flat-timing flat-budget
+FLAT_RUN=f3 FLAT_BANK_OUT=build/signoff/llc_bank.s7
+FLAT_TAG_OUT=build/signoff/llc_tag.p1 FLAT_QUAD_OUT=build/signoff/llc_quad.p1``).
+
+.. list-table:: Run f3 (ps, time in s, memory in MB)
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+     - Time
+     - Memory
+   * - func SS
+     - +8.1
+     - 0
+     - +13.7
+     - 0
+     - 13.5
+     - 1,455
+   * - func FF
+     - +166.5
+     - 0
+     - +3.0
+     - 0
+     - 12.9
+     - 1,456
+   * - shift SS
+     - +6,600.5
+     - 0
+     - +13.7
+     - 0
+     - 12.7
+     - 1,456
+   * - shift FF
+     - +7,164.6
+     - 0
+     - +3.0
+     - 0
+     - 12.2
+     - 1,446
+
+Flat timing meets in both modes at both corners. The closest path across a
+partition edge has 19.6 ps of setup (``u_quad1`` to ``scan_out[5]``) and
+66.6 ps of hold (``u_tag`` to the fill buffer's miss address), so the
+worst flat setup path, +8.1 ps, lies inside the top, where the top's
+hierarchical run ``llc_bank.c13`` read +11.9 ps on the same layout. The
+3.8 ps between them is the margin that the top's own paths lose flat; in
+f2 it was about 10 ps (-34.8 against -24.9 ps). The worst flat hold,
++3.0 ps at FF, is close to the quadrant's own +2.0 ps (``llc_quad.s5``).
+
+The partitions' port budgets stay as the rebudget from f1 set them. The
+budget table of f3 shows the use of each port's path at SS: the top takes
+more than its share on three port groups (the quadrants' ``cmd_set`` and
+``wr_data``, the tag's ``c_set``), each still with 24 ps or more of slack,
+and its suggested new budgets are not applied, since every level meets its
+present ones and the flat paths meet.
