@@ -74,7 +74,7 @@ except = [
   # the clock tree behind those gates, which drove nothing else
   "clkbuf_*__05242_", "clkbuf_*__05243_", "clkbuf_*__05244_", "clkbuf_*__05245_", "clkbuf_*__05246_",
   "clkbuf_*__05247_", "clkbuf_*__05248_", "clkbuf_*__05249_",
-  # the inverters between raw9 and the merge registers, which now load the read word's own inverter
+  # the inverters between raw9 and the merge registers, whose registers now have drivers of their own
   "_21598_", "_21599_", "_21600_", "_21601_", "_21602_", "_21603_", "_21604_", "_21605_", "_21606_",
   "_21607_", "_21608_", "_21609_", "_21610_", "_21611_", "_21612_", "_21613_", "_21614_", "_21615_",
   "_21616_", "_21617_", "_21618_", "_21619_", "_21620_", "_21621_", "_21622_", "_21623_", "_21624_",
@@ -144,19 +144,22 @@ except = [
   "rebuffer17994", "rebuffer18051", "rebuffer18476", "rebuffer18477", "rebuffer18844",
 ]
 
-# Each merge register's new fan-in is the inverter that already drives its
-# read word to the port, so the change adds nothing. It removes 520 cells of
-# the RTL and 512 inverters, and the frozen layout had 110 more cells that
-# drove only those (doc/eco.rst).
+# Each merge register gets an inverter of its own from its rd_code register,
+# and the two spare inverters within reach of an rd_code register serve two
+# of them (spare_4_2, spare_9_2). The change removes 520 registers and clock
+# gates of the RTL and the 512 inverters behind raw9, and the frozen layout
+# had 110 more cells that drove only those.
 [[goal]]
 figure = "cells_added"
-max = 0
+min = 510
+max = 510
 
 [[goal]]
 figure = "cells_removed"
-min = 1032
+min = 1142
 max = 1142
 
+# every cell that was placed before the change is locked
 [[goal]]
 figure = "cells_resized"
 max = 0
@@ -165,8 +168,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 512 merge inputs and 264 scan links are rerouted, and 620 nets that only
-# lost pins keep their wires
+# The figure counts every net whose wires differ. The stage routes anew the
+# 1,903 nets whose pins changed (512 new driver nets, the rd_code outputs that
+# gained a driver, the closed scan links and the nets that lost pins) and the
+# 1,689 nets with wire on M1 to M3 over a new cell's pin, and the 1,142 removed
+# nets lose their wires. Every other net is held while those are routed.
 [[goal]]
 figure = "nets_rerouted"
-max = 1396
+max = 4734

@@ -93,127 +93,15 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M2 0
-set_global_routing_layer_adjustment M4 0
-global_route -start_incremental
-
-# fan-in cones
-# A gate of the new netlist is matched in the layout by a cell of the same
-# function whose inputs sit on the same nets. Where none exists, the nearest
-# free spare of that function within reach takes its place, and a new cell
-# only where no spare is in reach.
-proc function {master} {
-  regsub {x(p?\d+)(p\d+)?f?_ASAP7_75t_(R|L|SL)$} $master {} stem
-  return $stem
-}
-
-set spares {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential] && [$inst isDoNotTouch]} {
-    lappend spares $inst
-  }
-}
-set spare_reach [expr {int($::env(SPARE_REACH) * $dbu)}]
-set spares_used {}
-set cells_added {}
-
-proc take_spare {stem x y} {
-  global spares spare_reach
-  set best ""
-  foreach inst $spares {
-    if {[function [[$inst getMaster] getName]] ne $stem} continue
-    lassign [$inst getLocation] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$distance <= $spare_reach && ($best eq "" || $distance < $best_distance)} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best ne ""} {
-    set spares [lsearch -all -inline -not -exact $spares $best]
-    $best setDoNotTouch 0
-    foreach iterm [$best getITerms] {
-      if {[$iterm isInputSignal]} { $iterm disconnect }
-    }
-  }
-  return $best
-}
-
-proc gate_output {master output inputs x y} {
-  global block db spares_used cells_added
-  set stem [function $master]
-  foreach iterm [[lindex $inputs 1] getITerms] {
-    set inst [$iterm getInst]
-    if {[function [[$inst getMaster] getName]] ne $stem || [$inst isDoNotTouch]} continue
-    set same 1
-    foreach {pin net} $inputs {
-      set input [$inst findITerm $pin]
-      if {$input eq "NULL" || [$input getNet] ne $net} { set same 0 }
-    }
-    set net [[$inst findITerm $output] getNet]
-    if {$same && $net ne "NULL"} { return $net }
-  }
-  set inst [take_spare $stem $x $y]
-  if {$inst ne ""} {
-    lappend spares_used [$inst getName]
-  } else {
-    set inst [odb::dbInst_create $block [$db findMaster $master] eco_cell_[llength $cells_added]]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend cells_added [$inst getName]
-  }
-  foreach {pin net} $inputs { [$inst findITerm $pin] connect $net }
-  set net [odb::dbNet_create $block eco_net_[$inst getName]]
-  [$inst findITerm $output] connect $net
-  return $net
-}
-
-# the layout's net for a net of the new netlist, built where it is missing
-proc layout_net {name x y} {
-  global block new_cells new_drivers mapped
-  if {[dict exists $mapped $name]} { return [dict get $mapped $name] }
-  if {![dict exists $new_drivers $name]} {
-    set port [$block findBTerm $name]
-    if {$port eq "NULL"} { error "eco: $name has no driver in the new netlist" }
-    return [$port getNet]
-  }
-  lassign [dict get $new_drivers $name] cell output
-  lassign [dict get $new_cells $cell] master pins
-  if {[[[ord::get_db] findMaster $master] isSequential]} {
-    set inst [$block findInst $cell]
-    if {$inst eq "NULL"} { error "eco: register $cell is not in the layout" }
-    set net [[$inst findITerm $output] getNet]
-  } else {
-    set inputs {}
-    dict for {pin input} $pins {
-      if {$pin ne $output} { lappend inputs $pin [layout_net $input $x $y] }
-    }
-    if {![llength $inputs]} { error "eco: $cell ($master) has no input" }
-    set net [gate_output $master $output $inputs $x $y]
-  }
-  dict set mapped $name $net
-  return $net
-}
-
-# Only the data input changes: clock, scan and enable pins keep the layout's
-# own nets, which differ from the new netlist's by the tree and the scan.
-set mapped {}
+# The merge registers leave their old inputs, whose logic is swept below.
 set loose {}
 foreach name $changed_registers {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "eco: register $name is not in the layout" }
-  lassign [$inst getLocation] x y
-  set target [layout_net [dict get [lindex [dict get $new_cells $name] 1] D] $x $y]
-  set iterm [$inst findITerm D]
-  set old [$iterm getNet]
-  if {$old eq $target} continue
-  $iterm disconnect
-  $iterm connect $target
-  if {$old ne "NULL"} { lappend loose [$old getName] }
+  set old [[$inst findITerm D] getNet]
+  if {$old eq "NULL"} continue
+  [$inst findITerm D] disconnect
+  lappend loose [$old getName]
 }
 
 # dead logic
@@ -327,6 +215,180 @@ foreach inst $clock_gates {
   sweep $inputs
 }
 
+# fan-in cones
+# A gate of the new netlist is matched in the layout by a cell of the same
+# function whose inputs sit on the same nets. Where none exists, the nearest
+# free spare of that function within reach takes its place, and a new cell
+# only where no spare is in reach.
+#
+# The gate that drives a changed register is never matched. Each register
+# gets a driver of its own, placed beside the cell that drives the gate's
+# input, so that a net of the frozen layout gains only a pin and a short
+# branch, and the long wire to the register hangs on the new driver alone.
+proc function {master} {
+  regsub {x(p?\d+)(p\d+)?f?_ASAP7_75t_(R|L|SL)$} $master {} stem
+  return $stem
+}
+
+proc kind {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
+  return $stem
+}
+
+# The flow bars SLVT inverters and buffers, so new cells take the LVT flavour
+# of the spares.
+proc layout_master {master} {
+  regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} master
+  return $master
+}
+
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential] && [$inst isDoNotTouch]} {
+    lappend spares $inst
+  }
+}
+set spare_reach [expr {int($::env(SPARE_REACH) * $dbu)}]
+set drive_length [expr {int($::env(DRIVE_LENGTH) * $dbu)}]
+set keep_out [lmap value $::env(KEEP_OUT) { expr {int($value * $dbu)} }]
+set spares_used {}
+set cells_added {}
+
+proc take_spare {match master x y} {
+  global spares spare_reach
+  set best ""
+  foreach inst $spares {
+    if {[$match [[$inst getMaster] getName]] ne [$match $master]} continue
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance <= $spare_reach && ($best eq "" || $distance < $best_distance)} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    set spares [lsearch -all -inline -not -exact $spares $best]
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+      if {[$iterm isInputSignal]} { $iterm disconnect }
+    }
+  }
+  return $best
+}
+
+proc place_cell {match master x y} {
+  global block db spares_used cells_added
+  set inst [take_spare $match $master $x $y]
+  if {$inst ne ""} {
+    lappend spares_used [$inst getName]
+  } else {
+    set inst [odb::dbInst_create $block [$db findMaster [layout_master $master]] eco_cell_[llength $cells_added]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend cells_added [$inst getName]
+  }
+  return $inst
+}
+
+proc connect_cell {inst output inputs} {
+  global block
+  foreach {pin net} $inputs { [$inst findITerm $pin] connect $net }
+  set net [odb::dbNet_create $block eco_net_[$inst getName]]
+  [$inst findITerm $output] connect $net
+  return $net
+}
+
+proc gate_output {master output inputs x y} {
+  set stem [function $master]
+  foreach iterm [[lindex $inputs 1] getITerms] {
+    set inst [$iterm getInst]
+    if {[function [[$inst getMaster] getName]] ne $stem || [$inst isDoNotTouch]} continue
+    set same 1
+    foreach {pin net} $inputs {
+      set input [$inst findITerm $pin]
+      if {$input eq "NULL" || [$input getNet] ne $net} { set same 0 }
+    }
+    set net [[$inst findITerm $output] getNet]
+    if {$same && $net ne "NULL"} { return $net }
+  }
+  return [connect_cell [place_cell function $master $x $y] $output $inputs]
+}
+
+# An inverter or buffer that drives a register is sized by the distance from
+# its place to the register: one step of drive for each DRIVE_LENGTH um.
+proc driver_master {master length} {
+  global drive_length
+  if {![regexp {^(INV|BUF)x(\d+)(_ASAP7_75t_\w+)$} $master -> stem size flavour]} { return $master }
+  return ${stem}x[expr {max($size, 1 + $length / $drive_length)}]$flavour
+}
+
+# A driver whose place falls in the keep-out box moves to the box's side that
+# faces its register.
+proc own_driver {master output inputs x y} {
+  global keep_out
+  set place [list $x $y]
+  foreach iterm [[lindex $inputs 1] getITerms] {
+    if {[$iterm isOutputSignal]} { set place [[$iterm getInst] getLocation] }
+  }
+  lassign $place place_x place_y
+  lassign $keep_out low_x low_y high_x high_y
+  if {$place_x > $low_x && $place_x < $high_x && $place_y > $low_y && $place_y < $high_y} {
+    if {$x <= $low_x} {
+      set place_x $low_x
+    } elseif {$x >= $high_x} {
+      set place_x $high_x
+    } elseif {$y >= $high_y} {
+      set place_y $high_y
+    } else {
+      set place_y $low_y
+    }
+  }
+  set master [driver_master [layout_master $master] [expr {abs($place_x - $x) + abs($place_y - $y)}]]
+  return [connect_cell [place_cell kind $master $place_x $place_y] $output $inputs]
+}
+
+# the layout's net for a net of the new netlist, built where it is missing
+proc layout_net {name x y {own 0}} {
+  global block new_cells new_drivers mapped
+  if {!$own && [dict exists $mapped $name]} { return [dict get $mapped $name] }
+  if {![dict exists $new_drivers $name]} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "eco: $name has no driver in the new netlist" }
+    return [$port getNet]
+  }
+  lassign [dict get $new_drivers $name] cell output
+  lassign [dict get $new_cells $cell] master pins
+  if {[[[ord::get_db] findMaster $master] isSequential]} {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} { error "eco: register $cell is not in the layout" }
+    set net [[$inst findITerm $output] getNet]
+  } else {
+    set inputs {}
+    dict for {pin input} $pins {
+      if {$pin ne $output} { lappend inputs $pin [layout_net $input $x $y] }
+    }
+    if {![llength $inputs]} { error "eco: $cell ($master) has no input" }
+    if {$own} { return [own_driver $master $output $inputs $x $y] }
+    set net [gate_output $master $output $inputs $x $y]
+  }
+  dict set mapped $name $net
+  return $net
+}
+
+# Only the data input changes: clock, scan and enable pins keep the layout's
+# own nets, which differ from the new netlist's by the tree and the scan.
+set mapped {}
+foreach name $changed_registers {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  [$inst findITerm D] connect [layout_net [dict get [lindex [dict get $new_cells $name] 1] D] $x $y 1]
+}
+set sizes {}
+foreach name [concat $cells_added $spares_used] {
+  dict incr sizes [[[$block findInst $name] getMaster] getName]
+}
+puts "eco: drivers [lsort -stride 2 -index 0 $sizes]"
+
 puts "eco: [llength $cells_added] cells added, [llength $spares_used] spares used, [llength $cells_removed] cells removed"
 foreach name $spares_used { puts "eco: spare $name" }
 foreach name $cells_added { puts "eco: added $name" }
@@ -349,63 +411,92 @@ puts "eco: $moved cells moved"
 check_placement -verbose
 
 # wires of the changed nets
-# A net that only lost pins keeps its wire, whose ends at the removed pins
-# are left as they are. Rerouted in full, these nets of the raw word and the
-# scan enable tripled the time of detailed routing in the correction logic.
-set rerouted {}
-set trimmed {}
-dict for {name pins} [net_entries $block] {
-  if {![dict exists $before $name]} {
-    lappend rerouted $name
-    continue
+# Every net whose pins changed loses its wire, and so does every net with wire
+# on M1 to M3 over a pin of a new cell or within 0.1 um of one, which the
+# router could not reach otherwise. The rest of the layout is held as it is
+# while these nets are routed (flow/llc_quad_eco/route.tcl).
+set driver_boxes {}
+foreach name [concat $cells_added $spares_used] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend driver_boxes [list [expr {[$box xMin] - $dbu / 10}] [expr {[$box yMin] - $dbu / 10}] \
+      [expr {[$box xMax] + $dbu / 10}] [expr {[$box yMax] + $dbu / 10}]]
   }
-  set old [dict get $before $name]
-  if {$old eq $pins} continue
-  set kept 1
-  foreach pin $pins {
-    if {$pin ni $old} { set kept 0 }
-  }
-  if {$kept} { lappend trimmed $name } else { lappend rerouted $name }
 }
-foreach name $rerouted {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+set grid [expr {2 * $dbu}]
+set buckets {}
+foreach box $driver_boxes {
+  lassign $box x1 y1 x2 y2
+  for {set column [expr {$x1 / $grid}]} {$column <= $x2 / $grid} {incr column} {
+    for {set row [expr {$y1 / $grid}]} {$row <= $y2 / $grid} {incr row} {
+      dict lappend buckets $column,$row $box
+    }
+  }
+}
+
+proc over_new_cell {shape} {
+  global buckets grid
+  set x1 [$shape xMin]
+  set y1 [$shape yMin]
+  set x2 [$shape xMax]
+  set y2 [$shape yMax]
+  for {set column [expr {$x1 / $grid}]} {$column <= $x2 / $grid} {incr column} {
+    for {set row [expr {$y1 / $grid}]} {$row <= $y2 / $grid} {incr row} {
+      if {![dict exists $buckets $column,$row]} continue
+      foreach box [dict get $buckets $column,$row] {
+        lassign $box low_x low_y high_x high_y
+        if {$x2 > $low_x && $x1 < $high_x && $y2 > $low_y && $y1 < $high_y} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+
+proc blocks_new_cell {wire} {
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set layer [[$via getBottomLayer] getName]
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    if {$layer in {M1 M2 M3} && [over_new_cell $shape]} { return 1 }
+  }
+  return 0
+}
+
+set rerouted {}
+set cleared {}
+set after [net_entries $block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    lappend rerouted $name
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  } elseif {[$net getWire] ne "NULL" && [blocks_new_cell [$net getWire]]} {
+    lappend cleared $name
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 set removed_nets {}
 foreach name [dict keys $before] {
   if {[$block findNet $name] eq "NULL"} { lappend removed_nets $name }
 }
-puts "eco: [llength $rerouted] nets rerouted, [llength $trimmed] nets lost pins and keep their wires,\
+puts "eco: [llength $rerouted] nets changed pins, [llength $cleared] more lie over new pins,\
   [llength $removed_nets] nets removed"
 
 set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]
 foreach {kind names} [list spare $spares_used added $cells_added removed $cells_removed rerouted $rerouted \
-    trimmed $trimmed net_removed $removed_nets] {
+    cleared $cleared net_removed $removed_nets] {
   foreach name $names {
     set master [expr {[dict exists $masters $name] ? [dict get $masters $name] : ""}]
     puts $report [string trim "$kind $name $master"]
   }
 }
 close $report
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# A further call goes on from the last one's wires.
-set rounds 0
-set violations -1
-while {$violations != 0 && $rounds < 3} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  set file [open $::env(REPORTS_DIR)/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-  incr rounds
-  puts "eco: detailed route $rounds, $violations router violations"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_def $::env(RESULTS_DIR)/6_0_eco.def

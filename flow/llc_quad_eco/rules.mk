@@ -23,22 +23,33 @@ $(QUAD_ECO)/synth/llc_quad.v: $(QUAD_ECO)/synth.sum
 	@grep -E '^(cells|registers|area|worst slack)' $(QUAD_ECO)/synth/results.rpt
 
 # The merge registers take their new fan-in from the resynthesized netlist,
-# and the registers that it no longer has leave the layout. A spare within
-# one grid pitch of the register serves where the layout has no matching gate.
+# and the registers that it no longer has leave the layout. The drivers'
+# settings are derived in *Quadrant late change*, section Layout change.
 QUAD_ECO_REGISTERS := *.merge10_code?*
-QUAD_ECO_SPARE_REACH := 45
+QUAD_ECO_SPARE_REACH := 5
+QUAD_ECO_DRIVE_LENGTH := 35
+QUAD_ECO_KEEP_OUT := 200 64 206 74
 QUAD_ECO_START := $(QUAD_RESULTS)/6_final.odb
 
 $(QUAD_ECO)/eco.sum: $(QUAD_ECO)/synth/llc_quad.v FORCE
-	$(call stamp,$@,$< $(QUAD)/synth/llc_quad.v $(QUAD_ECO_START) $(QUAD_RESULTS)/6_final.sdc flow/llc_quad_eco/eco.tcl \
-	  flow/llc_quad/config.mk,$(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH))
+	$(call stamp,$@,$< $(QUAD)/synth/llc_quad.v $(QUAD_ECO_START) $(QUAD_RESULTS)/6_final.sdc \
+	  $(wildcard flow/llc_quad_eco/*.tcl flow/llc_quad_eco/*.py) flow/llc_quad/config.mk,\
+	  $(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH) $(QUAD_ECO_DRIVE_LENGTH) $(QUAD_ECO_KEEP_OUT))
 
 $(QUAD_ECO)/llc_quad_final.def: $(QUAD_ECO)/eco.sum
 	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_START=$(QUAD_ECO_START) ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc ECO_NETLIST=$(QUAD_ECO)/synth/llc_quad.v \
 	  ECO_FROZEN_NETLIST=$(QUAD)/synth/llc_quad.v ECO_REGISTERS='$(QUAD_ECO_REGISTERS)' SPARE_REACH=$(QUAD_ECO_SPARE_REACH) \
+	  DRIVE_LENGTH=$(QUAD_ECO_DRIVE_LENGTH) KEEP_OUT='$(QUAD_ECO_KEEP_OUT)' \
 	  > $(QUAD_ECO)/eco.log 2>&1 || { tail -20 $(QUAD_ECO)/eco.log; exit 1; }
 	@grep '^eco: ' $(QUAD_ECO)/eco.log | grep -v -E '^eco: (spare|added) '
+	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/route.tcl RUN_LOG_NAME_STEM=6_0_route ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc \
+	  > $(QUAD_ECO)/route.log 2>&1 || { tail -20 $(QUAD_ECO)/route.log; exit 1; }
+	@grep '^eco: ' $(QUAD_ECO)/route.log
+	python3 flow/llc_quad_eco/splice.py $(QUAD_ECO_RESULTS)/6_0_eco.def $(QUAD_ECO_RESULTS)/6_0_route.def \
+	  $(QUAD_ECO_RESULTS)/6_1_route.def
+	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/finish.tcl RUN_LOG_NAME_STEM=6_1_fill ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc \
+	  > $(QUAD_ECO)/finish.log 2>&1 || { tail -20 $(QUAD_ECO)/finish.log; exit 1; }
 	cp $(QUAD_ECO_RESULTS)/6_1_fill.sdc $(QUAD_ECO_RESULTS)/6_final.sdc
 	$(QUAD_ECO_FLOW) do-6_report > $(QUAD_ECO)/report.log 2>&1 || { tail -20 $(QUAD_ECO)/report.log; exit 1; }
 	cp $(QUAD_ECO_RESULTS)/6_final.def $@
@@ -71,3 +82,16 @@ quad-eco-report: $(QUAD_ECO)/llc_quad_final.def
 	@for section in $(QUAD_SECTIONS); do \
 	  grep -q "^$$section " $(QUAD_ECO_REPORTS)/final_summary.rpt || { echo "final summary: no $$section"; exit 1; }; \
 	done
+
+# scan shift through the closed chains, on the changed database
+QUAD_ECO_NETLIST := $(QUAD_ECO)/sim/llc_quad.v
+
+$(QUAD_ECO_NETLIST): $(QUAD_ECO)/llc_quad_final.def tests/scan/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_DB=$(QUAD_ECO_RESULTS)/6_final.odb NETLIST_V=$@ $(OPENROAD_EXE) -exit -no_init -threads 4 tests/scan/write_netlist.tcl \
+	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+.PHONY: quad-eco-scan
+quad-eco-scan: SIM := $(QUAD_ECO)/sim
+quad-eco-scan: $(QUAD_ECO_NETLIST) $(SIM_CELLS)
+	$(call scan_check,llc_quad,$(QUAD_SCAN_CHAINS),$(QUAD_ECO_NETLIST),)
