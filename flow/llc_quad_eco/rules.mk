@@ -59,9 +59,9 @@ $(QUAD_ECO)/llc_quad_final.gds: $(QUAD_ECO)/llc_quad_final.def
 	cp $(QUAD_ECO_RESULTS)/6_final.gds $@
 
 # Views for the top, as for the frozen quadrant. The top placed the frozen
-# LEF, so the new one must equal it.
+# LEF, so the new one must equal it, pin for pin.
 $(QUAD_ECO)/abstract/llc_quad.lef: $(QUAD_ECO)/llc_quad_final.def flow/llc_quad/abstract.tcl constraints/llc_quad_func.sdc \
-  scripts/segment_supply_pins.py
+  scripts/segment_supply_pins.py flow/llc_quad_eco/same_lef.py
 	@mkdir -p $(dir $@)
 	for corner in slow typical fast; do \
 	  $(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
@@ -69,7 +69,7 @@ $(QUAD_ECO)/abstract/llc_quad.lef: $(QUAD_ECO)/llc_quad_final.def flow/llc_quad/
 	    > $(dir $@)$$corner.log 2>&1 || exit 1; \
 	done
 	python3 scripts/segment_supply_pins.py $@ $@.segmented M5 $(SUPPLY_SEGMENT) && mv $@.segmented $@
-	@cmp -s $@ $(QUAD_ABSTRACT)/llc_quad.lef || { diff $(QUAD_ABSTRACT)/llc_quad.lef $@ | head -20; \
+	@python3 flow/llc_quad_eco/same_lef.py $(QUAD_ABSTRACT)/llc_quad.lef $@ || { \
 	  echo "quad-eco-abstract: the LEF differs from the frozen quadrant's"; mv $@ $@.differs; exit 1; }
 
 # summary of the changed database, as for the frozen one
