@@ -91,7 +91,10 @@ $(QUAD_ECO_NETLIST): $(QUAD_ECO)/llc_quad_final.def tests/scan/write_netlist.tcl
 	NETLIST_DB=$(QUAD_ECO_RESULTS)/6_final.odb NETLIST_V=$@ $(OPENROAD_EXE) -exit -no_init -threads 4 tests/scan/write_netlist.tcl \
 	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 
-.PHONY: quad-eco-scan
-quad-eco-scan: SIM := $(QUAD_ECO)/sim
-quad-eco-scan: $(QUAD_ECO_NETLIST) $(SIM_CELLS)
+# The simulation folder is the change's own, cell models included.
+.PHONY: quad-eco-scan quad-eco-scan-shift
+quad-eco-scan: $(QUAD_ECO_NETLIST)
+	@$(MAKE) --no-print-directory SIM=$(QUAD_ECO)/sim quad-eco-scan-shift
+
+quad-eco-scan-shift: $(SIM_CELLS)
 	$(call scan_check,llc_quad,$(QUAD_SCAN_CHAINS),$(QUAD_ECO_NETLIST),)
