@@ -25,6 +25,10 @@ puts "eco: $spares spares kept"
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
+
+# DEF keeps no rules of global connection either: those of the grid again
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
