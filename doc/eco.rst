@@ -46,13 +46,49 @@ lacks, and the rest, which are left alone.
 
 For each changed register the data input's cone is traced back in the new
 netlist to registers and ports. Each gate of the cone is matched in the
-layout by a cell of the same function whose inputs are on the same nets.
-Where no such cell exists, the nearest free spare of that function within
-``QUAD_ECO_SPARE_REACH`` (45 um, one pitch of the spare grid) is taken, and a
-new cell is placed at the register only where no spare is in reach. For this
-change the cone of each bit is the inverter behind ``rd_code``, and the layout
-already has it as the inverter that drives the bit's port buffer, so every
-merge register is rewired to that inverter's output and no cell is added.
+layout by a cell of the same function whose inputs are on the same nets,
+except the gate that drives the register. That gate always gets a cell of its
+own, so that no net of the frozen layout takes the register's wire. Where a
+cell is needed, the nearest free spare of the same kind within
+``QUAD_ECO_SPARE_REACH`` of its place is taken, and a new cell is placed
+there only where no spare is in reach. New cells take the LVT flavour, since
+the flow bars SLVT inverters and buffers.
+
+A register's own driver is placed beside the cell that drives its input. The
+frozen net there gains one input pin and a few microns of wire, and the long
+wire to the register hangs on the new driver alone. An inverter or buffer
+driver is sized by the distance to its register, one step of drive for each
+``QUAD_ECO_DRIVE_LENGTH``. A driver whose place falls in the keep-out box
+``QUAD_ECO_KEEP_OUT`` moves to the side of the box that faces its register.
+
+.. list-table:: Settings of the stage
+   :header-rows: 1
+
+   * - Variable
+     - Value
+     - Reason
+   * - ``QUAD_ECO_SPARE_REACH``
+     - 5 um
+     - A spare's input wire loads the frozen net. The detailed placer puts a
+       new driver at most 4 um from its place (median 0.3 um), so a spare
+       within 5 um loads that net no more than a new cell would.
+   * - ``QUAD_ECO_DRIVE_LENGTH``
+     - 35 um
+     - An ``INVx1`` at the slow corner gives about 11.5 ps of slew per fF,
+       so the 0.2 ns limit allows some 16 fF. Routed wire near the ports
+       carries about 0.3 fF per um, which gives 50 um, and 35 um leaves room
+       for detours.
+   * - ``QUAD_ECO_KEEP_OUT``
+     - 200 to 206 um by 64 to 74 um
+     - the port logic of slice 7 under the south-east corner of
+       ``u_way3.u_check``, where the east channel opens into the band and the
+       clock pin enters. At x = 203 um the frozen layout already fills 85 to
+       95% of the M4 tracks from y = 56 um up to the corner
+
+For this change the cone of each bit is one inverter behind ``rd_code``. Each
+merge register gets an inverter fed from its ``rd_code`` register's ``QN``,
+beside that register, and the port path (``QN``, the port inverter, the port
+buffer) keeps its cells and places.
 
 Gates whose outputs no longer reach a pin or a port are then removed, and so
 on back along their inputs. Registers, macros and spares are never swept.
@@ -71,12 +107,28 @@ Every cell that was placed before the change is locked around
 Routing
 ~~~~~~~
 
-Nets whose pins changed are compared before and after the edits. A net that
-gained a pin, or whose pin moved, loses its wire and is routed again by
-incremental global routing and ``detailed_route``. A net that only lost pins
-keeps its wire, whose branches to the removed pins stay as unconnected ends.
-The detailed router is called up to three times, each call going on from the
-last one's wires. Fill is placed again at the end.
+Every net whose pins changed loses its wire, and so does every net with wire
+on M1 to M3 over a pin of a new cell or within 0.1 um of one, since the router
+could not reach that pin otherwise. The stage writes its DEF
+(``6_0_eco.def``) with all other wires as they were.
+
+Those nets are then routed in a session of their own
+(``flow/llc_quad_eco/route.tcl``), read from that DEF with the slow corner's
+timing. Every other signal net is made special there, with its shapes as
+special wires, so that the router can neither move nor rip it up. Global
+routing keeps the frozen quadrant's layer adjustments, and the detailed
+router is called up to three times, each call going on from the last one's
+wires. ``flow/llc_quad_eco/splice.py`` then takes the wiring of the nets
+routed there into the stage's DEF, whose other nets keep their own text, and
+stops if a net of two or more pins has wire in neither. The result is read
+back, the spares still on their tie cells get ``dont_touch`` again, fill is
+placed, and the grid's rules of global connection join fill and new cells to
+``VDD`` and ``VSS``.
+
+The frozen quadrant's band under the macro columns is the only way east and
+west, and near the ports it is nearly full. Where no track is left, a net
+routed anew takes a detour round the held wiring, and those detours cost
+setup slack (*Quadrant late change* in ``runs/``).
 
 Removing versus keeping ``raw9``
 --------------------------------
@@ -94,7 +146,7 @@ Bounds of the change
 --------------------
 
 The goals of the sign-off configuration (``signoff/llc_quad_eco.toml``) follow
-from the netlists, not from a run.
+from the netlists and the stage, not from a run.
 
 .. list-table:: Figures of the change
    :header-rows: 1
@@ -103,10 +155,11 @@ from the netlists, not from a run.
      - Bound
      - Derivation
    * - ``cells_added``
-     - 0
-     - each cone is one inverter that the layout already has
+     - 510
+     - 512 drivers, of which two are spare inverters within reach of their
+       ``rd_code`` register (``spare_4_2``, ``spare_9_2``)
    * - ``cells_removed``
-     - 1,032 to 1,142
+     - 1,142
      - 8 x 64 ``raw9`` registers, 8 clock gates and 8 x 64 inverters between
        ``raw9`` and the merge registers make 1,032. The frozen layout has 110
        more cells that drive only those: 50 buffers of the trees behind the 8
@@ -114,12 +167,16 @@ from the netlists, not from a run.
        inputs
    * - ``cells_resized``, ``cells_moved``
      - 0
-     - no cell is sized or legalized
+     - every cell placed before the change is locked, and a spare keeps its
+       cell
    * - ``nets_rerouted``
-     - at most 1,396
-     - 512 merge inputs and 264 closed scan links gain a pin and are rerouted,
-       and 620 nets only lose pins. The figure also counts the neighbours
-       whose wires the router moves, and the bound leaves them no room
+     - at most 4,734
+     - The figure counts every net whose wires differ. The stage routes anew
+       the 1,903 nets whose pins changed (512 driver nets, 512 ``rd_code``
+       outputs that gained a driver, 264 closed scan links, 7 nets being
+       both, and 622 nets that lost pins) and the 1,689 nets with wire over a
+       new cell's pin, and the 1,142 removed nets lose their wires. Every
+       other net is held
 
 The ``[frozen]`` table keeps the ports, pin shapes, pin order, outline,
 placement and clock tree of the frozen quadrant's routed DEF, and lets off
@@ -130,8 +187,9 @@ Views
 
 The top needs the same LEF as before, and Liberty views at the slow, typical
 and fast corners, each written in a session of its own as for the frozen
-quadrant. The rule that writes them fails when the new LEF differs from the
-frozen one.
+quadrant. The rule that writes them fails when a pin or the obstructions of
+the new LEF differ from the frozen one's. The order of the pins may differ,
+since a layout read back from DEF lists the supply pins first.
 
 .. list-table:: Make targets
    :header-rows: 1
@@ -150,6 +208,9 @@ frozen one.
      - ``build/llc_quad_eco/abstract/``
    * - ``quad-eco-report``
      - the final summary of the changed database, as for the frozen one
+   * - ``quad-eco-scan``
+     - a scan shift through the changed database's three chains, in
+       ``build/llc_quad_eco/sim``
    * - ``quad-eco-eq``, ``quad-eco-eq-mutant``
      - equivalence of the changed database with the patched RTL, and the same
        check on a netlist with one gate changed, which must fail

@@ -22,3 +22,6 @@ near way beside its trunk, built on ASAP7 for 1.1 GHz.
    * - *LLC bank integration*
      - what chip integration needs to place, power, clock and connect the
        bank, and its hand-off views
+   * - *Quadrant late change*
+     - the quadrant's late change (the merge takes the corrected word), its
+       RTL patch and its layout change on the frozen quadrant

@@ -46,6 +46,28 @@ something.
      - not run
      - 18,950
      - 54.3%
+   * - e5
+     - ``llc_quad`` late change
+     - da59c69 with the earlier route in a working copy
+     - ECO on q40, incremental route (stopped)
+     - not measured
+     - not measured
+     - not measured
+     - 331
+     - 50
+     - 21,773
+     - 54.7%
+   * - e9
+     - ``llc_quad`` late change
+     - 9cb9ca6
+     - ECO on q40, held route
+     - -62.9 (sign-off -42.0)
+     - -289.9
+     - +1.7
+     - 3
+     - 0
+     - 21,773
+     - 54.7%
    * - t1
      - ``llc_tag``
      - 8d3f27e
@@ -425,12 +447,17 @@ something.
        sign-off runs s3, c8, c9 and s4
    * - *Flat timing of the bank*
      - flat timing run f1 and the rebudget of the partitions' ports
+   * - *Quadrant late change*
+     - the quadrant's layout ECO, its own drivers for the merge registers, the
+       held route and check runs c1 to c4
 
 Whole sign-off runs: ``llc_quad.s1`` (q33), ``s2`` (q34), ``s3`` (q39) and
 ``s4`` (q40, SIGNOFF PASS), ``llc_tag.s1`` (t7), ``s4`` (e4), ``s7`` (t10)
 and ``s8`` (t11, SIGNOFF PASS), ``llc_bank.s1`` (b8, ran out of memory),
 ``s2`` (b12, stopped unfinished), ``s3`` (b13, stopped) and ``s4`` (b16),
-and the run ``llc_bank.c8`` (b14, every check but DRC and LVS). The runs
+and the run ``llc_bank.c8`` (b14, every check but DRC and LVS). The
+quadrant's late change has check runs only, ``llc_quad_eco.c1`` (e2) to
+``c4`` (e9), and no whole run. The runs
 with ``--record`` wrote ``runs/signoff.csv``. The pictures of the routed
 levels are ``doc/images/llc_quad_route.png`` (q40), ``llc_tag_route.png``
 (t11) and ``llc_bank_route.png`` (b16).

@@ -1,13 +1,14 @@
-Quadrant late change (e1, e2)
-=============================
+Quadrant late change (e1 to e9)
+===============================
 
 The late change of the quadrant (the merge takes the corrected word, see
 *Quadrant late change*) was run as a layout change on the routed database of
-layout q40, which was signed off as ``llc_quad.s4``. The logic of the change
-is complete and proved. The layout is not: the router leaves 30 violations in
-one spot, and the merge inputs, hung on the port inverters of ``rd_code``,
-break the slew limit and the output budget of the read bus. The changed
-quadrant is not signed off.
+layout q40, rebuilt from the committed files and signed off as
+``llc_quad.s4``. The logic of the change is complete and proved. Layout e9
+routes clean, keeps the frozen LEF and the port budgets of the read bus, and
+passes every check that was run on it but setup and slew: the nets that had
+to be routed anew through the full band near the ports took detours, and 7
+endpoints miss setup by up to 42.0 ps. The changed quadrant is not signed off.
 
 What the change touched
 -----------------------
@@ -18,151 +19,228 @@ The resynthesized netlist has 10,270 cells and 2,393 registers, against
 ``merge10_code`` were never read). In it each merge register's data input is
 ``rd_code`` itself, behind the inverter that also drives the port.
 
-.. list-table:: Change to the layout (``eco_changes.rpt``)
+.. list-table:: Change to the layout in e9 (``eco_changes.rpt``)
    :header-rows: 1
 
    * - Item
      - Count
    * - merge registers rewired
-     - 512, each to the output of its bit's ``rd_code`` port inverter
-   * - cells added, spares used, cells resized, cells moved
-     - 0
+     - 512, each to an inverter of its own fed from its ``rd_code``
+       register's ``QN``
+   * - drivers
+     - 316 ``INVx1``, 190 ``INVx2``, 6 ``INVx3``, of which 2 ``INVx1`` are
+       spares (``spare_4_2``, ``spare_9_2``) and 510 are new
    * - cells removed
      - 1,142: 512 ``raw9`` flip-flops, 8 clock gates, 516 inverters (512 between
        ``raw9`` and the merge registers), 50 clock buffers behind the 8 gates,
        32 repair buffers, 23 hold buffers, 1 slew buffer
-   * - nets rerouted
-     - 776: 512 merge inputs and 264 scan links closed around removed
-       flip-flops (175 straight to an SI pin, 89 through a hold or repair
-       buffer)
-   * - nets that only lost pins
-     - 620, wires kept
+   * - cells resized, cells moved
+     - 0
+   * - nets whose pins changed, routed anew
+     - 1,903: 512 driver nets, 512 ``rd_code`` outputs, 264 scan links closed
+       around removed flip-flops (7 nets are in two of these groups) and 622
+       nets that only lost pins
+   * - nets over a new cell's pin, routed anew
+     - 1,689
    * - nets removed
      - 1,142
 
-Routing
--------
+Cause
+-----
 
-Trial e1 rerouted every net whose pins changed, 1,396 in all. Incremental
-global routing ended with 492 gcell edges over their adjusted capacity,
-nearly all on the east band between the read ports and the merge registers.
-Detailed routing ran 21 minutes and stopped with 33 violations, all at
-x = 202 to 204 um, y = 66 to 74 um, and a second call from its wires ended at
-22. The extraction of the flow's final report refuses a layout with shorts,
-so the rule for the database stopped there.
+In c1 (layout e2) each ``rd_code`` port inverter, an ``INVx1`` that drove only
+its port buffer, also drove up to 77 um of wire to its merge register. That
+cost the read bus 19.5 ps at its outputs and broke the slew limit at 105
+merge inputs. The router's 30 violations lay at x = 202 to 204 um,
+y = 66 to 74 um, under the south-east corner of ``u_way3.u_check``, where the
+east channel opens into the band and the clock pin enters. The band under
+the macro columns is the only way east and west, and at x = 203 um the
+frozen layout fills 85 to 95% of the M4 tracks from y = 56 um up to that
+corner. The merge inputs of slice 7 cross it: 29 of its merge registers lie
+on the other side of x = 203 um from their ``rd_code`` registers, and 17
+stand in the channel itself.
 
-Most of those 1,396 nets were nets of ``raw8`` and the scan enable that had
-only lost a load, and they run through the crowded logic of the correction.
-Trial e2 keeps the wires of nets that only lost pins and reroutes 776. The
-route took 7 minutes, but three calls ended at 82, 30 and 30 violations in
-the same spot (20 shorts, 7 end-of-line keep-outs, 3 others). The spot lies
-in the port logic of slice 7, beside the clock pin (y = 71.5 um) at the mouth
-of the east channel. 21 of the 776 rerouted nets cross it, 16 of them merge
-inputs of slice 7, among 481 nets in all.
+The figure ``nets_rerouted`` of c1, 7,044, counts every net whose wires
+differ. Besides the 776 nets that the stage rerouted it held the 1,142
+removed nets, the 620 nets that only lost pins, whose wires the router's
+incremental session takes as soon as their pins change in it (warning
+GRT-1278 of e2), and the neighbours that the detailed router moved.
 
-.. list-table:: Further detailed routing on the database of e2 (trials, not kept)
+Trials
+------
+
+Each trial was judged at global route first (overflow, and the changed nets
+whose guides cross the corner), then by detailed routing.
+
+.. list-table:: Trials on the frozen q40 database
    :header-rows: 1
 
    * - Trial
-     - Violations at the end
-   * - another call
-     - 22 after e1's 33, 30 after e2's 30
-   * - another call with ``-or_seed 7``
-     - 30
-   * - wires of the nets at the violations destroyed (33 nets)
-     - 36
-   * - every wire whose guide lies within 2 um of a violation destroyed (1,196)
-     - 50
-   * - the router's own off-track option
-     - 35 when stopped
+     - Change
+     - Result
+   * - e3
+     - a driver of its own for each merge register, beside its ``rd_code``
+       register
+     - 361 gcell edges over at global route (e2: 492); 128 and 92 violations
+       after two detailed routes
+   * - e4
+     - e3, with the removals made ahead of the incremental session, so that
+       nets that only lost pins keep their wires
+     - 331 edges over, 1,283 nets in the session instead of 1,903, 41 changed
+       nets through the corner; 99 and 63 violations, again at the corner
+   * - e5
+     - e4, with the drivers kept out of the box 200 to 206 um by 64 to 74 um
+     - no driver in the corner, 29 changed nets through it; 59 violations
+       after one detailed route, and 50 after two with the router's own
+       marker mending after each
+   * - e6
+     - e5, with the 253 nets whose wires cross the corner routed anew
+     - 47 violations after one detailed route
+   * - e7
+     - e5's edits, routed in a session of their own with every other net held
+       as special wire; nets with wire on M1 to M3 over a new cell routed anew
+     - 0 violations in routing, but 724 minimum-area faults on the dead ends
+       of the held nets that had only lost pins
+   * - e8
+     - e7, with the nets that lost pins routed anew too
+     - clean; the flow's summary -138.6 ps at SS without timing in the
+       session and -75.7 ps with it, with 4,387 um more wire on the nets that
+       q40 had
+   * - e9
+     - e8, with only the nets over a new cell's pin (not its whole outline)
+       routed anew
+     - clean, -62.9 ps, 4,044 um more wire on the nets that q40 had (the
+       longest detour 156 um); kept
 
-Timing and electrical rules
----------------------------
+Tried on the way and not kept: only the nets with wire on M1 and M2 over a
+new pin routed anew (1,373; 6 violations after three calls), the nets over
+new cells left free with their
+wires (56 violations, all at the corner), the router's violations of e5
+routed again with all else held (1,189 nets within 1 um of them; 119
+violations), global routing without capacity limits (15,677), the drivers'
+nets routed after the others (2,777, their pins shut in) and the nets that
+only lost pins left free with their wires (19).
 
-Sign-off run ``llc_quad_eco.c1`` (``--only frozen,slack,electrical,equiv,rtl``,
-with ``-D layout=`` naming the flow's DEF of e2, since the rule stops before
-it copies it) read that DEF, 30 violations and all, since its own extraction
-accepts it::
+Fix
+---
 
-   FAIL  electrical   9 of 13 items passed, 122 s
-           fail slew/func/SS: 105 pins over; worst g_slice[5].u_slice.merge10_code[29]$_DFF_P_/D 0.2962 ns (at most 0.2)
-   FAIL  slack        35 of 36 items passed, 122 s
-           fail output_setup/func/SS: -0.019502 ns (at least 0), g_slice[5].u_slice.rd_code[40]$_DFF_P_/QN to rd_code[400]; 24 of 596 endpoints miss, by 0.185 ns in all
+Each merge register now has an inverter of its own, fed from its ``rd_code``
+register's ``QN`` and placed beside that register, so that the port inverter
+keeps its load and the long wire hangs on the new inverter. Drivers are
+sized by the distance to their register (``INVx1`` up to 35 um), and a spare
+inverter is taken where one lies within 5 um. The changed nets, and the nets
+whose wire lies over a new cell's pin, are routed in a session of their own
+with every other net held as special wire, and only their wiring is spliced
+into the stage's DEF. The frozen layout's other 21,031 nets keep their wires
+exactly, and ``nets_rerouted`` follows from the stage's lists. The new LEF is
+compared with the frozen one pin for pin, since the layout read back from
+DEF lists the supply pins first.
 
-.. list-table:: Timing, frozen and changed
+Check runs
+----------
+
+Check run ``llc_quad_eco.c2`` (``--only frozen,goals,slack,electrical,routing,
+antenna,parasitics,placement``) on e9::
+
+   FAIL  electrical   7 of 13 items passed, 55 s
+           fail slew/func/SS: 32 pins over; worst rebuffer13050/A 0.3266 ns (at most 0.2), rebuffer13022/A 0.2995 ns (at most 0.2)
+   FAIL  slack        35 of 36 items passed, 56 s
+           fail setup/func/SS: -0.041954 ns (at least 0), g_slice[5].u_slice.raw8[64]$_DFF_P_/QN to g_slice[5].u_slice.rd_ue$_DFF_P_/D; 7 of 7331 endpoints miss, by 0.1408 ns in all
+   PASS  frozen       7 of 7 items passed, 58 s
+   PASS  routing      6 of 6 items passed, 133 s
+   PASS  goals        8 of 8 items passed, 0 s
+
+The output items of slack passed (``output_setup/func/SS`` +37.6 ps, worst on
+a scan output), so the read bus has its budget back. The pins over the slew
+limit are inputs of repair buffers on nets that were routed anew round the
+held wiring, and the failing paths run through them.
+
+Check run ``llc_quad_eco.c3`` (``--only equiv,rtl,structure,drc,lvs,grid,macros,
+ir,clocks,size,crossings,corners,sdc,constrained,exceptions``) passed 13
+checks, DRC (110 of 550 windows, as the deck draws them) and LVS among them,
+and failed ``grid`` and ``ir``: 189,510 supply pins of fill and new cells were
+on no net, since DEF keeps no rules of global connection. The last step of
+the stage now sets them again, and check run ``llc_quad_eco.c4`` repeated the
+layout checks on the rebuilt e9.
+
+Check run ``llc_quad_eco.c4`` (``--only frozen,goals,placement,routing,
+parasitics,slack,electrical,grid,ir,power,drc,lvs``) on the rebuilt e9 passed
+10 checks, ``grid`` and ``ir`` now among them (0.62% on ``VDD``, 0.56% on
+``VSS``, against 0.75%; 129.1 mW at TT), and failed slack and electrical with
+the figures of c2::
+
+   PASS  grid         7 of 7 items passed, 62 s
+   FAIL  slack        35 of 36 items passed, 67 s
+           fail setup/func/SS: -0.041954 ns (at least 0), g_slice[5].u_slice.raw8[64]$_DFF_P_/QN to g_slice[5].u_slice.rd_ue$_DFF_P_/D; 7 of 7331 endpoints miss, by 0.1408 ns in all
+   PASS  drc          3 of 3 items passed, 510 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF FAIL llc_quad_eco (not signed off): 10 passed; failed: slack, electrical
+
+.. list-table:: Frozen and changed
    :header-rows: 1
 
-   * - Layout
+   * - Layout and run
      - Setup (ns, SS)
-     - Hold (ns)
-     - Slew misses
+     - Read-bus outputs (ns, SS)
+     - Slew misses (SS)
      - Router violations
-   * - q40, run ``llc_quad.s4``
+     - ``nets_rerouted``
+   * - q40, ``llc_quad.s4``
      - +0.0051
-     - +0.0020
+     - met
      - 0
      - 0
-   * - e2, run ``llc_quad_eco.c1``
-     - -0.0195 (24 read-bus outputs)
-     - +0.0021
-     - 105 pins (SS)
+     - (start)
+   * - e2, ``llc_quad_eco.c1``
+     - -0.0195
+     - -0.0195 (24 outputs)
+     - 105
      - 30
+     - 7,044
+   * - e9, ``llc_quad_eco.c2``
+     - -0.0420 (7 endpoints)
+     - +0.0376
+     - 32
+     - 0
+     - 4,615
 
-Both misses have one cause. Each ``rd_code`` port inverter is an ``INVx1``
-that drove only its port buffer, and now drives up to 77 um of wire to the
-merge register as well (33 um on average). The merge registers' own paths
-have a whole cycle to spare. A separate inverter beside each ``rd_code``
-register, fed from its QN, would leave the port paths as they were and drive
-the long wire on its own, at the price of 512 added cells, which the bound
-``cells_added = 0`` does not allow yet. The same inverters would not ease the
-router's spot, whose exit demand is one net a bit either way.
-
-Equivalence
------------
-
-``make quad-eco-eq`` proved the database of e2 equal to the patched RTL
-(exit 0, 52 s, mode replace with registers free, ``scan_en`` held at 0), as
-it had e1's. ``make quad-eco-eq-mutant`` then turned one ``XOR2`` of the
-checked netlist into an ``XNOR2`` (``_14414_``), and the same job found the
-difference at ``u_way0.u_check.u_ram.wd_in[61]``, as it must.
-A netlist that keeps the ``raw9`` registers, made by hand from the frozen
-netlist with the same 512 merge inputs, was proved equal by the same job, so
-equivalence does not decide between keeping and removing them (*Quadrant late
-change*, section Removing versus keeping ``raw9``). In run c1 the checks
-``frozen`` (7 of 7, with 1,142 cells let off placement and 570 off the clock
-tree), ``equiv`` (6 of 6, against the resynthesized netlist) and ``rtl`` (7 of
-7, 209 of 10,296 points on random cycles) passed. The verdict of c1 is
-SIGNOFF FAIL on slack and electrical.
-
-.. list-table:: Figures of the change in run c1 (goals were not judged)
+.. list-table:: Figures of the change in c2
    :header-rows: 1
 
    * - Figure
      - Measured
      - Goal
    * - ``cells_added``
-     - 0
-     - at most 0
+     - 510
+     - 510
    * - ``cells_removed``
      - 1,142
-     - 1,032 to 1,142
+     - 1,142
    * - ``cells_resized``, ``cells_moved``
      - 0
      - at most 0
    * - ``nets_rerouted``
-     - 7,044
-     - at most 1,396, missed
+     - 4,615
+     - at most 4,734
 
-The router moved the wires of 6,268 nets beyond the 776 it was given, in its
-three calls over the east band.
+``nets_rerouted`` lies 119 under its bound: those nets of the two routed
+groups, and removed nets, whose wires came out as before or which had none.
+
+Equivalence and scan
+--------------------
+
+``make quad-eco-eq`` proved the database of e9 equal to the patched RTL
+(exit 0, 43 s, mode replace with registers free, ``scan_en`` held at 0), and
+``make quad-eco-eq-mutant`` found the changed ``XOR2`` (``_14414_``) at
+``u_way0.u_check.u_ram.wd_in[61]``. ``make quad-eco-scan`` shifted through
+the three closed chains of the changed database (759, 732 and 902
+flip-flops, the first inverted) and passed. It was not seen to fail on a
+damaged chain.
 
 Not run
 -------
 
-- ``quad-eco-gds`` and ``quad-eco-abstract``: the rule for the database
-  stops where the flow's final report refuses to extract, so neither the GDS
-  nor the views exist, and the check that the new LEF equals the frozen one
-  has not been seen to fail or pass.
-- The whole sign-off run ``llc_quad_eco.s1``, and with it the bench, the
-  gate-level runs, DRC, LVS, IR drop and the goals of the change.
-- The scan shift test on the changed chains.
+- The whole sign-off run ``llc_quad_eco.s1``, since slack and electrical
+  fail; with it the bench, the gate-level runs, coverage, mutants and the
+  record.
+- The top on the changed quadrant, and its hand-off views.
