@@ -229,13 +229,13 @@ groups, and removed nets, whose wires came out as before or which had none.
 Equivalence and scan
 --------------------
 
-``make quad-eco-eq`` proved the database of e9 equal to the patched RTL
-(exit 0, 43 s, mode replace with registers free, ``scan_en`` held at 0), and
+``make quad-eco-eq`` proved the final database of e9 equal to the patched RTL
+(exit 0, 42 s, mode replace with registers free, ``scan_en`` held at 0), and
 ``make quad-eco-eq-mutant`` found the changed ``XOR2`` (``_14414_``) at
 ``u_way0.u_check.u_ram.wd_in[61]``. ``make quad-eco-scan`` shifted through
 the three closed chains of the changed database (759, 732 and 902
-flip-flops, the first inverted) and passed. It was not seen to fail on a
-damaged chain.
+flip-flops, the first inverted) and passed. With ``SCAN_EDIT`` tying one
+scan input of the netlist to ``scan_en`` it failed, one chain of three.
 
 Not run
 -------
