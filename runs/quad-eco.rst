@@ -151,9 +151,13 @@ antenna,parasitics,placement``) on e9::
    PASS  goals        8 of 8 items passed, 0 s
 
 The output items of slack passed (``output_setup/func/SS`` +37.6 ps, worst on
-a scan output), so the read bus has its budget back. The pins over the slew
-limit are inputs of repair buffers on nets that were routed anew round the
-held wiring, and the failing paths run through them.
+a scan output), so the read bus has its budget back. Of the 32 pins over the
+slew limit at SS, 24 are on nets of the frozen layout that were routed anew
+round the held wiring, most of them inputs of repair buffers, and the failing
+paths run through them. The other 8 are 7 merge inputs and one new driver's
+output (worst 0.2805 ns at ``g_slice[5].u_slice.merge10_code[34]``), whose
+wires took detours too, so that the 35 um drive length, taken from the
+distance between the registers, was too long for them.
 
 Check run ``llc_quad_eco.c3`` (``--only equiv,rtl,structure,drc,lvs,grid,macros,
 ir,clocks,size,crossings,corners,sdc,constrained,exceptions``) passed 13
