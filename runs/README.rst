@@ -48,7 +48,7 @@ something.
      - 54.3%
    * - e5
      - ``llc_quad`` late change
-     - da59c69 with the earlier route in a working copy
+     - b0f86b2 with own drivers and the keep-out box in a working copy
      - ECO on q40, incremental route (stopped)
      - not measured
      - not measured
