@@ -31,5 +31,5 @@ include tools/eq.mk
 include tests/rules.mk
 include model/murphi/model.mk
 include eco/eco.mk
-include flow/llc_quad_eco/rules.mk
+include flow/llc_quad_eco/rules.mk flow/llc_bank_eco/rules.mk
 include ci.mk

@@ -97,6 +97,7 @@ def main():
                                        ["fakeram_256x128", "fakeregfile_128x64", "fakeram_256x64", "fakeram7_64x256"], "llc_tag"),
     }
     outputs["designs/llc_quad_eco.json"] = eco(outputs["designs/llc_quad.json"])
+    outputs["designs/llc_bank_eco.json"] = eco(outputs["design.json"])
     check = "--check" in sys.argv
     stale = []
     for path, content in outputs.items():
