@@ -444,7 +444,8 @@ something.
    * - *Top clock tree and routing*
      - the top's tree balanced to the partitions, its route, ECO stage, drop trials,
        segmented partition views, the synthesis stamp, the routed repair and
-       sign-off runs s3, c8, c9 and s4
+       sign-off runs s3, c8, c9, s4, c11 to c14, s6 and s7, the repeaters
+       around the tag partition and the hold-buffer trial b21
    * - *Flat timing of the bank*
      - flat timing run f1 and the rebudget of the partitions' ports
    * - *Quadrant late change*
@@ -454,10 +455,12 @@ something.
 Whole sign-off runs: ``llc_quad.s1`` (q33), ``s2`` (q34), ``s3`` (q39) and
 ``s4`` (q40, SIGNOFF PASS), ``llc_tag.s1`` (t7), ``s4`` (e4), ``s7`` (t10)
 and ``s8`` (t11, SIGNOFF PASS), ``llc_bank.s1`` (b8, ran out of memory),
-``s2`` (b12, stopped unfinished), ``s3`` (b13, stopped) and ``s4`` (b16),
-and the run ``llc_bank.c8`` (b14, every check but DRC and LVS). The
+``s2`` (b12, stopped unfinished), ``s3`` (b13, stopped), ``s4`` (b16),
+``s6`` (b19, stopped during DRC) and ``s7`` (b22, 28 checks pass, levels
+fails for want of the partitions' runs on the same machine), and the run
+``llc_bank.c8`` (b14, every check but DRC and LVS). The
 quadrant's late change has check runs only, ``llc_quad_eco.c1`` (e2) to
 ``c4`` (e9), and no whole run. The runs
 with ``--record`` wrote ``runs/signoff.csv``. The pictures of the routed
 levels are ``doc/images/llc_quad_route.png`` (q40), ``llc_tag_route.png``
-(t11) and ``llc_bank_route.png`` (b16).
+(t11) and ``llc_bank_route.png`` (b22).
