@@ -87,21 +87,7 @@ what = "unread_input"
 names = ["axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "no writable register has a field above bit 25 (INJ_TAG is the widest, bits 25 to 0)"
 
-# The top's own layout is that of the signed-off bank: only the quadrant's
-# views and GDS change.
-[frozen]
-start = "$top/llc_bank_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# The top's own layout is that of the signed-off bank, and only the
+# quadrant's views and GDS change, so there is no [frozen] table: the command
+# refuses a start that is the final layout itself. A change of the top's own
+# gets one, with its start in $top.
