@@ -91,7 +91,8 @@ ci-bank: ci-quad ci-tag
 	$(call ci_level,llc_bank,$(BANK)/llc_bank_place.def,$(BANK_LEFS),--summary $(BANK)/ci_summary.rpt,$(BANK)/llc_bank_final.def)
 
 # Every level from a clean checkout to GDS, ECO stages included, then the
-# sign-off command at each level with its record, and flat timing on its data.
+# sign-off command at each level with its record, and flat timing on its data;
+# then the same for the quadrant's late change and the bank on it.
 # It runs outside CI; a level that fails does not stop the others.
 SIGNOFF_OUT := build/signoff
 .PHONY: signoff
@@ -104,4 +105,10 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory flat-timing FLAT_RUN=signoff FLAT_BANK_OUT=$(SIGNOFF_OUT)/llc_bank \
 	  FLAT_TAG_OUT=$(SIGNOFF_OUT)/llc_tag FLAT_QUAD_OUT=$(SIGNOFF_OUT)/llc_quad || status=1; \
+	$(MAKE) --no-print-directory quad-eco-gds quad-eco-abstract && $(MAKE) --no-print-directory bank-eco-gds || status=1; \
+	for level in llc_quad_eco llc_bank_eco; do \
+	  signoff run signoff/$$level.toml --record --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing FLAT_RUN=signoff_eco FLAT_BANK_OUT=$(SIGNOFF_OUT)/llc_bank_eco \
+	  FLAT_TAG_OUT=$(SIGNOFF_OUT)/llc_tag FLAT_QUAD_OUT=$(SIGNOFF_OUT)/llc_quad_eco || status=1; \
 	exit $$status

@@ -27,16 +27,23 @@ HANDOFF_LIBS_llc_bank := $(BANK_TAG_SLOW) $(BANK_TAG_FAST) $(BANK_QUAD_SLOW) $(B
 HANDOFF_TYPICAL_llc_bank := '$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $(BANK_TAG_SLOW:_slow.lib=_typical.lib) \
   $(BANK_QUAD_SLOW:_slow.lib=_typical.lib)'
 
-# The quadrant after its late change, with LEF and Liberty written here until
-# its own flow writes the views that a bank reads (then HANDOFF_VIEWS). A bank
-# built on it joins HANDOFF_ECO_LEVELS with variables of its own, like those of
-# llc_bank.
+# The quadrant after its late change hands over the views that the bank on
+# it reads, and that bank's own Liberty sessions read them too.
 HANDOFF_DESIGN_llc_quad_eco := llc_quad
 HANDOFF_WORK_llc_quad_eco := build/llc_quad_eco
 HANDOFF_GDS_llc_quad_eco := build/llc_quad_eco/llc_quad_final.gds
-HANDOFF_VIEWS_llc_quad_eco :=
-HANDOFF_TYPICAL_llc_quad_eco := '$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'
-HANDOFF_ECO_LEVELS := llc_quad_eco
+HANDOFF_VIEWS_llc_quad_eco := build/llc_quad_eco/abstract
+
+HANDOFF_DESIGN_llc_bank_eco := llc_bank
+HANDOFF_WORK_llc_bank_eco := build/llc_bank_eco
+HANDOFF_GDS_llc_bank_eco := build/llc_bank_eco/llc_bank_final.gds
+HANDOFF_VIEWS_llc_bank_eco :=
+HANDOFF_ARGS_llc_bank_eco = $(BANK_ECO_VIEWS)
+HANDOFF_LIBS_llc_bank_eco := $(BANK_TAG_SLOW) $(BANK_TAG_FAST) $(BANK_TAG_SLOW:_slow.lib=_typical.lib) \
+  $(foreach corner,slow typical fast,build/llc_quad_eco/abstract/llc_quad_$(corner).lib)
+HANDOFF_TYPICAL_llc_bank_eco := '$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) $(BANK_TAG_SLOW:_slow.lib=_typical.lib) \
+  build/llc_quad_eco/abstract/llc_quad_typical.lib'
+HANDOFF_ECO_LEVELS := llc_quad_eco llc_bank_eco
 
 .PHONY: handoff handoff-eco handoff-check-test
 
@@ -51,7 +58,7 @@ handoff-eco: $(foreach level,$(HANDOFF_ECO_LEVELS),handoff-$(level))
 
 # $(call handoff_flow,LEVEL): the level's flow, on its own folder and with pinned threads
 handoff_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/$(HANDOFF_DESIGN_$(1))/config.mk WORK_HOME=$(HANDOFF_WORK_$(1)) NUM_CORES=$(HANDOFF_CORES)
+  DESIGN_CONFIG=flow/$(HANDOFF_DESIGN_$(1))/config.mk WORK_HOME=$(HANDOFF_WORK_$(1)) NUM_CORES=$(HANDOFF_CORES) $(HANDOFF_ARGS_$(1))
 
 # $(call handoff_level,LEVEL)
 define handoff_level
