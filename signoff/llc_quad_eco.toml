@@ -145,14 +145,14 @@ except = [
 ]
 
 # Each merge register gets an inverter of its own from its rd_code register,
-# and the two spare inverters within reach of an rd_code register serve two
-# of them (spare_4_2, spare_9_2). The change removes 520 registers and clock
+# and the one spare inverter within reach of an rd_code register and outside
+# the keep-out box serves one of them (spare_4_2). The change removes 520 registers and clock
 # gates of the RTL and the 512 inverters behind raw9, and the frozen layout
 # had 110 more cells that drove only those.
 [[goal]]
 figure = "cells_added"
-min = 510
-max = 510
+min = 511
+max = 511
 
 [[goal]]
 figure = "cells_removed"
@@ -169,10 +169,10 @@ figure = "cells_moved"
 max = 0
 
 # The figure counts every net whose wires differ. The stage routes anew the
-# 1,903 nets whose pins changed (512 new driver nets, the rd_code outputs that
+# 1,902 nets whose pins changed (512 driver nets, the rd_code outputs that
 # gained a driver, the closed scan links and the nets that lost pins) and the
-# 1,689 nets with wire on M1 to M3 over a new cell's pin, and the 1,142 removed
-# nets lose their wires. Every other net is held while those are routed.
+# 2 nets in the way of the spare's pins, and the 1,142 removed nets lose their
+# wires. Every other net is held while those are routed.
 [[goal]]
 figure = "nets_rerouted"
-max = 4734
+max = 3046

@@ -393,6 +393,56 @@ puts "eco: [llength $cells_added] cells added, [llength $spares_used] spares use
 foreach name $spares_used { puts "eco: spare $name" }
 foreach name $cells_added { puts "eco: added $name" }
 
+# wires of the changed nets
+# Their old paths are written out as well, with the pins that a net gained.
+set rerouted {}
+set after [net_entries $block]
+set paths [open $::env(RESULTS_DIR)/6_0_eco_paths.txt w]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    lappend rerouted $name
+    if {[$net getWire] eq "NULL"} continue
+    set kind kept
+    set old_pins [lmap pin [dict get $before $name] { lrange $pin 0 1 }]
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $old_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]] >= 0} continue
+      set kind grown
+      set box [$iterm getBBox]
+      puts $paths "$name pin M1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [[$shape getTechLayer] getName]
+      }
+      foreach layer $layers {
+        puts $paths "$name $kind $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+close $paths
+set removed_nets {}
+foreach name [dict keys $before] {
+  if {[$block findNet $name] eq "NULL"} { lappend removed_nets $name }
+}
+
+# new cells on sites clear of held wiring
+source flow/llc_quad_eco/sites.tcl
+index_held_wiring
+index_sites $cells_added
+lassign [place_on_clear_sites $cells_added [expr {int($::env(SITE_REACH) * $dbu)}] $keep_out] shifts unclear
+puts "eco: [llength $shifts] new cells on clear sites (median shift [expr {[lindex $shifts [expr {[llength $shifts] / 2}]] / double($dbu)}] um,\
+  largest [expr {[lindex $shifts end] / double($dbu)}] um), [llength $unclear] without"
+
 # Only new cells move.
 set locked {}
 foreach inst [$block getInsts] {
@@ -400,6 +450,8 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+set placed {}
+foreach name $cells_added { dict set placed $name [[$block findInst $name] getLocation] }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 set moved 0
@@ -407,87 +459,16 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} { incr moved }
 }
-puts "eco: $moved cells moved"
+set legalized 0
+foreach name $cells_added {
+  if {[dict get $placed $name] ne [[$block findInst $name] getLocation]} { incr legalized }
+}
+puts "eco: $moved cells moved, $legalized new cells moved by legalization"
 check_placement -verbose
 
-# wires of the changed nets
-# Every net whose pins changed loses its wire, and so does every net with wire
-# on M1 to M3 over a pin of a new cell or within 0.1 um of one, which the
-# router could not reach otherwise. The rest of the layout is held as it is
-# while these nets are routed (flow/llc_quad_eco/route.tcl).
-set driver_boxes {}
-foreach name [concat $cells_added $spares_used] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
-    set box [$iterm getBBox]
-    lappend driver_boxes [list [expr {[$box xMin] - $dbu / 10}] [expr {[$box yMin] - $dbu / 10}] \
-      [expr {[$box xMax] + $dbu / 10}] [expr {[$box yMax] + $dbu / 10}]]
-  }
-}
-set grid [expr {2 * $dbu}]
-set buckets {}
-foreach box $driver_boxes {
-  lassign $box x1 y1 x2 y2
-  for {set column [expr {$x1 / $grid}]} {$column <= $x2 / $grid} {incr column} {
-    for {set row [expr {$y1 / $grid}]} {$row <= $y2 / $grid} {incr row} {
-      dict lappend buckets $column,$row $box
-    }
-  }
-}
-
-proc over_new_cell {shape} {
-  global buckets grid
-  set x1 [$shape xMin]
-  set y1 [$shape yMin]
-  set x2 [$shape xMax]
-  set y2 [$shape yMax]
-  for {set column [expr {$x1 / $grid}]} {$column <= $x2 / $grid} {incr column} {
-    for {set row [expr {$y1 / $grid}]} {$row <= $y2 / $grid} {incr row} {
-      if {![dict exists $buckets $column,$row]} continue
-      foreach box [dict get $buckets $column,$row] {
-        lassign $box low_x low_y high_x high_y
-        if {$x2 > $low_x && $x1 < $high_x && $y2 > $low_y && $y1 < $high_y} { return 1 }
-      }
-    }
-  }
-  return 0
-}
-
-proc blocks_new_cell {wire} {
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-      set layer [[$via getBottomLayer] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    if {$layer in {M1 M2 M3} && [over_new_cell $shape]} { return 1 }
-  }
-  return 0
-}
-
-set rerouted {}
-set cleared {}
-set after [net_entries $block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-    lappend rerouted $name
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  } elseif {[$net getWire] ne "NULL" && [blocks_new_cell [$net getWire]]} {
-    lappend cleared $name
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set removed_nets {}
-foreach name [dict keys $before] {
-  if {[$block findNet $name] eq "NULL"} { lappend removed_nets $name }
-}
-puts "eco: [llength $rerouted] nets changed pins, [llength $cleared] more lie over new pins,\
+# nets in the way of new pins
+set cleared [clear_in_the_way [concat $cells_added $spares_used]]
+puts "eco: [llength $rerouted] nets changed pins, [llength $cleared] more lie in the way of new pins,\
   [llength $removed_nets] nets removed"
 
 set report [open $::env(REPORTS_DIR)/eco_changes.rpt w]

@@ -28,23 +28,25 @@ $(QUAD_ECO)/synth/llc_quad.v: $(QUAD_ECO)/synth.sum
 QUAD_ECO_REGISTERS := *.merge10_code?*
 QUAD_ECO_SPARE_REACH := 5
 QUAD_ECO_DRIVE_LENGTH := 35
-QUAD_ECO_KEEP_OUT := 200 64 206 74
+QUAD_ECO_KEEP_OUT := 195 55 214 76
+QUAD_ECO_SITE_REACH := 10
+QUAD_ECO_CROWDED := 195 40 214 76
 QUAD_ECO_START := $(QUAD_RESULTS)/6_final.odb
 
 $(QUAD_ECO)/eco.sum: $(QUAD_ECO)/synth/llc_quad.v FORCE
 	$(call stamp,$@,$< $(QUAD)/synth/llc_quad.v $(QUAD_ECO_START) $(QUAD_RESULTS)/6_final.sdc \
 	  $(wildcard flow/llc_quad_eco/*.tcl flow/llc_quad_eco/*.py) flow/llc_quad/config.mk,\
-	  $(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH) $(QUAD_ECO_DRIVE_LENGTH) $(QUAD_ECO_KEEP_OUT))
+	  $(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH) $(QUAD_ECO_DRIVE_LENGTH) $(QUAD_ECO_KEEP_OUT) $(QUAD_ECO_SITE_REACH) $(QUAD_ECO_CROWDED))
 
 $(QUAD_ECO)/llc_quad_final.def: $(QUAD_ECO)/eco.sum
 	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_START=$(QUAD_ECO_START) ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc ECO_NETLIST=$(QUAD_ECO)/synth/llc_quad.v \
 	  ECO_FROZEN_NETLIST=$(QUAD)/synth/llc_quad.v ECO_REGISTERS='$(QUAD_ECO_REGISTERS)' SPARE_REACH=$(QUAD_ECO_SPARE_REACH) \
-	  DRIVE_LENGTH=$(QUAD_ECO_DRIVE_LENGTH) KEEP_OUT='$(QUAD_ECO_KEEP_OUT)' \
+	  DRIVE_LENGTH=$(QUAD_ECO_DRIVE_LENGTH) KEEP_OUT='$(QUAD_ECO_KEEP_OUT)' SITE_REACH=$(QUAD_ECO_SITE_REACH) \
 	  > $(QUAD_ECO)/eco.log 2>&1 || { tail -20 $(QUAD_ECO)/eco.log; exit 1; }
 	@grep '^eco: ' $(QUAD_ECO)/eco.log | grep -v -E '^eco: (spare|added) '
 	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/route.tcl RUN_LOG_NAME_STEM=6_0_route ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc \
-	  > $(QUAD_ECO)/route.log 2>&1 || { tail -20 $(QUAD_ECO)/route.log; exit 1; }
+	  CROWDED='$(QUAD_ECO_CROWDED)' > $(QUAD_ECO)/route.log 2>&1 || { tail -20 $(QUAD_ECO)/route.log; exit 1; }
 	@grep '^eco: ' $(QUAD_ECO)/route.log
 	python3 flow/llc_quad_eco/splice.py $(QUAD_ECO_RESULTS)/6_0_eco.def $(QUAD_ECO_RESULTS)/6_0_route.def \
 	  $(QUAD_ECO_RESULTS)/6_1_route.def
