@@ -23,6 +23,28 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $spares spares kept"
 
+# new inverters with long routed wires
+# An INVx2 has the pins of an INVx1 in the same places and one site more, so
+# a new INVx1 that drives more routed wire than WIRE_LIMIT takes it where the
+# site to its right is free, and its wires stay as routed.
+source flow/llc_quad_eco/sites.tcl
+index_sites {}
+set stronger [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match eco_cell_* [$inst getName]] || [[$inst getMaster] getName] ne "INVx1_ASAP7_75t_L"} continue
+  set wire [[[$inst findITerm Y] getNet] getWire]
+  if {$wire eq "NULL" || [$wire getLength] < $::env(WIRE_LIMIT) * $dbu} continue
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $row_height}]
+  set site [expr {($x + [[$inst getMaster] getWidth]) / $site_width}]
+  if {![site_free $row $site [expr {$site + 1}]]} continue
+  $inst swapMaster $stronger
+  dict lappend taken_sites $row [list $site [expr {$site + 1}]]
+  incr sized
+}
+puts "eco: $sized new inverters to INVx2"
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 

@@ -31,12 +31,13 @@ QUAD_ECO_DRIVE_LENGTH := 35
 QUAD_ECO_KEEP_OUT := 195 55 214 76
 QUAD_ECO_SITE_REACH := 10
 QUAD_ECO_CROWDED := 195 40 214 76
+QUAD_ECO_WIRE_LIMIT := 50
 QUAD_ECO_START := $(QUAD_RESULTS)/6_final.odb
 
 $(QUAD_ECO)/eco.sum: $(QUAD_ECO)/synth/llc_quad.v FORCE
 	$(call stamp,$@,$< $(QUAD)/synth/llc_quad.v $(QUAD_ECO_START) $(QUAD_RESULTS)/6_final.sdc \
 	  $(wildcard flow/llc_quad_eco/*.tcl flow/llc_quad_eco/*.py) flow/llc_quad/config.mk,\
-	  $(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH) $(QUAD_ECO_DRIVE_LENGTH) $(QUAD_ECO_KEEP_OUT) $(QUAD_ECO_SITE_REACH) $(QUAD_ECO_CROWDED))
+	  $(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH) $(QUAD_ECO_DRIVE_LENGTH) $(QUAD_ECO_KEEP_OUT) $(QUAD_ECO_SITE_REACH) $(QUAD_ECO_CROWDED) $(QUAD_ECO_WIRE_LIMIT))
 
 $(QUAD_ECO)/llc_quad_final.def: $(QUAD_ECO)/eco.sum
 	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -51,7 +52,8 @@ $(QUAD_ECO)/llc_quad_final.def: $(QUAD_ECO)/eco.sum
 	python3 flow/llc_quad_eco/splice.py $(QUAD_ECO_RESULTS)/6_0_eco.def $(QUAD_ECO_RESULTS)/6_0_route.def \
 	  $(QUAD_ECO_RESULTS)/6_1_route.def
 	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/finish.tcl RUN_LOG_NAME_STEM=6_1_fill ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc \
-	  > $(QUAD_ECO)/finish.log 2>&1 || { tail -20 $(QUAD_ECO)/finish.log; exit 1; }
+	  WIRE_LIMIT=$(QUAD_ECO_WIRE_LIMIT) > $(QUAD_ECO)/finish.log 2>&1 || { tail -20 $(QUAD_ECO)/finish.log; exit 1; }
+	@grep '^eco: ' $(QUAD_ECO)/finish.log
 	cp $(QUAD_ECO_RESULTS)/6_1_fill.sdc $(QUAD_ECO_RESULTS)/6_final.sdc
 	$(QUAD_ECO_FLOW) do-6_report > $(QUAD_ECO)/report.log 2>&1 || { tail -20 $(QUAD_ECO)/report.log; exit 1; }
 	cp $(QUAD_ECO_RESULTS)/6_final.def $@
