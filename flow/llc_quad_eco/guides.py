@@ -8,9 +8,9 @@ the nets routed anew, and the pins that they gained, a line each: net, kind
 (kept, grown or pin), layer and box. A net that only lost pins is guided along
 its old shapes alone, widened by MARGIN on every side. A net that gained pins
 also gets a straight corridor on M1 to M4 from each such pin to the nearest
-of its old shapes, and keeps its global route beside them.
-The other nets keep their global routes, and so do the nets listed in the
-file FREE, which the detailed router could not close on their old paths.
+of its old shapes, and keeps its global route beside them, as do the nets
+listed in the file FREE, which the detailed router could not close on their
+old paths. The other nets keep their global routes.
 """
 import collections
 import re
