@@ -505,3 +505,9 @@ more than its share on three port groups (the quadrants' ``cmd_set`` and
 ``wr_data``, the tag's ``c_set``), each still with 24 ps or more of slack,
 and its suggested new budgets are not applied, since every level meets its
 present ones and the flat paths meet.
+
+Run f4 repeated f3 on the data of the three whole runs that signed the
+levels off on one machine (``llc_bank.s8`` on b22, ``llc_tag.s10`` on t11,
+``llc_quad.s6`` on q40), with the same figures in every session: setup
++8.1 ps and hold +13.7 ps at SS, hold +3.0 ps at FF, in both modes
+(``runs/flat/f4_*.rpt``).

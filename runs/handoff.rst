@@ -1,0 +1,35 @@
+Hand-off views (h1)
+===================
+
+Run h1 built the hand-off views of the three signed-off levels with ``make
+handoff-llc_quad handoff-llc_tag handoff-llc_bank`` at commit b9b65b2, on
+the databases of layouts q40, t11 and b22 that the committed flows had just
+rebuilt (the steps that ``make handoff`` runs after the flows). The top's
+final DEF of that rebuild was byte for byte that of b22, which run
+``llc_bank.s8`` signed. Each level's check passed:
+
+.. code-block:: text
+
+   llc_quad: 1220 ports, 25726 nets
+   outline 214.272 x 241.92 um
+   slow: median clock-to-output 532.7 ps, SPEF 25253 nets
+   fast: median clock-to-output 308.2 ps, SPEF 25253 nets
+   handoff llc_quad: pass
+   llc_tag: 1501 ports, 67634 nets
+   outline 126.576 x 252.72 um
+   slow: median clock-to-output 358.0 ps, SPEF 67368 nets
+   fast: median clock-to-output 224.3 ps, SPEF 67368 nets
+   handoff llc_tag: pass
+   llc_bank: 2009 ports, 105393 nets
+   outline 615.168 x 492.48 um
+   slow: median clock-to-output 941.8 ps, SPEF 104812 nets
+   fast: median clock-to-output 559.3 ps, SPEF 104812 nets
+   handoff llc_bank: pass
+
+Each level has GDS, LEF, Liberty at the slow, typical and fast corners
+(one session each), the final netlist with and without supplies, SPEF for
+each corner and the SDC of both modes under ``build/handoff/``; none of
+them is committed. The three SPEF files of a level are one extraction,
+since the kit's extraction rules hold one process corner. The views of the
+changed quadrant and of the bank on it (``make handoff-eco``) were not
+built in h1.
