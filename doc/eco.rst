@@ -61,6 +61,15 @@ driver is sized by the distance to its register, one step of drive for each
 ``QUAD_ECO_DRIVE_LENGTH``. A driver whose place falls in the keep-out box
 ``QUAD_ECO_KEEP_OUT`` moves to the side of the box that faces its register.
 
+Each new cell then takes the nearest free site, within
+``QUAD_ECO_SITE_REACH`` of that place and outside the keep-out box, where the
+router can reach its pins without moving a wire of the frozen layout. Pins
+are reached from M2 through V1, so such a site has no held M1 or V1 within one
+M1 pitch (36 nm) of the cell, and at least two of the row's six M2 tracks are
+free over each signal pin, one pitch either side. All 511 new drivers of layout
+e16 found one, half of them within 0.27 um of their place
+(``flow/llc_quad_eco/sites.tcl``).
+
 .. list-table:: Settings of the stage
    :header-rows: 1
 
@@ -79,11 +88,27 @@ driver is sized by the distance to its register, one step of drive for each
        carries about 0.3 fF per um, which gives 50 um, and 35 um leaves room
        for detours.
    * - ``QUAD_ECO_KEEP_OUT``
-     - 200 to 206 um by 64 to 74 um
-     - the port logic of slice 7 under the south-east corner of
+     - 195 to 214 um by 55 to 76 um
+     - The port logic of slice 7 under the south-east corner of
        ``u_way3.u_check``, where the east channel opens into the band and the
-       clock pin enters. At x = 203 um the frozen layout already fills 85 to
-       95% of the M4 tracks from y = 56 um up to the corner
+       clock pin enters. The frozen layout there leaves no track for the 64
+       long wires of the slice, and with the drivers beside their registers
+       the router left 35 to 91 violations in this box.
+   * - ``QUAD_ECO_WIRE_LIMIT``
+     - 50 um
+     - The 16 fF that an ``INVx1`` may drive at the slow corner, in routed
+       wire near the ports (see ``QUAD_ECO_DRIVE_LENGTH``). Wires pushed out
+       of the east end grow past the direct distance that sized the driver.
+   * - ``QUAD_ECO_SITE_REACH``
+     - 10 um
+     - The longest shift to a clear site was 4.8 um in e16, and a shift
+       lengthens the frozen net that feeds the driver.
+   * - ``QUAD_ECO_CROWDED``
+     - 195 to 214 um by 40 to 76 um
+     - The east end of the band, where the new drivers' wires of slices 4 to
+       7 leave their registers. Global routing takes 30% off the M2 and M4
+       tracks there and 40% off M3 and M5, so that those wires spread out of
+       it. Without the cut the router left 72 to 87 violations there
 
 For this change the cone of each bit is one inverter behind ``rd_code``. Each
 merge register gets an inverter fed from its ``rd_code`` register's ``QN``,
@@ -107,28 +132,44 @@ Every cell that was placed before the change is locked around
 Routing
 ~~~~~~~
 
-Every net whose pins changed loses its wire, and so does every net with wire
-on M1 to M3 over a pin of a new cell or within 0.1 um of one, since the router
-could not reach that pin otherwise. The stage writes its DEF
-(``6_0_eco.def``) with all other wires as they were.
+Every net whose pins changed loses its wire. So does a net of the frozen
+layout that lies in the way of a new pin, with held M1 or V1 over the cell or
+with M2 over a pin that has no free track, which the clear sites leave to two
+nets in e16. The stage writes its DEF (``6_0_eco.def``) with all
+other wires as they were, and the old wire shapes of the nets that lost theirs
+(``6_0_eco_paths.txt``).
 
 Those nets are then routed in a session of their own
 (``flow/llc_quad_eco/route.tcl``), read from that DEF with the slow corner's
 timing. Every other signal net is made special there, with its shapes as
 special wires, so that the router can neither move nor rip it up. Global
-routing keeps the frozen quadrant's layer adjustments, and the detailed
+routing keeps the frozen quadrant's layer adjustments and cuts the capacity
+of the box ``QUAD_ECO_CROWDED``, so that the new drivers' wires spread out of
+it. The nets of the frozen layout do not follow that global route: a net that
+only lost pins gets its old path as its guide, widened by 0.6 um, and a net
+that gained pins gets its old path, a straight corridor from each new pin to
+it, and its global route (``flow/llc_quad_eco/guides.py``). The detailed
 router is called up to three times, each call going on from the last one's
-wires. ``flow/llc_quad_eco/splice.py`` then takes the wiring of the nets
-routed there into the stage's DEF, whose other nets keep their own text, and
-stops if a net of two or more pins has wire in neither. The result is read
-back, the spares still on their tie cells get ``dont_touch`` again, fill is
-placed, and the grid's rules of global connection join fill and new cells to
-``VDD`` and ``VSS``.
+wires, while the count of violations falls. Nets still in violation then get
+their global routes back beside their old paths, and the router goes on, up
+to twice.
+
+``flow/llc_quad_eco/splice.py`` then takes the wiring of the nets routed
+there into the stage's DEF, whose other nets keep their own text, and stops
+if a net of two or more pins has wire in neither. The result is read back,
+and the spares still on their tie cells get ``dont_touch`` again. A new
+``INVx1`` that drives more routed wire than ``QUAD_ECO_WIRE_LIMIT`` takes
+``INVx2`` where the site to its right is free: its pins are the same shapes
+in the same places, so its wires stay as routed (10 of 32 such drivers in
+e16). Fill is placed last, and the grid's rules of global connection join
+fill and new cells to ``VDD`` and ``VSS``.
 
 The frozen quadrant's band under the macro columns is the only way east and
-west, and near the ports it is nearly full. Where no track is left, a net
-routed anew takes a detour round the held wiring, and those detours cost
-setup slack (*Quadrant late change* in ``runs/``).
+west, and near the ports it is nearly full. A net routed anew without a guide
+of its own takes a detour round the held wiring where no track is left. In
+layout e9 those were frozen nets that only had a wire over a new cell, or had
+lost a pin, and the detours cost setup slack (*Quadrant late change* in
+``runs/``).
 
 Removing versus keeping ``raw9``
 --------------------------------
@@ -155,9 +196,9 @@ from the netlists and the stage, not from a run.
      - Bound
      - Derivation
    * - ``cells_added``
-     - 510
-     - 512 drivers, of which two are spare inverters within reach of their
-       ``rd_code`` register (``spare_4_2``, ``spare_9_2``)
+     - 511
+     - 512 drivers, of which one is a spare inverter within reach of its
+       ``rd_code`` register and outside the keep-out box (``spare_4_2``)
    * - ``cells_removed``
      - 1,142
      - 8 x 64 ``raw9`` registers, 8 clock gates and 8 x 64 inverters between
@@ -170,13 +211,13 @@ from the netlists and the stage, not from a run.
      - every cell placed before the change is locked, and a spare keeps its
        cell
    * - ``nets_rerouted``
-     - at most 4,734
+     - at most 3,046
      - The figure counts every net whose wires differ. The stage routes anew
-       the 1,903 nets whose pins changed (512 driver nets, 512 ``rd_code``
+       the 1,902 nets whose pins changed (512 driver nets, 512 ``rd_code``
        outputs that gained a driver, 264 closed scan links, 7 nets being
-       both, and 622 nets that lost pins) and the 1,689 nets with wire over a
-       new cell's pin, and the 1,142 removed nets lose their wires. Every
-       other net is held
+       both, and 621 nets that lost pins, the spare's tie net among them) and
+       the 2 nets in the way of new pins, and the 1,142 removed nets lose
+       their wires. Every other net is held
 
 The ``[frozen]`` table keeps the ports, pin shapes, pin order, outline,
 placement and clock tree of the frozen quadrant's routed DEF, and lets off

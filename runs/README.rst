@@ -68,9 +68,9 @@ something.
      - 0
      - 21,773
      - 54.7%
-   * - e15
+   * - e16
      - ``llc_quad`` late change
-     - 4735320
+     - e7a88fc
      - ECO on q40, held route on old paths
      - -65.4 (sign-off +5.9 inside, -32.1 at 5 outputs)
      - -285.9
@@ -461,8 +461,8 @@ something.
      - flat timing run f1 and the rebudget of the partitions' ports
    * - *Quadrant late change*
      - the quadrant's layout ECO, its own drivers for the merge registers, the
-       held route, the clear sites and old paths of e15, and check runs c1 to
-       c8
+       held route, the clear sites and old paths of e15 and e16, and check
+       runs c1 to c10
 
 Whole sign-off runs: ``llc_quad.s1`` (q33), ``s2`` (q34), ``s3`` (q39) and
 ``s4`` (q40, SIGNOFF PASS), ``llc_tag.s1`` (t7), ``s4`` (e4), ``s7`` (t10)
@@ -472,7 +472,8 @@ and ``s8`` (t11, SIGNOFF PASS), ``llc_bank.s1`` (b8, ran out of memory),
 fails for want of the partitions' runs on the same machine), and the run
 ``llc_bank.c8`` (b14, every check but DRC and LVS). The
 quadrant's late change has check runs only, ``llc_quad_eco.c1`` (e2) to
-``c4`` (e9), ``c5`` (e14) and ``c6`` to ``c8`` (e15), and no whole run. The runs
+``c4`` (e9), ``c5`` (e14), ``c6`` to ``c8`` (e15) and ``c9`` and ``c10``
+(e16), and no whole run. The runs
 with ``--record`` wrote ``runs/signoff.csv``. The pictures of the routed
 levels are ``doc/images/llc_quad_route.png`` (q40), ``llc_tag_route.png``
 (t11) and ``llc_bank_route.png`` (b22).

@@ -1,14 +1,15 @@
-Quadrant late change (e1 to e9)
-===============================
+Quadrant late change (e1 to e16)
+================================
 
 The late change of the quadrant (the merge takes the corrected word, see
 *Quadrant late change*) was run as a layout change on the routed database of
 layout q40, rebuilt from the committed files and signed off as
-``llc_quad.s4``. The logic of the change is complete and proved. Layout e9
-routes clean, keeps the frozen LEF and the port budgets of the read bus, and
-passes every check that was run on it but setup and slew: the nets that had
-to be routed anew through the full band near the ports took detours, and 7
-endpoints miss setup by up to 42.0 ps. The changed quadrant is not signed off.
+``llc_quad.s4``. The logic of the change is complete and proved. Layout e16
+routes clean, keeps the frozen LEF and the port budgets of all but five
+outputs, and meets setup inside the quadrant at every corner. It fails output
+setup by up to 32.1 ps on five ``rd_code`` outputs of slice 7 and the slew
+limit at 41 pins, so the changed quadrant is not signed off. Layout e9 before
+it missed setup by 42.0 ps on 7 endpoints inside the quadrant.
 
 What the change touched
 -----------------------
@@ -19,7 +20,7 @@ The resynthesized netlist has 10,270 cells and 2,393 registers, against
 ``merge10_code`` were never read). In it each merge register's data input is
 ``rd_code`` itself, behind the inverter that also drives the port.
 
-.. list-table:: Change to the layout in e9 (``eco_changes.rpt``)
+.. list-table:: Change to the layout in e16 (``eco_changes.rpt``)
    :header-rows: 1
 
    * - Item
@@ -28,8 +29,9 @@ The resynthesized netlist has 10,270 cells and 2,393 registers, against
      - 512, each to an inverter of its own fed from its ``rd_code``
        register's ``QN``
    * - drivers
-     - 316 ``INVx1``, 190 ``INVx2``, 6 ``INVx3``, of which 2 ``INVx1`` are
-       spares (``spare_4_2``, ``spare_9_2``) and 510 are new
+     - 316 ``INVx1``, 190 ``INVx2``, 6 ``INVx3``, of which one ``INVx1`` is
+       a spare (``spare_4_2``) and 511 are new; 10 of the ``INVx2`` were
+       placed and routed as ``INVx1``
    * - cells removed
      - 1,142: 512 ``raw9`` flip-flops, 8 clock gates, 516 inverters (512 between
        ``raw9`` and the merge registers), 50 clock buffers behind the 8 gates,
@@ -37,11 +39,11 @@ The resynthesized netlist has 10,270 cells and 2,393 registers, against
    * - cells resized, cells moved
      - 0
    * - nets whose pins changed, routed anew
-     - 1,903: 512 driver nets, 512 ``rd_code`` outputs, 264 scan links closed
-       around removed flip-flops (7 nets are in two of these groups) and 622
+     - 1,902: 512 driver nets, 512 ``rd_code`` outputs, 264 scan links closed
+       around removed flip-flops (7 nets are in two of these groups) and 621
        nets that only lost pins
-   * - nets over a new cell's pin, routed anew
-     - 1,689
+   * - nets in the way of a new pin, routed anew
+     - 2 (1,689 in e9, which cleared every net with wire over a new pin)
    * - nets removed
      - 1,142
 
@@ -230,6 +232,231 @@ the figures of c2::
 ``nets_rerouted`` lies 119 under its bound: those nets of the two routed
 groups, and removed nets, whose wires came out as before or which had none.
 
+Detours of e9 (e10 to e16)
+--------------------------
+
+Cause
+~~~~~
+
+Wire lengths of e9, net by net against q40, put the detours on the nets that
+e9 routed anew only because they had wire over a new pin. Those 1,689 nets
+gained 4,978 um in all, 131 of them more than 10 um (``net12920`` from 28 to
+184 um), while the frozen nets whose pins changed lost 935 um between them.
+The failing path of c4 runs through one of them (``net3398``, from 71 to
+182 um). The stage cleared every net with wire on M1 to M3 within 0.1 um
+of a new pin, although a pin needs only one free M2 track over it, and the
+nets so freed went round the held wiring where the new drivers' wires had
+taken their tracks.
+
+Trials
+~~~~~~
+
+Each trial was routed in the held session on the frozen q40 database and
+judged by its router violations, then by a timing of the spliced DEF on
+extracted wires, and the kept ones by check runs.
+
+.. list-table:: Trials after e9
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - e10
+     - new cells on sites clear of held wiring (M1 and V1 off the cell, two
+       free M2 tracks over each pin), so that only nets truly in the way are
+       cleared
+     - 6 nets cleared; 87 violations after three calls, at x = 200 to 210 um,
+       y = 50 to 75 um, where the long wires of slices 4 to 7 leave their
+       drivers (32 gcell edges over by one track there)
+   * - e11
+     - e10, with global routing's capacity cut by 30 to 40% in the box
+       195 to 214 um by 40 to 76 um and the keep-out box widened to x = 210 um
+     - clean, but the nets that only lost pins were pushed out of the box
+       (``net17579`` from 66 to 262 um), and the worst setup stayed near
+       -58 ps
+   * - e12
+     - the frozen nets routed first, with the free tracks over the drivers'
+       outputs shut, then the drivers' nets
+     - frozen nets clean; 130 to 411 violations on the drivers' nets, spread
+       over the east end of the band
+   * - e13
+     - e11, with each frozen net guided along its old path
+     - 35 to 43 violations in the keep-out corner
+   * - e14
+     - e13, with the keep-out box over slice 7's port logic, 195 to 214 um by
+       55 to 76 um
+     - clean; setup inside the quadrant met (c5), but slice 7's ``rd_code``
+       outputs, whose drivers now stood outside the box, detoured up to
+       160 um
+   * - e15
+     - e14, with a straight corridor from each pin that a frozen net gained
+       to its old path, and nets still in violation given their global
+       routes back
+     - clean in one call
+   * - e16
+     - e15, with a new ``INVx1`` that drives more than 50 um of routed wire
+       swapped for ``INVx2`` in place where the next site is free
+     - 10 of 32 such drivers; kept
+
+Tried on the way and not kept: a drive length of 20 um (137 drivers of
+``INVx3`` and ``INVx4`` crowd the east end, 159 violations) and a repair
+round on the routed database. That round ran ``repair_design`` and
+``repair_timing`` on the extracted wires with every frozen cell
+``dont_touch``, so that only the new drivers were sized and only buffers were
+added (59 buffers and 22 sizings on e14, 19 and 15 on e15 with the keep-out
+box left alone). Routing its 144 and 57 changed nets again in the held
+session left 97 to 158 violations in the band, so the stage has no repair
+round.
+
+Fix
+~~~
+
+Each new cell now takes the nearest site within 10 um where the router
+reaches its pins without moving held wiring, and only a net that is still in
+the way loses its wire (2 nets in e15). The frozen nets
+that are routed anew keep to their old paths: the stage writes their old
+shapes, the held session puts them in place of the global route as guides,
+and a net that gained pins also gets a corridor to each new pin and its
+global route. Global routing cuts the capacity of the east end of the band,
+so that the new drivers' wires, which have slack to spare, take the detours.
+The keep-out box now covers slice 7's port logic. Before fill, a new
+``INVx1`` whose routed wire is longer than the 50 um it was sized for takes
+``INVx2`` in place, whose pins have the same shapes.
+
+.. list-table:: Frozen nets routed anew, wire against q40
+   :header-rows: 1
+
+   * - Layout
+     - Nets
+     - Wire gained
+     - Over 10 um
+     - Longest detour
+   * - e9, nets over new pins
+     - 1,689
+     - 4,978 um
+     - 131
+     - 156 um
+   * - e15, nets that only lost pins
+     - 621
+     - 532 um
+     - 9
+     - 55 um
+   * - e15, nets that gained pins
+     - 769
+     - 2,678 um
+     - 61
+     - 154 um
+
+Check runs on e15 and e16
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Check runs ``llc_quad_eco.c5`` and ``c6`` (``--only slack,electrical``) read
+the spliced DEFs of e14 and e15 before fill (``-D layout``). Check run
+``llc_quad_eco.c7`` (``--only frozen,goals,slack,electrical,routing,antenna,
+parasitics,placement``) read the built e15::
+
+   FAIL  electrical   7 of 13 items passed, 50 s
+           fail slew/func/SS: 53 pins over; worst eco_cell_471/A 0.3932 ns (at most 0.2), g_slice[7].u_slice.rd_code[10]$_DFF_P_/SI 0.369 ns (at most 0.2)
+   FAIL  slack        35 of 36 items passed, 51 s
+           fail output_setup/func/SS: -0.032074 ns (at least 0), g_slice[7].u_slice.rd_code[24]$_DFF_P_/QN to rd_code[528]; 5 of 596 endpoints miss, by 0.08716 ns in all
+   PASS  frozen       7 of 7 items passed, 55 s
+   PASS  routing      6 of 6 items passed, 134 s
+   PASS  goals        8 of 8 items passed, 0 s
+
+``setup/func/SS`` passed at +5.9 ps (``scan_in[1]`` to a scan input), hold at
++0.6 ps (FF), and output setup passed at TT (+59.0 ps) and FF. Placement and
+parasitics passed, antenna has no rules in the kit. The goals held at
+``cells_added`` 511 and ``nets_rerouted`` 3,046.
+
+Check run ``llc_quad_eco.c9`` repeated c7 on e16, with the same slack and
+goals and 41 slew pins at SS (11 at TT, 1 at FF)::
+
+   FAIL  electrical   7 of 13 items passed, 48 s
+           fail slew/func/SS: 41 pins over; worst eco_cell_471/A 0.3932 ns (at most 0.2), g_slice[7].u_slice.rd_code[10]$_DFF_P_/SI 0.369 ns (at most 0.2)
+   FAIL  slack        35 of 36 items passed, 49 s
+           fail output_setup/func/SS: -0.032074 ns (at least 0), g_slice[7].u_slice.rd_code[24]$_DFF_P_/QN to rd_code[528]; 5 of 596 endpoints miss, by 0.08716 ns in all
+
+.. list-table:: Slew pins at SS
+   :header-rows: 1
+
+   * - Pins
+     - c7 (e15)
+     - c9 (e16)
+     - Cause
+   * - merge inputs and new driver outputs
+     - 30
+     - 18
+     - drivers whose wires the cut pushed out of the east end grew to 75 to
+       184 um; 8 ``INVx2`` over 145 um, and ``INVx1`` with no free site
+       beside them
+   * - slice 7's ``rd_code`` outputs (driver inputs, ``QN``, scan and port
+       inverter inputs)
+     - 23
+     - 19
+     - nets that gained a driver outside the keep-out box, up to 16 um from
+       the register, and still detour (``_00529_`` from 2 to 156 um)
+   * - other frozen nets
+     - 0
+     - 4
+     - ``_20053_``, ``rebuffer8473`` and a scan input, not traced
+
+.. list-table:: Frozen and changed
+   :header-rows: 1
+
+   * - Layout and run
+     - Setup (ns, SS)
+     - Output setup (ns, SS)
+     - Slew misses (SS)
+     - Router violations
+     - ``nets_rerouted``
+   * - q40, ``llc_quad.s4``
+     - +0.0051
+     - met
+     - 0
+     - 0
+     - (start)
+   * - e9, ``llc_quad_eco.c4``
+     - -0.0420 (7 endpoints)
+     - +0.0376
+     - 32
+     - 0
+     - 4,615
+   * - e14, ``llc_quad_eco.c5``
+     - met
+     - -0.0826 (13 outputs)
+     - 99
+     - 0
+     - not run
+   * - e15, ``llc_quad_eco.c7``
+     - +0.0059
+     - -0.0321 (5 outputs)
+     - 53
+     - 0
+     - 3,046
+   * - e16, ``llc_quad_eco.c9``
+     - +0.0059
+     - -0.0321 (5 outputs)
+     - 41
+     - 0
+     - 3,046
+
+Check run ``llc_quad_eco.c8`` (``--only equiv,rtl,structure,drc,lvs,grid,
+macros,ir,power,clocks,size,crossings,corners,sdc,constrained,exceptions``)
+passed all 16 checks on e15: DRC on 110 of 550 windows, LVS, equivalence
+with the patched RTL (185 s), the RTL's random runs, and drop of 0.61% on
+``VDD`` and 0.56% on ``VSS`` (129.1 mW at TT). Check run
+``llc_quad_eco.c10`` repeated them on e16, and all 16 passed again (DRC in
+520 s).
+
+Open
+~~~~
+
+The new nets still over the limit need a buffer or a stronger driver and a
+route of their own, which the band did not give the repair round. Slice 7's
+outputs need their drivers back beside the registers, which the corner's
+tracks did not allow in e13, and ``net17630``, one of the two cleared nets,
+took a 152 um detour without an old path of its own.
+
 Equivalence and scan
 --------------------
 
@@ -239,12 +466,16 @@ Equivalence and scan
 ``u_way0.u_check.u_ram.wd_in[61]``. ``make quad-eco-scan`` shifted through
 the three closed chains of the changed database (759, 732 and 902
 flip-flops, the first inverted) and passed. With ``SCAN_EDIT`` tying one
-scan input of the netlist to ``scan_en`` it failed, one chain of three.
+scan input of the netlist to ``scan_en`` it failed, one chain of three. On
+e15 and e16 ``make quad-eco-eq`` passed again (40 and 39 s), as did ``make
+quad-eco-scan`` on the same three chains, and ``make quad-eco-abstract``
+found the 1,222 pins and the obstructions of the frozen LEF. The mutant was
+not run again.
 
 Not run
 -------
 
 - The whole sign-off run ``llc_quad_eco.s1``, since slack and electrical
-  fail; with it the bench, the gate-level runs, coverage, mutants and the
-  record.
+  fail on e16; with it the bench, the gate-level runs, coverage, mutants and
+  the record.
 - The top on the changed quadrant, and its hand-off views.
