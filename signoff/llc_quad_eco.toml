@@ -171,8 +171,8 @@ max = 0
 # The figure counts every net whose wires differ. The stage routes anew the
 # 1,902 nets whose pins changed (512 driver nets, the rd_code outputs that
 # gained a driver, the closed scan links and the nets that lost pins) and the
-# 2 nets in the way of the spare's pins, and the 1,142 removed nets lose their
-# wires. Every other net is held while those are routed.
+# 2 nets in the way of new pins, and the 1,142 removed nets lose their wires.
+# Every other net is held while those are routed.
 [[goal]]
 figure = "nets_rerouted"
 max = 3046
