@@ -413,7 +413,7 @@ something.
      - ``llc_bank``
      - 3cc142d
      - routed, ECO, routed repair, repeaters
-     - +10.5 (sign-off: see ``llc_bank.s7``)
+     - +10.5 (sign-off +11.9, ``llc_bank.s8``)
      - 0
      - +13.2
      - 213
@@ -455,22 +455,26 @@ something.
    * - *Top clock tree and routing*
      - the top's tree balanced to the partitions, its route, ECO stage, drop trials,
        segmented partition views, the synthesis stamp, the routed repair and
-       sign-off runs s3, c8, c9, s4, c11 to c14, s6 and s7, the repeaters
+       sign-off runs s3, c8, c9, s4, c11 to c14 and s6 to s8, the repeaters
        around the tag partition and the hold-buffer trial b21
    * - *Flat timing of the bank*
-     - flat timing run f1 and the rebudget of the partitions' ports
+     - flat timing runs f1 to f4 and the rebudget of the partitions' ports
+   * - *Hand-off views*
+     - run h1, the views of the three signed-off levels
    * - *Quadrant late change*
      - the quadrant's layout ECO, its own drivers for the merge registers, the
        held route, the clear sites and old paths of e15 and e16, and check
        runs c1 to c10
 
 Whole sign-off runs: ``llc_quad.s1`` (q33), ``s2`` (q34), ``s3`` (q39) and
-``s4`` (q40, SIGNOFF PASS), ``llc_tag.s1`` (t7), ``s4`` (e4), ``s7`` (t10)
-and ``s8`` (t11, SIGNOFF PASS), ``llc_bank.s1`` (b8, ran out of memory),
+``s4``, ``s5`` and ``s6`` (q40, SIGNOFF PASS), ``llc_tag.s1`` (t7), ``s4`` (e4), ``s7`` (t10)
+and ``s8``, ``s9`` and ``s10`` (t11, SIGNOFF PASS), ``llc_bank.s1`` (b8, ran out of memory),
 ``s2`` (b12, stopped unfinished), ``s3`` (b13, stopped), ``s4`` (b16),
-``s6`` (b19, stopped during DRC) and ``s7`` (b22, 28 checks pass, levels
-fails for want of the partitions' runs on the same machine), and the run
-``llc_bank.c8`` (b14, every check but DRC and LVS). The
+``s6`` (b19, stopped during DRC), ``s7`` (b22, 28 checks pass, levels
+fails for want of the partitions' runs on the same machine) and ``s8``
+(b22, SIGNOFF PASS, with ``llc_quad.s6`` and ``llc_tag.s10``, both SIGNOFF
+PASS, on the same machine), and the run ``llc_bank.c8`` (b14, every check
+but DRC and LVS). The
 quadrant's late change has check runs only, ``llc_quad_eco.c1`` (e2) to
 ``c4`` (e9), ``c5`` (e14), ``c6`` to ``c8`` (e15) and ``c9`` and ``c10``
 (e16), and no whole run. The runs
