@@ -251,6 +251,13 @@ foreach inst [$block getInsts] {
 set spare_reach [expr {int($::env(SPARE_REACH) * $dbu)}]
 set drive_length [expr {int($::env(DRIVE_LENGTH) * $dbu)}]
 set keep_out [lmap value $::env(KEEP_OUT) { expr {int($value * $dbu)} }]
+set macro_margin [expr {int($::env(MACRO_MARGIN) * $dbu)}]
+set routed_sizes {}
+if {[file exists $::env(DRIVER_SIZES)]} {
+  set file [open $::env(DRIVER_SIZES)]
+  foreach {register size} [read $file] { dict set routed_sizes $register $size }
+  close $file
+}
 set spares_used {}
 set cells_added {}
 
@@ -316,16 +323,34 @@ proc gate_output {master output inputs x y} {
 
 # An inverter or buffer that drives a register is sized by the distance from
 # its place to the register: one step of drive for each DRIVE_LENGTH um.
+# A register whose driver's routed wire called for more in an earlier pass
+# takes the size listed for it in DRIVER_SIZES.
 proc driver_master {master length} {
-  global drive_length
+  global drive_length routed_sizes current_register
   if {![regexp {^(INV|BUF)x(\d+)(_ASAP7_75t_\w+)$} $master -> stem size flavour]} { return $master }
-  return ${stem}x[expr {max($size, 1 + $length / $drive_length)}]$flavour
+  set size [expr {max($size, 1 + $length / $drive_length)}]
+  if {[dict exists $routed_sizes $current_register]} { set size [expr {max($size, [dict get $routed_sizes $current_register])}] }
+  return ${stem}x$size$flavour
 }
 
-# A driver whose place falls in the keep-out box moves to the box's side that
-# faces its register.
+# A driver whose place falls in the keep-out box moves straight up or down to
+# the box's edge that faces its register, since the held wiring fills the
+# box's horizontal tracks (M2 and M4) and leaves vertical ones free: from the
+# west edge, the rd_code nets of e16 went round the band's east end, up to
+# 156 um for 18 um. Where a macro stands above the box within MACRO_MARGIN
+# of the column, the driver goes down: the way up then leads through the
+# macro's corner, where trial e17's nets broke the router's rules.
+proc over_macro {x y margin} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x + $margin > [$box xMin] && $x - $margin < [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
 proc own_driver {master output inputs x y} {
-  global keep_out
+  global keep_out macro_margin
   set place [list $x $y]
   foreach iterm [[lindex $inputs 1] getITerms] {
     if {[$iterm isOutputSignal]} { set place [[$iterm getInst] getLocation] }
@@ -333,11 +358,7 @@ proc own_driver {master output inputs x y} {
   lassign $place place_x place_y
   lassign $keep_out low_x low_y high_x high_y
   if {$place_x > $low_x && $place_x < $high_x && $place_y > $low_y && $place_y < $high_y} {
-    if {$x <= $low_x} {
-      set place_x $low_x
-    } elseif {$x >= $high_x} {
-      set place_x $high_x
-    } elseif {$y >= $high_y} {
+    if {$y >= $high_y && ![over_macro $place_x [expr {$high_y + $macro_margin}] $macro_margin]} {
       set place_y $high_y
     } else {
       set place_y $low_y
@@ -379,6 +400,7 @@ proc layout_net {name x y {own 0}} {
 # own nets, which differ from the new netlist's by the tree and the scan.
 set mapped {}
 foreach name $changed_registers {
+  set current_register $name
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
   [$inst findITerm D] connect [layout_net [dict get [lindex [dict get $new_cells $name] 1] D] $x $y 1]

@@ -99,3 +99,4 @@ while {$violations != 0 && $rounds < 2} {
   puts "eco: [llength $names] nets freed from their old paths, $violations router violations"
 }
 write_def $::env(RESULTS_DIR)/6_0_route.def
+if {$violations != 0} { error "eco: $violations router violations left" }

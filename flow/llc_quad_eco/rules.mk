@@ -29,31 +29,58 @@ QUAD_ECO_REGISTERS := *.merge10_code?*
 QUAD_ECO_SPARE_REACH := 5
 QUAD_ECO_DRIVE_LENGTH := 35
 QUAD_ECO_KEEP_OUT := 195 55 214 76
+QUAD_ECO_MACRO_MARGIN := 3
 QUAD_ECO_SITE_REACH := 10
 QUAD_ECO_CROWDED := 195 40 214 76
-QUAD_ECO_WIRE_LIMIT := 50
+QUAD_ECO_ROUTED_REACH := 60
+QUAD_ECO_IN_PLACE_REACH := 45
+QUAD_ECO_LARGEST_DRIVE := 6
+QUAD_ECO_PASSES := 1 2 3
 QUAD_ECO_START := $(QUAD_RESULTS)/6_final.odb
 
 $(QUAD_ECO)/eco.sum: $(QUAD_ECO)/synth/llc_quad.v FORCE
 	$(call stamp,$@,$< $(QUAD)/synth/llc_quad.v $(QUAD_ECO_START) $(QUAD_RESULTS)/6_final.sdc \
 	  $(wildcard flow/llc_quad_eco/*.tcl flow/llc_quad_eco/*.py) flow/llc_quad/config.mk,\
-	  $(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH) $(QUAD_ECO_DRIVE_LENGTH) $(QUAD_ECO_KEEP_OUT) $(QUAD_ECO_SITE_REACH) $(QUAD_ECO_CROWDED) $(QUAD_ECO_WIRE_LIMIT))
+	  $(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH) $(QUAD_ECO_DRIVE_LENGTH) $(QUAD_ECO_KEEP_OUT) $(QUAD_ECO_MACRO_MARGIN) $(QUAD_ECO_SITE_REACH) $(QUAD_ECO_CROWDED) $(QUAD_ECO_ROUTED_REACH) $(QUAD_ECO_IN_PLACE_REACH) $(QUAD_ECO_LARGEST_DRIVE) $(QUAD_ECO_PASSES))
 
+# A pass places and routes the change, then lists the drivers whose routed
+# wire calls for more drive than they have; the next pass starts again from
+# the frozen database with those sizes, for at most three passes.
 $(QUAD_ECO)/llc_quad_final.def: $(QUAD_ECO)/eco.sum
-	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_START=$(QUAD_ECO_START) ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc ECO_NETLIST=$(QUAD_ECO)/synth/llc_quad.v \
-	  ECO_FROZEN_NETLIST=$(QUAD)/synth/llc_quad.v ECO_REGISTERS='$(QUAD_ECO_REGISTERS)' SPARE_REACH=$(QUAD_ECO_SPARE_REACH) \
-	  DRIVE_LENGTH=$(QUAD_ECO_DRIVE_LENGTH) KEEP_OUT='$(QUAD_ECO_KEEP_OUT)' SITE_REACH=$(QUAD_ECO_SITE_REACH) \
-	  > $(QUAD_ECO)/eco.log 2>&1 || { tail -20 $(QUAD_ECO)/eco.log; exit 1; }
-	@grep '^eco: ' $(QUAD_ECO)/eco.log | grep -v -E '^eco: (spare|added) '
-	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/route.tcl RUN_LOG_NAME_STEM=6_0_route ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc \
-	  CROWDED='$(QUAD_ECO_CROWDED)' > $(QUAD_ECO)/route.log 2>&1 || { tail -20 $(QUAD_ECO)/route.log; exit 1; }
-	@grep '^eco: ' $(QUAD_ECO)/route.log
-	python3 flow/llc_quad_eco/splice.py $(QUAD_ECO_RESULTS)/6_0_eco.def $(QUAD_ECO_RESULTS)/6_0_route.def \
-	  $(QUAD_ECO_RESULTS)/6_1_route.def
+	rm -rf $(QUAD_ECO)/driver_sizes.txt $(QUAD_ECO)/kept
+	for pass in $(QUAD_ECO_PASSES); do \
+	  echo "pass $$pass"; \
+	  $(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_START=$(QUAD_ECO_START) ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc ECO_NETLIST=$(QUAD_ECO)/synth/llc_quad.v \
+	    ECO_FROZEN_NETLIST=$(QUAD)/synth/llc_quad.v ECO_REGISTERS='$(QUAD_ECO_REGISTERS)' SPARE_REACH=$(QUAD_ECO_SPARE_REACH) \
+	    DRIVE_LENGTH=$(QUAD_ECO_DRIVE_LENGTH) KEEP_OUT='$(QUAD_ECO_KEEP_OUT)' MACRO_MARGIN=$(QUAD_ECO_MACRO_MARGIN) \
+	    SITE_REACH=$(QUAD_ECO_SITE_REACH) DRIVER_SIZES=$(QUAD_ECO)/driver_sizes.txt \
+	    > $(QUAD_ECO)/eco.log 2>&1 || { tail -20 $(QUAD_ECO)/eco.log; exit 1; }; \
+	  grep '^eco: ' $(QUAD_ECO)/eco.log | grep -v -E '^eco: (spare|added) '; \
+	  if ! $(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/route.tcl RUN_LOG_NAME_STEM=6_0_route ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc \
+	    CROWDED='$(QUAD_ECO_CROWDED)' > $(QUAD_ECO)/route.log 2>&1; then \
+	    grep '^eco: ' $(QUAD_ECO)/route.log; \
+	    test -d $(QUAD_ECO)/kept || exit 1; \
+	    echo "pass $$pass does not route clean: the last clean pass is kept"; \
+	    cp $(QUAD_ECO)/kept/*.def $(QUAD_ECO)/kept/*.txt $(QUAD_ECO_RESULTS)/; cp $(QUAD_ECO)/kept/*.rpt $(QUAD_ECO_REPORTS)/; \
+	    break; \
+	  fi; \
+	  grep '^eco: ' $(QUAD_ECO)/route.log; \
+	  python3 flow/llc_quad_eco/splice.py $(QUAD_ECO_RESULTS)/6_0_eco.def $(QUAD_ECO_RESULTS)/6_0_route.def \
+	    $(QUAD_ECO_RESULTS)/6_1_route.def || exit 1; \
+	  mkdir -p $(QUAD_ECO)/kept; \
+	  cp $(QUAD_ECO_RESULTS)/6_0_eco.def $(QUAD_ECO_RESULTS)/6_0_eco_paths.txt $(QUAD_ECO_RESULTS)/6_1_route.def \
+	    $(QUAD_ECO_REPORTS)/eco_changes.rpt $(QUAD_ECO)/kept/; \
+	  $(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/sizes.tcl RUN_LOG_NAME_STEM=6_1_sizes ROUTED_REACH=$(QUAD_ECO_ROUTED_REACH) \
+	    LARGEST_DRIVE=$(QUAD_ECO_LARGEST_DRIVE) DRIVER_SIZES=$(QUAD_ECO)/driver_sizes.txt \
+	    > $(QUAD_ECO)/sizes.log 2>&1 || { tail -20 $(QUAD_ECO)/sizes.log; exit 1; }; \
+	  grep '^eco: ' $(QUAD_ECO)/sizes.log; \
+	  if grep -q '^eco: 0 drivers need' $(QUAD_ECO)/sizes.log; then break; fi; \
+	done
 	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/finish.tcl RUN_LOG_NAME_STEM=6_1_fill ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc \
-	  WIRE_LIMIT=$(QUAD_ECO_WIRE_LIMIT) > $(QUAD_ECO)/finish.log 2>&1 || { tail -20 $(QUAD_ECO)/finish.log; exit 1; }
-	@grep '^eco: ' $(QUAD_ECO)/finish.log
+	  IN_PLACE_REACH=$(QUAD_ECO_IN_PLACE_REACH) LARGEST_DRIVE=$(QUAD_ECO_LARGEST_DRIVE) \
+	  > $(QUAD_ECO)/finish.log 2>&1 || { tail -20 $(QUAD_ECO)/finish.log; exit 1; }
+	@grep '^eco: ' $(QUAD_ECO)/finish.log | grep -v '^eco: sized '
 	cp $(QUAD_ECO_RESULTS)/6_1_fill.sdc $(QUAD_ECO_RESULTS)/6_final.sdc
 	$(QUAD_ECO_FLOW) do-6_report > $(QUAD_ECO)/report.log 2>&1 || { tail -20 $(QUAD_ECO)/report.log; exit 1; }
 	cp $(QUAD_ECO_RESULTS)/6_final.def $@
