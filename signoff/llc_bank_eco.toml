@@ -87,7 +87,11 @@ what = "unread_input"
 names = ["axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "no writable register has a field above bit 25 (INJ_TAG is the widest, bits 25 to 0)"
 
-# The top's own layout is that of the signed-off bank, and only the
-# quadrant's views and GDS change, so there is no [frozen] table: the command
-# refuses a start that is the final layout itself. A change of the top's own
-# gets one, with its start in $top.
+# The top changes only where the changed quadrant's views call for it: the
+# partitions' clock delay cells are balanced again for the quadrant's longer
+# insertion delay (flow/llc_bank_eco/eco.tcl), and the routed repair mends the
+# paths left. Everything else of the signed-off layout stays.
+[frozen]
+start = "$top/llc_bank_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
+reason = "the clock tree and the placement change by the delay cells taken out of the quadrants' clock pins and by the repair's buffers; the logic keeps every register and gate but for buffers and sizes"

@@ -1,9 +1,9 @@
 # the top on the changed quadrant's views
 # The quadrant's change keeps its LEF and ports (quad-eco-abstract compares
-# the LEF), so the top's routed database stands as it is. Its timing is read
-# again with the changed quadrant's Liberty, and its GDS is merged with the
-# changed quadrant's. A failing report means that the views call for an ECO
-# of the top's own, which this rule does not make.
+# the LEF), so the top's routed database keeps its cells and wires but for
+# the clock balance of the partitions, which the changed quadrant's longer
+# insertion delay calls for (flow/llc_bank_eco/eco.tcl), and the routed
+# repair. Its GDS is merged with the changed quadrant's.
 BANK_ECO := build/llc_bank_eco
 BANK_ECO_RESULTS := $(BANK_ECO)/results/asap7/llc_bank/base
 BANK_ECO_REPORTS := $(BANK_ECO)/reports/asap7/llc_bank/base
@@ -11,20 +11,38 @@ BANK_ECO_VIEWS := BANK_QUAD_SLOW=$(QUAD_ECO)/abstract/llc_quad_slow.lib BANK_QUA
   BANK_QUAD_GDS=$(QUAD_ECO)/llc_quad_final.gds
 BANK_ECO_FLOW := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_bank/config.mk \
   WORK_HOME=$(BANK_ECO) NUM_CORES=$(NUM_CORES) $(BANK_ECO_VIEWS)
-BANK_ECO_FILES := 6_final.odb 6_final.def 6_final.sdc 6_final.spef 6_final.v
+BANK_ECO_BALANCE_LATE := 10
+BANK_ECO_BALANCE_CELLS := BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+BANK_ECO_BALANCE_HOLD := 10
 
 .PHONY: bank-eco-views bank-eco-gds
 bank-eco-views: $(BANK_ECO)/llc_bank_final.def
 bank-eco-gds: $(BANK_ECO)/llc_bank_final.gds
 
-$(BANK_ECO)/views.sum: $(BANK)/llc_bank_final.def $(QUAD_ECO)/abstract/llc_quad.lef FORCE
-	$(call stamp,$@,$(addprefix $(BANK_RESULTS)/,$(BANK_ECO_FILES)) $(QUAD_ECO)/abstract/llc_quad_slow.lib \
-	  $(QUAD_ECO)/abstract/llc_quad_fast.lib $(QUAD_ECO)/abstract/llc_quad.lef flow/llc_bank/final_report.tcl,)
+$(BANK_ECO)/eco.sum: $(BANK)/llc_bank_final.def $(QUAD_ECO)/abstract/llc_quad.lef FORCE
+	$(call stamp,$@,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/5_route.sdc $(QUAD_ECO)/abstract/llc_quad_slow.lib \
+	  $(QUAD_ECO)/abstract/llc_quad_fast.lib $(QUAD_ECO)/abstract/llc_quad.lef flow/llc_bank_eco/start.tcl flow/llc_bank_eco/eco.tcl \
+	  flow/llc_bank/eco_session.tcl flow/llc_bank/insertion.tcl flow/llc_bank/pre_grt.tcl $(ECO_ROUTED_REPAIR) \
+	  flow/llc_bank/eco_finish.tcl flow/llc_bank/final_report.tcl constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc,\
+	  $(BANK_ECO_BALANCE_LATE) $(BANK_ECO_BALANCE_CELLS) $(BANK_ECO_BALANCE_HOLD))
 
-$(BANK_ECO)/llc_bank_final.def: $(BANK_ECO)/views.sum
+$(BANK_ECO)/llc_bank_final.def: $(BANK_ECO)/eco.sum
+	rm -rf $(BANK_ECO_RESULTS) $(BANK_ECO_REPORTS)
 	@mkdir -p $(BANK_ECO_RESULTS)
-	cp $(addprefix $(BANK_RESULTS)/,$(BANK_ECO_FILES)) $(BANK_ECO_RESULTS)/
-	rm -f $(BANK_ECO_REPORTS)/final_summary.rpt
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/5_route.sdc $(BANK_ECO_RESULTS)/
+	$(BANK_ECO_FLOW) run RUN_SCRIPT=flow/llc_bank_eco/start.tcl RUN_LOG_NAME_STEM=6_0_start > $(BANK_ECO)/start.log 2>&1 \
+	  || { tail -20 $(BANK_ECO)/start.log; exit 1; }
+	$(BANK_ECO_FLOW) run RUN_SCRIPT=flow/llc_bank_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco BALANCE_LATE=$(BANK_ECO_BALANCE_LATE) \
+	  BALANCE_CELLS='$(BANK_ECO_BALANCE_CELLS)' BALANCE_HOLD=$(BANK_ECO_BALANCE_HOLD) \
+	  > $(BANK_ECO)/eco.log 2>&1 || { tail -20 $(BANK_ECO)/eco.log; exit 1; }
+	@grep '^eco: ' $(BANK_ECO)/eco.log
+	$(BANK_ECO_FLOW) run RUN_SCRIPT=$(ECO_ROUTED_REPAIR) RUN_LOG_NAME_STEM=6_0_eco_routed > $(BANK_ECO)/eco_routed.log 2>&1 \
+	  || { tail -20 $(BANK_ECO)/eco_routed.log; exit 1; }
+	@grep '^eco: ' $(BANK_ECO)/eco_routed.log
+	$(BANK_ECO_FLOW) run RUN_SCRIPT=flow/llc_bank/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish > $(BANK_ECO)/eco_finish.log 2>&1 \
+	  || { tail -20 $(BANK_ECO)/eco_finish.log; exit 1; }
+	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
+	$(BANK_ECO_FLOW) do-6_report > $(BANK_ECO)/report.log 2>&1 || { tail -20 $(BANK_ECO)/report.log; exit 1; }
 	$(BANK_ECO_FLOW) run RUN_SCRIPT=flow/llc_bank/final_report.tcl RUN_LOG_NAME_STEM=bank_final_report \
 	  > $(BANK_ECO)/final_report.log 2>&1 || { tail -20 $(BANK_ECO)/final_report.log; exit 1; }
 	@cat $(BANK_ECO_REPORTS)/final_summary.rpt

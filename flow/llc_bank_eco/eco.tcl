@@ -1,0 +1,110 @@
+# Clock balance of the partitions on the changed quadrant's views
+# The top's tree delays each partition's clock pin with BUFx4f cells until the
+# middle of its view's insertion delay meets the mean arrival at the top's
+# registers (flow/llc_bank/post_cts.tcl). The changed quadrant's insertion
+# delay is 16 ps longer at the slow corner, because its new wires run beside
+# the clock trunk in the band, so each quadrant's registers come that much
+# later than the top's. A partition whose registers are late by more than
+# BALANCE_LATE ps loses delay cells, last first, while that leaves them
+# within BALANCE_LATE of the mean, the window that the tree stage left.
+set ::eco_start 6_0_eco.odb
+source flow/llc_bank/eco_session.tcl
+source flow/llc_bank/insertion.tcl
+report_eco start
+
+proc register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+set before [net_entries $block]
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/llc_bank/pre_grt.tcl
+global_route -start_incremental
+
+set target [register_mean clk]
+puts [format "eco: register mean arrival %.1f ps" $target]
+set removed 0
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} { lappend partitions $inst }
+}
+foreach inst $partitions {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  set insertion [view_insertion [partition_view $master slow]]
+  set late [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion - $target}]
+  set taken 0
+  while {$late > $::env(BALANCE_LATE)} {
+    set pin [$inst findITerm clk]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${name}_clock_delay_* [[$driver getInst] getName]]} break
+    set buffer [$driver getInst]
+    set delay [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
+      - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    if {$late - $delay < -$::env(BALANCE_LATE)} break
+    set input [[$buffer findITerm A] getNet]
+    set output [$pin getNet]
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $pin connect $input
+    set late [expr {$late - $delay}]
+    incr taken
+  }
+  incr removed $taken
+  puts [format "eco: %s %d delay cells taken out, its registers %.1f ps after the register mean" $name $taken $late]
+}
+
+# A partition whose paths still miss setup on one side takes the delay cell
+# next to its pin in the size or threshold voltage from BALANCE_CELLS that
+# gives the best of the worse setup slack of its outputs and
+# inputs at the slow corner, as long as the hold of every path through it
+# keeps BALANCE_HOLD ps at both corners in both modes.
+proc partition_slack {name side scenes direction} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $side -scenes $scenes -$direction [get_cells $name] -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc balance_figures {name} {
+  set setup [expr {min([partition_slack $name max slow from], [partition_slack $name max slow to])}]
+  set hold [expr {min([partition_slack $name min {fast shift_fast slow shift_slow} from], \
+    [partition_slack $name min {fast shift_fast slow shift_slow} to])}]
+  list $setup $hold
+}
+foreach inst $partitions {
+  set name [$inst getName]
+  lassign [balance_figures $name] setup hold
+  if {$setup >= 0} continue
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ${name}_clock_delay_* [[$driver getInst] getName]]} continue
+  set buffer [$driver getInst]
+  set original [$buffer getMaster]
+  set best [list $original $setup]
+  foreach cell $::env(BALANCE_CELLS) {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    lassign [balance_figures $name] trial_setup trial_hold
+    puts [format "eco: %s delay cell as %s: setup %.1f ps, hold %.1f ps" $name $cell $trial_setup $trial_hold]
+    if {$trial_hold >= $::env(BALANCE_HOLD) && $trial_setup > [lindex $best 1]} { set best [list [$buffer getMaster] $trial_setup] }
+  }
+  $buffer swapMaster [lindex $best 0]
+  puts [format "eco: %s delay cell %s, setup %.1f ps" $name [[lindex $best 0] getName] [lindex $best 1]]
+}
+
+reroute $before $masters
+extract_wires
+report_eco balanced
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
