@@ -59,7 +59,11 @@ frozen net there gains one input pin and a few microns of wire, and the long
 wire to the register hangs on the new driver alone. An inverter or buffer
 driver is sized by the distance to its register, one step of drive for each
 ``QUAD_ECO_DRIVE_LENGTH``. A driver whose place falls in the keep-out box
-``QUAD_ECO_KEEP_OUT`` moves to the side of the box that faces its register.
+``QUAD_ECO_KEEP_OUT`` moves straight down to the box's lower edge, or up to
+its upper edge where its register lies above the box and no macro stands
+within ``QUAD_ECO_MACRO_MARGIN`` of the column. The held wiring leaves the box
+no horizontal track, so a wire that crossed it sideways went round the band's
+east end (156 um for 18 um in layout e16).
 
 Each new cell then takes the nearest free site, within
 ``QUAD_ECO_SITE_REACH`` of that place and outside the keep-out box, where the
@@ -67,8 +71,8 @@ router can reach its pins without moving a wire of the frozen layout. Pins
 are reached from M2 through V1, so such a site has no held M1 or V1 within one
 M1 pitch (36 nm) of the cell, and at least two of the row's six M2 tracks are
 free over each signal pin, one pitch either side. All 511 new drivers of layout
-e16 found one, half of them within 0.27 um of their place
-(``flow/llc_quad_eco/sites.tcl``).
+e31 found one, half of them within 0.27 um of their place and none further
+than 5.4 um (``flow/llc_quad_eco/sites.tcl``).
 
 .. list-table:: Settings of the stage
    :header-rows: 1
@@ -94,14 +98,32 @@ e16 found one, half of them within 0.27 um of their place
        clock pin enters. The frozen layout there leaves no track for the 64
        long wires of the slice, and with the drivers beside their registers
        the router left 35 to 91 violations in this box.
-   * - ``QUAD_ECO_WIRE_LIMIT``
-     - 50 um
-     - The 16 fF that an ``INVx1`` may drive at the slow corner, in routed
-       wire near the ports (see ``QUAD_ECO_DRIVE_LENGTH``). Wires pushed out
-       of the east end grow past the direct distance that sized the driver.
+   * - ``QUAD_ECO_MACRO_MARGIN``
+     - 3 um
+     - A driver moved up beside the macro's corner took its nets through the
+       corner where the clock pin enters, and the router left 98 violations
+       there (trial e17)
+   * - ``QUAD_ECO_ROUTED_REACH``
+     - 60 um
+     - Routed wire that a step of drive takes to 0.2 ns of slew at the slow
+       corner, read from the drivers of e16: ``INVx1`` kept under 0.19 ns up
+       to 80 um, ``INVx2`` up to 140 um, ``INVx3`` up to 180 um
+   * - ``QUAD_ECO_PASSES``
+     - 1 2 3
+     - Each pass moves the routes of others, so the count of drivers short of
+       drive fell from 48 to 36 to 23 and no further; a fourth pass lost
+       9.5 ps of output setup on slice 7 (trial e24)
+   * - ``QUAD_ECO_IN_PLACE_REACH``
+     - 45 um
+     - A size taken in place costs no routing, so it is taken with a wider
+       margin than ``QUAD_ECO_ROUTED_REACH``
+   * - ``QUAD_ECO_LARGEST_DRIVE``
+     - 6
+     - ``INVx6`` reaches 360 um at ``QUAD_ECO_ROUTED_REACH``, more than the
+       longest routed driver wire seen (237 um, trial e17)
    * - ``QUAD_ECO_SITE_REACH``
      - 10 um
-     - The longest shift to a clear site was 4.8 um in e16, and a shift
+     - The longest shift to a clear site was 5.4 um in e31, and a shift
        lengthens the frozen net that feeds the driver.
    * - ``QUAD_ECO_CROWDED``
      - 195 to 214 um by 40 to 76 um
@@ -156,13 +178,24 @@ to twice.
 
 ``flow/llc_quad_eco/splice.py`` then takes the wiring of the nets routed
 there into the stage's DEF, whose other nets keep their own text, and stops
-if a net of two or more pins has wire in neither. The result is read back,
-and the spares still on their tie cells get ``dont_touch`` again. A new
-``INVx1`` that drives more routed wire than ``QUAD_ECO_WIRE_LIMIT`` takes
-``INVx2`` where the site to its right is free: its pins are the same shapes
-in the same places, so its wires stay as routed (10 of 32 such drivers in
-e16). Fill is placed last, and the grid's rules of global connection join
-fill and new cells to ``VDD`` and ``VSS``.
+if a net of two or more pins has wire in neither. A routing session that
+leaves router violations stops the stage.
+
+The routed DEF is read back and each new driver's routed wire is measured.
+A driver that needs more drive than it has, one step for each
+``QUAD_ECO_ROUTED_REACH``, is listed with that size, and the stage starts
+again from the frozen database with the listed sizes, for up to
+``QUAD_ECO_PASSES`` passes. A pass that does not route clean is dropped and
+the last clean one kept. After the last pass a driver that still needs more,
+one step for each ``QUAD_ECO_IN_PLACE_REACH``, takes a larger size in place
+where the sites to its right are free, each via on its pins lands on the
+larger cell's pin too, and no other net's M1 lies over the output bars that
+the larger size adds (16 drivers in layout e31). The inverters share their
+input pin, so the wires stay as routed.
+
+The spares still on their tie cells get ``dont_touch`` again, fill is placed
+last, and the grid's rules of global connection join fill and new cells to
+``VDD`` and ``VSS``.
 
 The frozen quadrant's band under the macro columns is the only way east and
 west, and near the ports it is nearly full. A net routed anew without a guide
@@ -232,6 +265,61 @@ quadrant. The rule that writes them fails when a pin or the obstructions of
 the new LEF differ from the frozen one's. The order of the pins may differ,
 since a layout read back from DEF lists the supply pins first.
 
+The top on the changed quadrant
+-------------------------------
+
+The changed quadrant's insertion delay, the middle of its view's clock tree
+paths, is 386.8 ps at the slow corner and 245.9 ps at the fast one, against
+370.8 and 235.8 ps for the frozen view, because the new wires run beside the
+clock trunk in the band. The top's tree stage delays each partition's clock
+pin with ``BUFx4f`` cells until the middle of the view's insertion delay
+meets the mean arrival at the top's own registers (*Clock plan* in the
+*LLC bank specification*), so with the new views each quadrant's registers came about 16 ps late.
+On the signed-off top b22 that left setup 25.0 ps short at ``scan_out[3]``,
+which ``u_quad1``'s ``scan_out[0]`` drives through seven buffers across the
+bank.
+
+The top's change is a scripted stage on b22's routed database without its
+fill (``flow/llc_bank_eco/eco.tcl``, ``make bank-eco-views``):
+
+#. A partition whose registers are later than the register mean by more
+   than ``BANK_ECO_BALANCE_LATE`` loses delay cells, the one at its pin
+   first, while that leaves it within the same window of the mean, which is
+   the one the tree stage works to.
+#. A partition that still misses setup on one side (from its outputs or into
+   its inputs) takes the delay cell at its pin in the cell from
+   ``BANK_ECO_BALANCE_CELLS`` that gives the best of the two setup slacks at
+   the slow corner, as long as hold through the partition keeps
+   ``BANK_ECO_BALANCE_HOLD`` at both corners in both modes.
+#. The changed nets are routed again, and the top's routed repair
+   (``ECO_ROUTED_REPAIR``, as in the top's own flow) and fill follow.
+
+.. list-table:: Settings of the top's stage
+   :header-rows: 1
+
+   * - Variable
+     - Value
+     - Reason
+   * - ``BANK_ECO_BALANCE_LATE``
+     - 10 ps
+     - the window of the tree stage, which adds a delay cell while a
+       partition's registers are more than 10 ps early
+   * - ``BANK_ECO_BALANCE_CELLS``
+     - ``BUFx4f`` RVT and SLVT, ``BUFx6f`` and ``BUFx12f`` SLVT
+     - against the tree's ``BUFx4f`` LVT, these moved ``u_quad1``'s outputs'
+       setup by -7.5 ps (RVT) to +6.8 ps (``BUFx12f`` SLVT) in trial t4
+   * - ``BANK_ECO_BALANCE_HOLD``
+     - 10 ps
+     - twice the top's hold repair margin (``HOLD_SLACK_MARGIN``, 5 ps), since
+       the choice is made on estimated wires for the changed net
+
+In layout b23 the stage took one delay cell out of ``u_quad0``, ``u_quad1``
+and ``u_quad3`` (``u_quad2`` was 8.5 ps late and the tag partition 7.5 ps),
+and gave ``u_quad1``'s last one ``BUFx12f`` SLVT. The ``[frozen]`` table of
+``signoff/llc_bank_eco.toml`` keeps the ports, pin shapes, pin order,
+outline and logic of b22; the clock tree and placement change by the delay
+cells and the repair's 17 buffers.
+
 .. list-table:: Make targets
    :header-rows: 1
 
@@ -255,5 +343,11 @@ since a layout read back from DEF lists the supply pins first.
    * - ``quad-eco-eq``, ``quad-eco-eq-mutant``
      - equivalence of the changed database with the patched RTL, and the same
        check on a netlist with one gate changed, which must fail
+   * - ``bank-eco-views``
+     - ``build/llc_bank_eco/llc_bank_final.def``, the top on the changed
+       quadrant's views
+   * - ``bank-eco-gds``
+     - ``build/llc_bank_eco/llc_bank_final.gds``, merged with the changed
+       quadrant's GDS
 
 The tools behind each step are listed in ``tools/README.rst``.

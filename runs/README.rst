@@ -79,6 +79,17 @@ something.
      - 0
      - 21,774
      - 54.7%
+   * - e31
+     - ``llc_quad`` late change
+     - 31b2848
+     - ECO on q40, drivers out of the box downwards, three sizing passes
+     - -7.5 (sign-off +4.5, ``llc_quad_eco.s1``)
+     - -21.2
+     - +1.1
+     - not recorded
+     - 0
+     - 21,774
+     - 54.7%
    * - t1
      - ``llc_tag``
      - 8d3f27e
@@ -420,6 +431,17 @@ something.
      - 0
      - 99,527
      - 86.7%
+   * - b23
+     - ``llc_bank`` on e31's views
+     - b84773d
+     - b22, clock balance of the partitions, routed repair
+     - +1.8 (sign-off +12.0, ``llc_bank_eco.c2``)
+     - 0
+     - +13.2
+     - not recorded
+     - 0
+     - 99,541
+     - 86.7%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)
@@ -460,11 +482,14 @@ something.
    * - *Flat timing of the bank*
      - flat timing runs f1 to f4 and the rebudget of the partitions' ports
    * - *Hand-off views*
-     - run h1, the views of the three signed-off levels
+     - run h1, the views of the three signed-off levels, and h2, those of the
+       changed quadrant and the bank on it
    * - *Quadrant late change*
      - the quadrant's layout ECO, its own drivers for the merge registers, the
-       held route, the clear sites and old paths of e15 and e16, and check
-       runs c1 to c10
+       held route, the clear sites and old paths of e15 and e16, the drivers
+       out of the keep-out box and the sizing passes of e17 to e31, check
+       runs c1 to c16 and whole run s1; the top on the changed quadrant (b23,
+       trials t1 to t4, check run ``llc_bank_eco.c2``)
 
 Whole sign-off runs: ``llc_quad.s1`` (q33), ``s2`` (q34), ``s3`` (q39) and
 ``s4``, ``s5`` and ``s6`` (q40, SIGNOFF PASS), ``llc_tag.s1`` (t7), ``s4`` (e4), ``s7`` (t10)
@@ -475,9 +500,12 @@ fails for want of the partitions' runs on the same machine) and ``s8``
 (b22, SIGNOFF PASS, with ``llc_quad.s6`` and ``llc_tag.s10``, both SIGNOFF
 PASS, on the same machine), and the run ``llc_bank.c8`` (b14, every check
 but DRC and LVS). The
-quadrant's late change has check runs only, ``llc_quad_eco.c1`` (e2) to
-``c4`` (e9), ``c5`` (e14), ``c6`` to ``c8`` (e15) and ``c9`` and ``c10``
-(e16), and no whole run. The runs
+quadrant's late change has check runs ``llc_quad_eco.c1`` (e2) to
+``c4`` (e9), ``c5`` (e14), ``c6`` to ``c8`` (e15), ``c9`` and ``c10``
+(e16), ``c11`` (e18), ``c12`` (e23), ``c13`` (e24), ``c14`` to ``c16``
+(e31 and its trials) and the whole run ``llc_quad_eco.s1`` (e31, SIGNOFF
+OPEN on the pending slew), and the top on it the check runs
+``llc_bank_eco.c1`` (bench) and ``c2`` (b23). The runs
 with ``--record`` wrote ``runs/signoff.csv``. The pictures of the routed
 levels are ``doc/images/llc_quad_route.png`` (q40), ``llc_tag_route.png``
 (t11) and ``llc_bank_route.png`` (b22).

@@ -1,5 +1,5 @@
-Hand-off views (h1)
-===================
+Hand-off views (h1, h2)
+=======================
 
 Run h1 built the hand-off views of the three signed-off levels with ``make
 handoff-llc_quad handoff-llc_tag handoff-llc_bank`` at commit b9b65b2, on
@@ -33,3 +33,27 @@ them is committed. The three SPEF files of a level are one extraction,
 since the kit's extraction rules hold one process corner. The views of the
 changed quadrant and of the bank on it (``make handoff-eco``) were not
 built in h1.
+
+Run h2 built them with ``make handoff-eco`` at commit b84773d, on the
+databases of the changed quadrant e31 and the top on it b23 that the
+committed stages had just built. The quadrant's LEF and Liberty are the
+views that the top read. Both checks passed:
+
+.. code-block:: text
+
+   llc_quad: 1220 ports, 25096 nets
+   outline 214.272 x 241.92 um
+   slow: median clock-to-output 575.8 ps, SPEF 24623 nets
+   typical: median clock-to-output 420.4 ps, SPEF 24623 nets
+   fast: median clock-to-output 331.1 ps, SPEF 24623 nets
+   handoff llc_quad: pass
+   llc_bank: 2009 ports, 105407 nets
+   outline 615.168 x 492.48 um
+   slow: median clock-to-output 941.9 ps, SPEF 104826 nets
+   typical: median clock-to-output 696.9 ps, SPEF 104826 nets
+   fast: median clock-to-output 559.3 ps, SPEF 104826 nets
+   handoff llc_bank: pass
+
+The changed quadrant's median clock-to-output is 43 ps later at the slow
+corner than the frozen one's (532.7 ps in h1), which the top's clock balance
+of b23 takes up (*Quadrant late change* in ``runs/``).

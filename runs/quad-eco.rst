@@ -1,15 +1,17 @@
-Quadrant late change (e1 to e16)
+Quadrant late change (e1 to e31)
 ================================
 
 The late change of the quadrant (the merge takes the corrected word, see
 *Quadrant late change*) was run as a layout change on the routed database of
 layout q40, rebuilt from the committed files and signed off as
-``llc_quad.s4``. The logic of the change is complete and proved. Layout e16
-routes clean, keeps the frozen LEF and the port budgets of all but five
-outputs, and meets setup inside the quadrant at every corner. It fails output
-setup by up to 32.1 ps on five ``rd_code`` outputs of slice 7 and the slew
-limit at 41 pins, so the changed quadrant is not signed off. Layout e9 before
-it missed setup by 42.0 ps on 7 endpoints inside the quadrant.
+``llc_quad.s4``. The logic of the change is complete and proved. Layout e31
+routes clean, keeps the frozen LEF and every port budget, and meets setup
+and hold at every corner; whole run ``llc_quad_eco.s1`` gives SIGNOFF OPEN,
+with 28 checks passed and the slew limit missed at 14 merge-register inputs
+(pending). Layout e16 before it missed output setup by 32.1 ps on five
+outputs and the slew limit at 41 pins, and e9 missed setup by 42.0 ps inside
+the quadrant. The top on the changed quadrant's views, layout b23, balances
+the partitions' clock pins again (below).
 
 What the change touched
 -----------------------
@@ -457,6 +459,193 @@ outputs need their drivers back beside the registers, which the corner's
 tracks did not allow in e13, and ``net17630``, one of the two cleared nets,
 took a 152 um detour without an old path of its own.
 
+Slice 7's outputs and the drivers' slew (e17 to e31)
+----------------------------------------------------
+
+Cause
+~~~~~
+
+In e16 each driver of a register inside the keep-out box stood on the box's
+west edge, beside the merge register's side, so the ``rd_code`` net that fed
+it had to cross the box sideways. The held wiring there fills M2 and M4, the
+only horizontal layers below the quadrant's top layer, and ``_00529_``
+(``rd_code[24]``'s ``QN``, 2 um in q40) went down M5 to y = 5 um, west and
+up again: 156 um for 18 um, 28 fF on an ``SDFHx1``, 0.39 ns of slew and the
+worst output path. The same nets' vertical crossings were short: drivers
+placed on the box's lower or upper edge got 9 to 27 um. The slew left on the
+merge inputs was on drivers' own nets, sized by the direct distance to their
+registers and routed two to three times as long round the band's east end.
+
+Trials
+~~~~~~
+
+Each trial was run in a folder of its own from the frozen q40 database, with
+the committed scripts of its time, and judged by router violations, then by
+check runs of slack and electrical (``-D layout``).
+
+.. list-table:: Trials after e16
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - e17
+     - drivers in the box go straight up or down to its edge
+     - 98 violations, 35 of them at the macro's corner (x 200 to 205 um,
+       y 65 to 75 um), from drivers moved up beside ``u_way3.u_check``
+   * - e18
+     - e17, but down wherever a macro stands over the column
+       (``QUAD_ECO_MACRO_MARGIN``)
+     - clean; longest ``rd_code`` net 61 um instead of 156 um; output setup
+       -9.4 ps on one output, 34 slew pins (``llc_quad_eco.c11``)
+   * - e19
+     - drivers beside their registers inside the box, horizontal tracks
+       there cut by 90% in global routing
+     - 127 violations
+   * - e20
+     - e18, then a second held session for the 87 drivers whose routed wire
+       wanted a larger size, each moved to a clear site
+     - 1,595 violations over the band's east end
+   * - e21
+     - e18 with up to three passes, each sizing the drivers for the routed
+       wire of the pass before (50 um a step)
+     - passes 1 and 2 clean, pass 3 left 26 violations
+   * - e22
+     - obstructions keeping new wires one track from the clock trunk's
+       M4 and M5 wires (the trunk lost its spacing rule as held wiring)
+     - 474 violations against the obstructions, then 146 with them on the
+       free side only
+   * - e23
+     - e21 at 60 um a step
+     - clean in every pass; output setup met, setup +4.5 ps, hold +0.4 ps,
+       14 slew pins (``llc_quad_eco.c12``)
+   * - e24
+     - e23 with six passes
+     - pass 5 left 3 violations and pass 4 was kept; output setup -9.5 ps,
+       14 slew pins (``llc_quad_eco.c13``)
+   * - e25
+     - e18 with the trunk's obstructions outside the crowded box only
+     - clean; the clock-to-output of ``scan_out[0]`` 491.8 ps against
+       492.0 ps without them, so not kept
+   * - e29
+     - e31's passes, then the 31 drivers whose load slew passed 180 ps moved
+       to clear sites at their size and routed in a second held session
+     - 102 violations on those drivers' nets in the band
+   * - e31
+     - e23 with the larger sizes taken in place (45 um a step) where the
+       pins allow
+     - kept (commit 31b2848)
+
+Fix
+~~~
+
+A driver whose place falls in the keep-out box goes straight down to the
+box's lower edge, or up where its register lies above and no macro stands
+over the column. The stage runs up to three passes: after each, a driver
+whose routed wire is longer than 60 um a step of drive is listed with the
+size it needs, and the next pass starts again from the frozen database with
+those sizes. A pass that does not route clean would be dropped for the last
+clean one. Last, a driver that needs more at 45 um a step takes a larger
+size in place where the sites to its right are free, each routed via on its
+pins lands on the larger cell's pin, and no other net's M1 lies under the
+output bars that the larger size adds: 16 drivers in e31, 10 of them
+``INVx1`` to ``INVx2``, whose pins are the same.
+
+.. list-table:: Layout e31 against e16
+   :header-rows: 1
+
+   * - Figure
+     - e16 (``llc_quad_eco.c9``)
+     - e31 (``llc_quad_eco.c16``)
+   * - Setup inside the quadrant (SS)
+     - +5.9 ps
+     - +4.5 ps
+   * - Output setup (SS)
+     - -32.1 ps, 5 outputs
+     - met
+   * - Hold (FF)
+     - +0.6 ps
+     - +0.4 ps
+   * - Slew pins over 0.2 ns (SS, TT, FF)
+     - 41, 11, 1
+     - 14, 4, 3
+   * - Worst slew (SS)
+     - 0.393 ns, ``eco_cell_471/A``
+     - 0.342 ns, ``g_slice[7].u_slice.merge10_code[21]`` D
+   * - Drivers
+     - 316 ``INVx1``, 190 ``INVx2``, 6 ``INVx3``
+     - 267 ``INVx1``, 176 ``INVx2``, 63 ``INVx3``, 6 ``INVx4``
+
+Open
+~~~~
+
+The 14 pins left are merge-register inputs on drivers' nets that the last
+pass routed round the band's east end (``eco_cell_468``, ``INVx2``, 198 um
+for a direct 52 um). Their drivers need a larger cell, which neither the
+sites beside them nor a second held session (e29) gave. The clock-to-output
+of ``scan_out[0]`` is 49 ps later than the frozen view's (502.1 against
+453.4 ps): 16 ps of it is the quadrant's insertion delay, since new wires run
+beside the clock trunk in the band, and the rest is the load and coupling
+that the change puts on the port path of ``g_slice[1].u_slice.rd_code[46]``.
+The top takes the insertion delay up in its clock balance (below).
+
+The top on the changed quadrant (b23)
+-------------------------------------
+
+With the views of e31 the unchanged top b22 missed setup by 25.0 ps at
+``scan_out[3]`` and 14.7 ps at ``scan_out[9]``, the scan outputs that
+``u_quad1`` and ``u_quad3`` drive across the bank. ``u_quad1``'s
+``scan_out[0]`` came 49 ps later than in the frozen view: the insertion
+delay, which the top's tree balances, grew by 16 ps, and the port path by
+the rest. The top's delay cells at the quadrants' clock pins were placed for
+the frozen views.
+
+.. list-table:: Trials on b22 with the views of e31
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result (the stage's report at SS)
+   * - t1
+     - the routed repair alone
+     - -25.0 to -23.7 ps: the path is seven ``BUFx12f`` SLVT stages already
+   * - t3
+     - delay cells out where a quadrant is more than 10 ps late, then the
+       routed repair
+     - -7.0 ps at ``scan_out[3]``: ``u_quad1`` has one delay cell left,
+       6.0 ps early, and its inputs have 16.8 ps of setup
+   * - t4
+     - t3, and the cell left at ``u_quad1``'s pin chosen by the worse of its
+       output and input setup
+     - +1.8 ps; kept as the stage of ``make bank-eco-views``
+
+.. list-table:: Layout b23 (commit b84773d, check run llc_bank_eco.c2)
+   :header-rows: 1
+
+   * - Figure
+     - b22 (``llc_bank.s8``)
+     - b23
+   * - Setup, function, SS
+     - +11.9 ps
+     - +12.0 ps
+   * - Hold, function, FF
+     - +10.3 ps
+     - +10.3 ps
+   * - Cells added, removed, resized, moved
+     - (start)
+     - 17, 3, 7, 4
+   * - Nets rerouted
+     - (start)
+     - 609
+   * - Router violations
+     - 0
+     - 0
+
+Check run ``llc_bank_eco.c2`` (``--only frozen,goals,slack,electrical,
+routing,placement,clocks``) passed frozen, slack, electrical, routing,
+placement and clocks; goals failed there only because the bench's figures
+were not measured in that run.
+
 Equivalence and scan
 --------------------
 
@@ -469,13 +658,10 @@ flip-flops, the first inverted) and passed. With ``SCAN_EDIT`` tying one
 scan input of the netlist to ``scan_en`` it failed, one chain of three. On
 e15 and e16 ``make quad-eco-eq`` passed again (40 and 39 s), as did ``make
 quad-eco-scan`` on the same three chains, and ``make quad-eco-abstract``
-found the 1,222 pins and the obstructions of the frozen LEF. The mutant was
-not run again.
+found the 1,222 pins and the obstructions of the frozen LEF. On e31 all three
+passed again (``quad-eco-eq`` in 40 s). The mutant was not run again.
 
 Not run
 -------
 
-- The whole sign-off run ``llc_quad_eco.s1``, since slack and electrical
-  fail on e16; with it the bench, the gate-level runs, coverage, mutants and
-  the record.
-- The top on the changed quadrant, and its hand-off views.
+- The mutant of ``quad-eco-eq-mutant`` on e31 (it was run on e9).

@@ -30,6 +30,21 @@ llc_quad,setup_slack_ns,0.005064
 llc_quad,synth_cells,11580
 llc_quad,timed_endpoints,17878
 llc_quad,wire_length_um,518196
+llc_quad_eco,bench_cycles,6766
+llc_quad_eco,bench_hit_latency_max,11
+llc_quad_eco,bench_line_gbps,70.41
+llc_quad_eco,cell_area_um2,2827.19
+llc_quad_eco,core_area_um2,51836.7
+llc_quad_eco,die_area_um2,51836.7
+llc_quad_eco,excepted_endpoints,0
+llc_quad_eco,exceptions,2
+llc_quad_eco,hold_slack_ns,0.000402
+llc_quad_eco,period_ns,0.909
+llc_quad_eco,power_mw,129.095
+llc_quad_eco,setup_slack_ns,0.004517
+llc_quad_eco,synth_cells,10250
+llc_quad_eco,timed_endpoints,15814
+llc_quad_eco,wire_length_um,540932
 llc_tag,bench_cycles,6766
 llc_tag,bench_hit_latency_max,11
 llc_tag,bench_line_gbps,70.41
