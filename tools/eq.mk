@@ -49,7 +49,7 @@ quad-eco-eq-mutant: quad-eco-eq
 SURVIVOR := $(EQ)/survivor
 TAG_EQ_MACROS := $(foreach macro,$(filter-out fakeram_256x128,$(TAG_MACROS)),$(KIT)/lib/NLDM/$(macro).lib)
 
-.PHONY: survivor-eq survivor-fillbuf survivor-tag-enable survivor-tag-dirty survivor-bank-wsrc survivor-eq-live
+.PHONY: survivor-eq survivor-fillbuf survivor-tag-enable survivor-tag-enable-seen survivor-tag-row-use survivor-wbbuf-addr survivor-tag-dirty survivor-bank-wsrc survivor-bank-live survivor-bank-live-deep survivor-eq-live
 survivor-eq: survivor-fillbuf survivor-tag-enable survivor-tag-dirty survivor-bank-wsrc
 
 survivor-fillbuf:
@@ -62,6 +62,26 @@ survivor-tag-enable:
 	  tools/eq/survivor.sh llc_tag rtl/tag/llc_tag_array.sv "macro_ce = row_read | row_write" \
 	  "macro_ce = 1'b1 | row_write" tools/eq/survivor.yaml $(SURVIVOR)/tag_enable fakeram_256x128_port
 
+# the same change with c_wb_addr shown only beside c_wb, since the top reads it only then (survivor-wbbuf-addr)
+survivor-tag-enable-seen:
+	@EQ_RTL="$(TAG_RTL)" EQ_MODELS="tools/eq/ram_port.v tools/eq/tag_seen.v" EQ_LIBS="$(EQ_KIT_LIBS) $(TAG_EQ_MACROS)" \
+	  tools/eq/survivor.sh llc_tag_seen rtl/tag/llc_tag_array.sv "macro_ce = row_read | row_write" \
+	  "macro_ce = 1'b1 | row_write" tools/eq/survivor.yaml $(SURVIVOR)/tag_enable_seen fakeram_256x128_port
+
+# The enable's change in three steps. With the array as a box, the row reaches the compare only for
+# the operations that use it, and each of those read the macros in the cycle before (make formal-tag,
+# task row_read). The writeback buffer, the only reader of c_wb_addr, takes it only beside c_wb.
+survivor-tag-row-use:
+	@EQ_RTL="$(TAG_RTL)" EQ_MODELS=tools/eq/tag_seen.v EQ_LIBS="$(EQ_KIT_LIBS) $(TAG_LIBS)" \
+	  tools/eq/survivor.sh llc_tag_seen rtl/tag/llc_tag.sv ".macro_row          (macro_row)," \
+	  ".macro_row          (macro_row & {736{t1_valid & (t1_lookup & ~t1_error | t1_install | t1_scrub) | |t1_entry & ~t1_error}})," \
+	  tools/eq/survivor_coupled.yaml $(SURVIVOR)/tag_row_use llc_tag_array
+
+survivor-wbbuf-addr:
+	@EQ_RTL="$(BANK_RTL)" EQ_LIBS="$(EQ_KIT_LIBS) $(foreach macro,$(BANK_MACROS),$(KIT)/lib/NLDM/$(macro).lib)" \
+	  tools/eq/survivor.sh llc_wbbuf rtl/top/llc_wbbuf.sv "new_addr <= alloc_addr;" \
+	  "new_addr <= alloc ? alloc_addr : 46'd0;" tools/eq/survivor.yaml $(SURVIVOR)/wbbuf_addr
+
 survivor-tag-dirty:
 	@EQ_RTL="$(TAG_RTL)" EQ_LIBS="$(EQ_KIT_LIBS) $(TAG_LIBS)" \
 	  tools/eq/survivor.sh llc_tag rtl/tag/llc_tag_decide.sv "write_hit | copy_writeback | place | scrub | sweep" \
@@ -72,6 +92,24 @@ survivor-bank-wsrc:
 	  EQ_LIBS="$(EQ_KIT_LIBS) $(foreach macro,$(sort $(BANK_MACROS) $(TAG_MACROS) $(QUAD_MACROS)),$(KIT)/lib/NLDM/$(macro).lib)" \
 	  tools/eq/survivor.sh llc_bank rtl/top/llc_cmd_pipe.sv "wsrc_c8 = wsrc[8];" \
 	  "wsrc_c8 = {1'b0, wsrc[8][0]};" tools/eq/survivor_top.yaml $(SURVIVOR)/bank_wsrc
+
+# The bank's own check must fail on changes that the bench catches: the register block taking
+# AXI requests during the sweep, found within the reset's first cycles, and THRESH never taking
+# a write, which shows only after the sweep's 256 cycles.
+BANK_EQ_RTL := $(sort $(BANK_RTL) $(TAG_RTL) $(QUAD_RTL))
+BANK_EQ_LIBS := $(EQ_KIT_LIBS) $(foreach macro,$(sort $(BANK_MACROS) $(TAG_MACROS) $(QUAD_MACROS)),$(KIT)/lib/NLDM/$(macro).lib)
+
+survivor-bank-live:
+	@EQ_RTL="$(BANK_EQ_RTL)" EQ_LIBS="$(BANK_EQ_LIBS)" \
+	  tools/eq/survivor.sh llc_bank rtl/top/llc_regs.sv "core_up <= ~sweep_busy;" \
+	  "core_up <= 1'b1;" tools/eq/survivor_top.yaml $(SURVIVOR)/bank_live; \
+	  test $$? = 1 && echo "survivor-bank-live: PASS (the live change was found)"
+
+survivor-bank-live-deep:
+	@EQ_RTL="$(BANK_EQ_RTL)" EQ_LIBS="$(BANK_EQ_LIBS)" \
+	  tools/eq/survivor.sh llc_bank rtl/top/llc_regs.sv "threshold <= wdata[4:0];" \
+	  "threshold <= 5'd0;" tools/eq/survivor_top.yaml $(SURVIVOR)/bank_live_deep; \
+	  test $$? = 1 && echo "survivor-bank-live-deep: PASS (the live change was found)"
 
 # the same proof must fail on a change that the bench catches (the install slot never loads its fill id)
 survivor-eq-live:
