@@ -98,3 +98,16 @@ tag-xcheck: $(SIM_CELLS)
 
 bank-xcheck: $(SIM_CELLS)
 	$(call xcheck,llc_bank,$(BANK_SIM_RTL),$(BANK)/synth/llc_bank.v $(TAG)/synth/llc_tag.v $(QUAD)/synth/llc_quad.v)
+
+# Invariants behind the mutant survivors, proved by k-induction. The live tasks must fail and
+# the cover task must reach a committed operation, so that the assumptions leave the design running.
+FORMAL := build/formal
+.PHONY: formal-tag formal-bank
+
+$(FORMAL):
+	@mkdir -p $@
+
+formal-tag formal-bank: formal-%: | $(FORMAL)
+	@cd tests/formal && sby -f -j 1 --prefix ../../$(FORMAL)/$* $*.sby > ../../$(FORMAL)/$*.log 2>&1; \
+	  status=$$?; grep -E 'DONE|summary: (successful|engine_0.*returned)' ../../$(FORMAL)/$*.log; \
+	  [ $$status -eq 0 ] && echo "formal-$*: PASS" || { echo "formal-$*: FAIL, see $(FORMAL)/$*.log"; exit 1; }
