@@ -12,3 +12,5 @@ endef
 
 # Routed repair after the top's ECO stage, on the database that it kept
 ECO_ROUTED_REPAIR := tools/eco_routed.tcl
+# the same, with a setup margin, for the top on the changed quadrant
+ECO_ROUTED_MARGIN_REPAIR := tools/eco_routed_margin.tcl

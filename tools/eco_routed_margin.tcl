@@ -1,0 +1,47 @@
+# Routed repair of the top on the changed quadrant's views, after its clock
+# balance (flow/llc_bank_eco/eco.tcl): laypnr's repair_routed_timing as in
+# tools/eco_routed.tcl, aiming at ECO_SETUP_MARGIN of setup slack. Flat timing
+# reads the quadrant's output paths about 16 ps later than the top does
+# through the quadrant's Liberty view (runs f5 and f6), so the top keeps that
+# much in hand on them.
+set ::eco_start 6_0_eco.odb
+source flow/llc_bank/eco_session.tcl
+report_eco kept
+set worst [worst_slack -max -scene slow]
+set total [total_negative_slack -max -scene slow]
+set slews [sta::max_slew_violation_count]
+set hold [tcl::mathfunc::min [worst_slack -min -scene fast] [worst_slack -min -scene shift_fast]]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source flow/llc_bank/pre_grt.tcl
+
+# Area is cheap here next to the period: the repair's report at the default
+# price said that 1% of the period was worth 2.7% of area.
+set_opt_config -area_per_period 20
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_time_limit 1500]
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -all_gains -more_rounds -skip_antennas \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -route_args $route_args
+
+# The design rules of the routed result, counted by the router, decide with
+# the timing whether the database is kept.
+set drc $::env(REPORTS_DIR)/eco_routed_drc.rpt
+detailed_route -check_only -output_drc $drc
+set file [open $drc]
+set markers [regexp -all {violation type:} [read $file]]
+close $file
+puts "eco: routed repair $markers router markers"
+extract_wires
+report_eco "routed repair"
+
+set now_hold [tcl::mathfunc::min [worst_slack -min -scene fast] [worst_slack -min -scene shift_fast]]
+set now_worst [worst_slack -max -scene slow]
+set now_total [total_negative_slack -max -scene slow]
+if {$markers == 0 && [sta::max_slew_violation_count] <= $slews && ($now_hold >= 0 || $now_hold >= $hold)
+    && ($now_worst > $worst || ($now_worst == $worst && $now_total > $total))} {
+  write_db $::env(RESULTS_DIR)/6_0_eco.odb
+  puts "eco: routed repair kept"
+} else {
+  puts "eco: routed repair not kept"
+}
