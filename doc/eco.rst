@@ -288,11 +288,11 @@ fill (``flow/llc_bank_eco/eco.tcl``, ``make bank-eco-views``):
    the one the tree stage works to.
 #. A partition that still misses setup on one side (from its outputs or into
    its inputs) takes the delay cell at its pin in the cell from
-   ``BANK_ECO_BALANCE_CELLS`` that gives the best of the two setup slacks at
-   the slow corner, as long as hold through the partition keeps
-   ``BANK_ECO_BALANCE_HOLD`` at both corners in both modes.
-#. The changed nets are routed again, and the top's routed repair
-   (``ECO_ROUTED_REPAIR``, as in the top's own flow) and fill follow.
+   ``BANK_ECO_BALANCE_CELLS``, or loses it, whichever gives the best of the
+   two setup slacks at the slow corner, as long as hold through the
+   partition keeps ``BANK_ECO_BALANCE_HOLD`` at both corners in both modes.
+#. The changed nets are routed again, and the top's routed repair follows,
+   aiming at ``BANK_ECO_SETUP_MARGIN`` of setup slack, then fill.
 
 .. list-table:: Settings of the top's stage
    :header-rows: 1
@@ -312,13 +312,19 @@ fill (``flow/llc_bank_eco/eco.tcl``, ``make bank-eco-views``):
      - 10 ps
      - twice the top's hold repair margin (``HOLD_SLACK_MARGIN``, 5 ps), since
        the choice is made on estimated wires for the changed net
+   * - ``BANK_ECO_SETUP_MARGIN``
+     - 20 ps
+     - on b23, flat timing read ``u_quad1``'s ``scan_out[3]`` at -4.5 ps
+       (run f5) where the top's sign-off timing through the quadrant's view
+       read +12.0 ps at its worst (check run ``llc_bank_eco.c2``)
 
-In layout b23 the stage took one delay cell out of ``u_quad0``, ``u_quad1``
+In layout b25 the stage took one delay cell out of ``u_quad0``, ``u_quad1``
 and ``u_quad3`` (``u_quad2`` was 8.5 ps late and the tag partition 7.5 ps),
-and gave ``u_quad1``'s last one ``BUFx12f`` SLVT. The ``[frozen]`` table of
-``signoff/llc_bank_eco.toml`` keeps the ports, pin shapes, pin order,
-outline and logic of b22; the clock tree and placement change by the delay
-cells and the repair's 17 buffers.
+and then ``u_quad1``'s last one, which left its outputs and inputs 12.0 and
+3.7 ps of setup on estimated wires against -0.2 ps at best with any cell of
+the list. The ``[frozen]`` table of ``signoff/llc_bank_eco.toml`` keeps the
+ports, pin shapes, pin order, outline and logic of b22; the clock tree and
+placement change by the delay cells and the repair's buffers.
 
 .. list-table:: Make targets
    :header-rows: 1

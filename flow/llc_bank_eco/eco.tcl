@@ -68,9 +68,9 @@ foreach inst $partitions {
 }
 
 # A partition whose paths still miss setup on one side takes the delay cell
-# next to its pin in the size or threshold voltage from BALANCE_CELLS that
-# gives the best of the worse setup slack of its outputs and
-# inputs at the slow corner, as long as the hold of every path through it
+# next to its pin in the size or threshold voltage from BALANCE_CELLS, or
+# loses it, whichever gives the best of the worse setup slack of its outputs
+# and inputs at the slow corner, as long as the hold of every path through it
 # keeps BALANCE_HOLD ps at both corners in both modes.
 proc partition_slack {name side scenes direction} {
   set worst 1e9
@@ -101,6 +101,35 @@ foreach inst $partitions {
     if {$trial_hold >= $::env(BALANCE_HOLD) && $trial_setup > [lindex $best 1]} { set best [list [$buffer getMaster] $trial_setup] }
   }
   $buffer swapMaster [lindex $best 0]
+
+  # the cell taken out, and put back as chosen if that does not gain
+  set pin [$inst findITerm clk]
+  set input [[$buffer findITerm A] getNet]
+  set output [$pin getNet]
+  set cell [$buffer getName]
+  set net [$output getName]
+  set location [$buffer getLocation]
+  set orient [$buffer getOrient]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $pin connect $input
+  lassign [balance_figures $name] trial_setup trial_hold
+  puts [format "eco: %s delay cell taken out: setup %.1f ps, hold %.1f ps" $name $trial_setup $trial_hold]
+  if {$trial_hold >= $::env(BALANCE_HOLD) && $trial_setup > [lindex $best 1]} {
+    puts [format "eco: %s without its last delay cell, setup %.1f ps" $name $trial_setup]
+    continue
+  }
+  $pin disconnect
+  set buffer [odb::dbInst_create $block [lindex $best 0] $cell]
+  set output [odb::dbNet_create $block $net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setOrient $orient
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
   puts [format "eco: %s delay cell %s, setup %.1f ps" $name [[lindex $best 0] getName] [lindex $best 1]]
 }
 

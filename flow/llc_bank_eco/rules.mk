@@ -3,7 +3,9 @@
 # the LEF), so the top's routed database keeps its cells and wires but for
 # the clock balance of the partitions, which the changed quadrant's longer
 # insertion delay calls for (flow/llc_bank_eco/eco.tcl), and the routed
-# repair. Its GDS is merged with the changed quadrant's.
+# repair, which keeps BANK_ECO_SETUP_MARGIN in hand since flat timing reads
+# the quadrants' output paths later than their Liberty views do. Its GDS is
+# merged with the changed quadrant's.
 BANK_ECO := build/llc_bank_eco
 BANK_ECO_RESULTS := $(BANK_ECO)/results/asap7/llc_bank/base
 BANK_ECO_REPORTS := $(BANK_ECO)/reports/asap7/llc_bank/base
@@ -14,6 +16,7 @@ BANK_ECO_FLOW := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIG
 BANK_ECO_BALANCE_LATE := 10
 BANK_ECO_BALANCE_CELLS := BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 BANK_ECO_BALANCE_HOLD := 10
+BANK_ECO_SETUP_MARGIN := 20
 
 .PHONY: bank-eco-views bank-eco-gds
 bank-eco-views: $(BANK_ECO)/llc_bank_final.def
@@ -22,9 +25,9 @@ bank-eco-gds: $(BANK_ECO)/llc_bank_final.gds
 $(BANK_ECO)/eco.sum: $(BANK)/llc_bank_final.def $(QUAD_ECO)/abstract/llc_quad.lef FORCE
 	$(call stamp,$@,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/5_route.sdc $(QUAD_ECO)/abstract/llc_quad_slow.lib \
 	  $(QUAD_ECO)/abstract/llc_quad_fast.lib $(QUAD_ECO)/abstract/llc_quad.lef flow/llc_bank_eco/start.tcl flow/llc_bank_eco/eco.tcl \
-	  flow/llc_bank/eco_session.tcl flow/llc_bank/insertion.tcl flow/llc_bank/pre_grt.tcl $(ECO_ROUTED_REPAIR) \
+	  flow/llc_bank/eco_session.tcl flow/llc_bank/insertion.tcl flow/llc_bank/pre_grt.tcl $(ECO_ROUTED_MARGIN_REPAIR) \
 	  flow/llc_bank/eco_finish.tcl flow/llc_bank/final_report.tcl constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc,\
-	  $(BANK_ECO_BALANCE_LATE) $(BANK_ECO_BALANCE_CELLS) $(BANK_ECO_BALANCE_HOLD))
+	  $(BANK_ECO_BALANCE_LATE) $(BANK_ECO_BALANCE_CELLS) $(BANK_ECO_BALANCE_HOLD) $(BANK_ECO_SETUP_MARGIN))
 
 $(BANK_ECO)/llc_bank_final.def: $(BANK_ECO)/eco.sum
 	rm -rf $(BANK_ECO_RESULTS) $(BANK_ECO_REPORTS)
@@ -36,7 +39,8 @@ $(BANK_ECO)/llc_bank_final.def: $(BANK_ECO)/eco.sum
 	  BALANCE_CELLS='$(BANK_ECO_BALANCE_CELLS)' BALANCE_HOLD=$(BANK_ECO_BALANCE_HOLD) \
 	  > $(BANK_ECO)/eco.log 2>&1 || { tail -20 $(BANK_ECO)/eco.log; exit 1; }
 	@grep '^eco: ' $(BANK_ECO)/eco.log
-	$(BANK_ECO_FLOW) run RUN_SCRIPT=$(ECO_ROUTED_REPAIR) RUN_LOG_NAME_STEM=6_0_eco_routed > $(BANK_ECO)/eco_routed.log 2>&1 \
+	$(BANK_ECO_FLOW) run RUN_SCRIPT=$(ECO_ROUTED_MARGIN_REPAIR) RUN_LOG_NAME_STEM=6_0_eco_routed ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) \
+	  > $(BANK_ECO)/eco_routed.log 2>&1 \
 	  || { tail -20 $(BANK_ECO)/eco_routed.log; exit 1; }
 	@grep '^eco: ' $(BANK_ECO)/eco_routed.log
 	$(BANK_ECO_FLOW) run RUN_SCRIPT=flow/llc_bank/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish > $(BANK_ECO)/eco_finish.log 2>&1 \
