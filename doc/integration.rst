@@ -10,11 +10,13 @@ edges, feeds its supplies through bumps on its M9 straps, routes its mesh
 wiring over it on the reserved M7 tracks, and drives ``clk`` and ``axi_clk``
 with rising edges aligned at the pins.
 
-The figures below come from the layouts named with them: quadrant q40, tag
-partition t11 and top b16, with their sign-off runs ``llc_quad.s4``,
-``llc_tag.s8`` and ``llc_bank.s4``. Closure runs of the top and the late
-change to the quadrant merge are still going on, so every figure may change
-with the next layout. Each slack figure counts the SRAMs' delays from their
+The bank of release 1.0 is built from the quadrant after its late change
+(layout e31, the merge takes the corrected word), the tag partition t11 and
+the top b25 on the changed quadrant's views, with the sign-off runs
+``llc_quad_eco.s1``, ``llc_tag.s10`` and ``llc_bank_eco.s2``. The frozen
+bank before the change (quadrant q40, top b22, runs ``llc_quad.s6`` and
+``llc_bank.s8``) has the same outline, pins, budgets and grid. Figures below
+name their layout. Each slack figure counts the SRAMs' delays from their
 typical views with a 10% derate at every corner, so a figure on a path
 through an SRAM is an estimate, and so are the timing arcs of the Liberty
 views that pass through one.
@@ -172,32 +174,31 @@ the alignment of the two pins. A delay of ``axi_clk`` at its pin against
 ``clk`` is taken from the setup slack of the paths from ``axi_clk`` to
 ``clk``, and an advance from their hold slack.
 
-.. list-table:: Paths between the clocks (layout b16, flow timer, extracted wires)
+.. list-table:: Paths between the clocks (layout b25, flow timer, extracted wires)
    :header-rows: 1
 
    * - Paths
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``axi_clk`` to ``clk``
-     - -2.3
-     - +16.7
+     - +29.6
+     - +29.2
    * - ``clk`` to ``axi_clk``
-     - +204.2
-     - +114.2
+     - +325.8
+     - +66.5
 
-``axi_clk`` must therefore arrive at its pin no later than ``clk``, and at
-most 16 ps earlier, until the setup miss on the AXI write path is closed
-(see Known misses).
+``axi_clk`` may therefore arrive at its pin up to 29 ps after ``clk`` or up
+to 29 ps before it.
 
 Latency
 ~~~~~~~
 
 The clock trees start at the pins, ``clk`` at the centre of the south edge
 and ``axi_clk`` at the west edge. The latencies below are the arrivals at the
-top's registers on the extracted wires of layout b16, one corner a session
-(``make bank-clock-report``).
+top's registers on the extracted wires of layout b25, one corner a session
+(``make bank-clock-report`` on the top's folder).
 
-.. list-table:: Clock arrival at the top's registers (layout b16)
+.. list-table:: Clock arrival at the top's registers (layout b25)
    :header-rows: 1
 
    * - Clock and corner
@@ -206,33 +207,34 @@ top's registers on the extracted wires of layout b16, one corner a session
      - Mean (ps)
      - Skew (ps)
    * - ``clk``, SS
-     - 14,771
-     - 820.3 to 910.2
-     - 849.4
-     - 89.9
+     - 14,806
+     - 681.0 to 746.3
+     - 702.4
+     - 65.3
    * - ``clk``, FF
-     - 14,771
-     - 524.6 to 597.5
-     - 546.1
-     - 73.0
+     - 14,806
+     - 431.5 to 487.7
+     - 449.2
+     - 56.2
    * - ``axi_clk``, SS
      - 96
-     - 796.2 to 802.2
-     - 799.4
-     - 6.0
+     - 666.1 to 671.9
+     - 669.7
+     - 5.8
    * - ``axi_clk``, FF
      - 96
-     - 456.1 to 461.9
-     - 459.5
-     - 5.8
+     - 381.7 to 387.1
+     - 384.6
+     - 5.4
 
-The registers next to the functional ports are within 44.5 ps (SS) and
-39.0 ps (FF) of the ``clk`` mean. The partitions' registers, taken as the
+The registers next to the functional ports are within 31.4 ps (SS) and
+29.1 ps (FF) of the ``clk`` mean. The partitions' registers, taken as the
 arrival at a partition's clock pin plus its view's insertion, lie from
-20.9 ps before to 11.8 ps after the ``clk`` mean at SS, and from 9.1 ps
-before to 16.0 ps after it at FF. The bank's own Liberty views give its
-``clk`` latency as clock tree paths of 841.8 to 928.4 ps at SS and 559.5 to
-626.7 ps at FF.
+21.6 ps before (``u_quad1``, whose last delay cell the top's late change
+took out for its scan outputs) to 8.4 ps after the ``clk`` mean at SS, and
+from 3.5 ps before to 21.8 ps after it at FF. The bank's own Liberty views
+give its ``clk`` latency as clock tree paths of 595.4 to 718.9 ps at SS and
+387.7 to 474.2 ps at FF.
 
 Power grid
 ----------
@@ -395,7 +397,7 @@ within a chain changes with each layout. Every scan flip-flop of the kit has
 an inverted output alone, which feeds the next one's scan input, so the data
 is inverted at each stage of a chain.
 
-.. list-table:: Scan chains (stitching of q40, t11 and b16)
+.. list-table:: Scan chains (stitching of e31, t11 and b25)
    :header-rows: 1
 
    * - Chains
@@ -405,11 +407,11 @@ is inverted at each stage of a chain.
    * - 0 to 2
      - ``u_quad0``
      - ``clk``
-     - 968, 968, 969
+     - 759, 732, 902
    * - 3 to 5, 6 to 8, 9 to 11
      - ``u_quad1``, ``u_quad2``, ``u_quad3``
      - ``clk``
-     - 968, 968, 969 in each
+     - 759, 732, 902 in each
    * - 12 to 31
      - ``u_tag``
      - ``clk``
@@ -417,13 +419,17 @@ is inverted at each stage of a chain.
    * - 32 to 46
      - top
      - ``clk``
-     - 984, or 985 (chains 35, 39, 43, 46)
+     - 986 (chains 32, 34, 37, 39, 42, 44) or 987
    * - 47
      - top, the AXI4-Lite slave
      - ``axi_clk``
      - 96
 
-The bank holds 44,976 scan flip-flops, and the longest chain has 985.
+The bank holds 42,963 scan flip-flops, and the longest chain has 987. The
+late change took 512 raw-word registers out of each quadrant and closed its
+chains around them. Each stage inverts, so a chain's polarity follows its
+new length: the first chain of a quadrant shifts inverted, the other two
+true (``make quad-eco-scan``).
 
 Hand-off views
 --------------
@@ -434,9 +440,10 @@ flow to its GDS, and then writes the views of each level into
 ``build/handoff/LEVEL/`` from that level's final database. A view is written
 again only when the content of its inputs changes. ``make handoff-LEVEL``
 writes one level's views from the databases that are already built, and
-``make handoff-eco`` those of the quadrant after its late change, once its
-flow has built it under ``build/llc_quad_eco/``. None of the views is
-committed.
+``make handoff-eco`` those of the quadrant after its late change and of the
+bank on it (``build/handoff/llc_quad_eco/`` and ``llc_bank_eco/``), the
+views of release 1.0, once ``make quad-eco-gds quad-eco-abstract
+bank-eco-gds`` has built them. None of the views is committed.
 
 .. list-table:: Views of a level (``LEVEL`` is ``llc_quad``, ``llc_tag`` or ``llc_bank``)
    :header-rows: 1
@@ -503,8 +510,9 @@ The quadrant's supply pins are drawn as M5 segments on the top's M6 strap
 pitch (5.4 um), and its blockages reach 0.023 um past its north and south
 edges. The top's LEF is written with its blockages clipped to the outline,
 M7's blockage opened over the reserved tracks, and no blockage on M9.
-The quadrant after its late change gets its LEF and Liberty the way the top
-does, until its own flow writes the views that a bank reads.
+The quadrant after its late change keeps the frozen quadrant's LEF pin for
+pin, and its Liberty views are written from its changed database the same
+way (``make quad-eco-abstract``).
 
 ``make handoff-LEVEL`` ends with a check of the level's views, which fails
 on a missing or empty file, a Liberty or LEF whose pins differ from the

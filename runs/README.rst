@@ -442,6 +442,28 @@ something.
      - 0
      - 99,541
      - 86.7%
+   * - b24
+     - ``llc_bank`` on e31's views
+     - 125deae (its clock balance)
+     - b23, ``u_quad1``'s last delay cell out
+     - +3.0 (flat -8.1, f6)
+     - 0
+     - +13.2
+     - not recorded
+     - 0
+     - not counted
+     - 86.7%
+   * - b25
+     - ``llc_bank`` on e31's views
+     - 125deae
+     - b24, routed repair with 20 ps in hand
+     - +12.9 (sign-off S2_SETUP, ``llc_bank_eco.s2``)
+     - 0
+     - +13.2
+     - not recorded
+     - 0
+     - S2_PLACED
+     - 86.7%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)
@@ -480,16 +502,18 @@ something.
        sign-off runs s3, c8, c9, s4, c11 to c14 and s6 to s8, the repeaters
        around the tag partition and the hold-buffer trial b21
    * - *Flat timing of the bank*
-     - flat timing runs f1 to f4 and the rebudget of the partitions' ports
+     - flat timing runs f1 to f4 and the rebudget of the partitions' ports,
+       and f5 to f7 of the bank on the changed quadrant
    * - *Hand-off views*
-     - run h1, the views of the three signed-off levels, and h2, those of the
-       changed quadrant and the bank on it
+     - run h1, the views of the three signed-off levels, and h2 and h3, those
+       of the changed quadrant and the bank on it
    * - *Quadrant late change*
      - the quadrant's layout ECO, its own drivers for the merge registers, the
        held route, the clear sites and old paths of e15 and e16, the drivers
        out of the keep-out box and the sizing passes of e17 to e31, check
        runs c1 to c16 and whole run s1; the top on the changed quadrant (b23,
-       trials t1 to t4, check run ``llc_bank_eco.c2``)
+       b24 and b25, trials t1 to t6, check run ``llc_bank_eco.c2`` and whole
+       run ``s2``)
 
 Whole sign-off runs: ``llc_quad.s1`` (q33), ``s2`` (q34), ``s3`` (q39) and
 ``s4``, ``s5`` and ``s6`` (q40, SIGNOFF PASS), ``llc_tag.s1`` (t7), ``s4`` (e4), ``s7`` (t10)
@@ -505,7 +529,8 @@ quadrant's late change has check runs ``llc_quad_eco.c1`` (e2) to
 (e16), ``c11`` (e18), ``c12`` (e23), ``c13`` (e24), ``c14`` to ``c16``
 (e31 and its trials) and the whole run ``llc_quad_eco.s1`` (e31, SIGNOFF
 OPEN on the pending slew), and the top on it the check runs
-``llc_bank_eco.c1`` (bench) and ``c2`` (b23). The runs
+``llc_bank_eco.c1`` (bench), ``c2`` (b23) and ``c3`` (b24, parasitics), the
+whole run ``s1`` (b23, stopped during DRC) and ``s2`` (b25). The runs
 with ``--record`` wrote ``runs/signoff.csv``. The pictures of the routed
 levels are ``doc/images/llc_quad_route.png`` (q40), ``llc_tag_route.png``
 (t11) and ``llc_bank_route.png`` (b22).

@@ -511,3 +511,49 @@ levels off on one machine (``llc_bank.s8`` on b22, ``llc_tag.s10`` on t11,
 ``llc_quad.s6`` on q40), with the same figures in every session: setup
 +8.1 ps and hold +13.7 ps at SS, hold +3.0 ps at FF, in both modes
 (``runs/flat/f4_*.rpt``).
+
+The bank after the late change (f5 to f7)
+-----------------------------------------
+
+Runs f5 to f7 timed the bank on the changed quadrant, with the data of the
+whole run ``llc_quad_eco.s1`` (layout e31), ``llc_tag.s10`` (t11) and the
+top's sign-off parasitics of each layout.
+
+.. list-table:: Flat timing of the changed bank
+   :header-rows: 1
+
+   * - Run
+     - Top (sign-off data)
+     - Setup, func SS
+     - Hold, func FF
+     - Worst setup path
+   * - f5
+     - b23 (``llc_bank_eco.s1``, stopped after its parasitics)
+     - -4.5 ps, 1 endpoint
+     - +5.2 ps
+     - ``u_quad1``'s ``rd_code[46]`` to ``scan_out[3]``
+   * - f6
+     - b24 (``llc_bank_eco.c3``, parasitics only)
+     - -8.1 ps, 2 endpoints
+     - +2.5 ps
+     - the same, and ``u_quad3`` to ``scan_out[9]`` at -3.5 ps
+   * - f7
+     - b25 (``llc_bank_eco.s2``)
+     - +8.2 ps
+     - +5.2 ps
+     - the same path, +8.4 ps
+
+Shift meets in every run at both corners (hold +13.7 ps at SS, +5.2 ps at
+FF in f7). The scan outputs that the quadrants drive across the bank read
+worse flat than in the top's own timing through the quadrant's view: on b23
+flat timing gave -4.5 ps at ``scan_out[3]`` where check run
+``llc_bank_eco.c2`` gave +12.0 ps at its worst. In flat timing the budgets
+count from the register nearest the mean over every register of the bank,
+the partitions' included, which in f5 and f6 was a register of ``u_tag``,
+and the launching register (``rd_code[46]`` of slice 1) is clocked 32 ps
+after the middle of the quadrant's insertion delay. The split of the
+difference between these two was not measured. b24 took ``u_quad1``'s last delay cell out, and its routed repair,
+which stopped at met slack, left the top's buffers on that path slower than
+b23's repair had. b25 keeps 20 ps of setup in hand in the routed repair
+(``BANK_ECO_SETUP_MARGIN``), and meets flat in both modes at SS and FF
+(``runs/flat/f7_*.rpt``, with f5 and f6 beside it).

@@ -1,5 +1,5 @@
-Hand-off views (h1, h2)
-=======================
+Hand-off views (h1 to h3)
+=========================
 
 Run h1 built the hand-off views of the three signed-off levels with ``make
 handoff-llc_quad handoff-llc_tag handoff-llc_bank`` at commit b9b65b2, on
@@ -57,3 +57,16 @@ views that the top read. Both checks passed:
 The changed quadrant's median clock-to-output is 43 ps later at the slow
 corner than the frozen one's (532.7 ps in h1), which the top's clock balance
 of b23 takes up (*Quadrant late change* in ``runs/``).
+
+Run h3 wrote the bank's views again with ``make handoff-llc_bank_eco`` on
+layout b25 (commit 125deae), which replaced b23 as the top on the changed
+quadrant. The quadrant's views of h2 stand. The check passed:
+
+.. code-block:: text
+
+   llc_bank: 2009 ports, 105449 nets
+   outline 615.168 x 492.48 um
+   slow: median clock-to-output 941.9 ps, SPEF 104868 nets
+   typical: median clock-to-output 696.9 ps, SPEF 104868 nets
+   fast: median clock-to-output 559.3 ps, SPEF 104868 nets
+   handoff llc_bank: pass

@@ -10,8 +10,8 @@ and hold at every corner; whole run ``llc_quad_eco.s1`` gives SIGNOFF OPEN,
 with 28 checks passed and the slew limit missed at 14 merge-register inputs
 (pending). Layout e16 before it missed output setup by 32.1 ps on five
 outputs and the slew limit at 41 pins, and e9 missed setup by 42.0 ps inside
-the quadrant. The top on the changed quadrant's views, layout b23, balances
-the partitions' clock pins again (below).
+the quadrant. The top on the changed quadrant's views, layout b25, balances
+the partitions' clock pins again and keeps setup in hand for flat timing (below).
 
 What the change touched
 -----------------------
@@ -589,8 +589,8 @@ beside the clock trunk in the band, and the rest is the load and coupling
 that the change puts on the port path of ``g_slice[1].u_slice.rd_code[46]``.
 The top takes the insertion delay up in its clock balance (below).
 
-The top on the changed quadrant (b23)
--------------------------------------
+The top on the changed quadrant (b23 to b25)
+--------------------------------------------
 
 With the views of e31 the unchanged top b22 missed setup by 25.0 ps at
 ``scan_out[3]`` and 14.7 ps at ``scan_out[9]``, the scan outputs that
@@ -614,37 +614,53 @@ the frozen views.
        routed repair
      - -7.0 ps at ``scan_out[3]``: ``u_quad1`` has one delay cell left,
        6.0 ps early, and its inputs have 16.8 ps of setup
-   * - t4
+   * - t4, b23
      - t3, and the cell left at ``u_quad1``'s pin chosen by the worse of its
-       output and input setup
-     - +1.8 ps; kept as the stage of ``make bank-eco-views``
+       output and input setup (``BUFx12f`` SLVT)
+     - +1.8 ps; sign-off +12.0 ps (``llc_bank_eco.c2``), but flat timing
+       -4.5 ps at ``scan_out[3]`` (f5)
+   * - t5, b24
+     - t4 with the choice of no cell at all, which gave +3.7 ps on estimated
+       wires against -0.2 ps
+     - +3.0 ps, flat -8.1 ps (f6): the routed repair stopped at met slack
+   * - t6, b25
+     - b24 with the routed repair aiming at 20 ps of setup
+     - +12.9 ps, flat +8.2 ps (f7); kept (commit 125deae)
 
-.. list-table:: Layout b23 (commit b84773d, check run llc_bank_eco.c2)
+.. list-table:: Layouts of the top on the changed quadrant
    :header-rows: 1
 
    * - Figure
      - b22 (``llc_bank.s8``)
-     - b23
+     - b23 (``llc_bank_eco.c2``)
+     - b25 (``llc_bank_eco.s2``)
    * - Setup, function, SS
      - +11.9 ps
      - +12.0 ps
+     - S2_SETUP
    * - Hold, function, FF
      - +10.3 ps
      - +10.3 ps
+     - S2_HOLD
+   * - Flat setup, function, SS
+     - +8.1 ps (f4)
+     - -4.5 ps (f5)
+     - +8.2 ps (f7)
    * - Cells added, removed, resized, moved
      - (start)
      - 17, 3, 7, 4
+     - S2_CELLS
    * - Nets rerouted
      - (start)
      - 609
-   * - Router violations
-     - 0
-     - 0
+     - S2_NETS
 
-Check run ``llc_bank_eco.c2`` (``--only frozen,goals,slack,electrical,
-routing,placement,clocks``) passed frozen, slack, electrical, routing,
-placement and clocks; goals failed there only because the bench's figures
-were not measured in that run.
+Check run ``llc_bank_eco.c2`` on b23 (``--only frozen,goals,slack,
+electrical,routing,placement,clocks``) passed all but goals, which failed
+only because the bench's figures were not measured in that run. The whole
+run ``llc_bank_eco.s1`` on b23 was stopped during DRC when b25 replaced it,
+and the first start of ``llc_bank_eco.s2`` ended when the disk ran full; the
+run of that name recorded here is its second start.
 
 Equivalence and scan
 --------------------
