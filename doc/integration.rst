@@ -72,7 +72,7 @@ same bytes, with the control bits at the centre. The AXI4-Lite and scan pins
 lie on M6 at the west edge, around the channel between the west quadrants,
 with the scan pins in the middle. The east edge has no pin.
 
-.. list-table:: Pins by edge (layout b16)
+.. list-table:: Pins by edge (layout b16, not counted again since)
    :header-rows: 1
 
    * - Edge
@@ -335,18 +335,18 @@ so the figures are estimates (*LLC bank specification*, section Power plan).
      - Run (layout)
    * - ``llc_bank`` (top grid, bumps to the partitions' pins)
      - 2.25% (15.8 mV at 0.7 V)
-     - 1.07% ``VDD``, 1.22% ``VSS``
-     - ``llc_bank.s4`` (b16)
+     - 1.07% ``VDD``, 1.16% ``VSS``
+     - ``llc_bank_eco.s2`` (b25)
    * - ``llc_quad``
      - 0.75% (5.3 mV)
-     - 0.60%
-     - ``llc_quad.s4`` (q40)
+     - 0.61% ``VDD``, 0.56% ``VSS``
+     - ``llc_quad_eco.s1`` (e31)
    * - ``llc_tag``
      - 0.75% (5.3 mV)
      - 0.36% on each rail
-     - ``llc_tag.c9`` and ``llc_tag.s8`` (t11)
+     - ``llc_tag.s10`` (t11)
 
-The bank drew 635.4 mW in run ``llc_bank.s4``, each partition counted from
+The bank drew 634.3 mW in run ``llc_bank_eco.s2``, each partition counted from
 its own run, about 0.91 A at 0.7 V, and this is an estimate for the same
 reason.
 
@@ -529,27 +529,25 @@ Known misses
 The misses of the sign-off stand on the project's pending list with their
 figures, and the rest are open points for chip integration.
 
-- Setup at the top misses by 24.9 ps at SS on 11 endpoints, 104.6 ps in
-  all (runs ``llc_bank.c9`` and ``llc_bank.s4`` on b16): ``wb_ready`` from
-  the north pins into the writeback buffer's entry count and its clock-gate
-  enables (down to -24.9 ps), the write-bus select into ``u_quad2`` and
-  ``u_quad3`` (down to -16.9 ps), one function-mode scan input of the tag
-  partition (-5.2 ps) and one AXI write into the injection register
-  (-3.9 ps). The last one is the path from ``axi_clk`` to ``clk`` that
-  leaves no setup margin for a delay of ``axi_clk`` at its pin.
-- The views of layouts q40 and b16 carry the frozen quadrant merge, in
-  which a home-way partial write over a word with a single-bit error stores
-  the flipped bit again as data. The late change corrects it and keeps the
-  quadrant's outline and pins, and its views come from ``make handoff-eco``
-  once it is built (*LLC bank interface*, section Partial writes over a
-  correctable error).
-- Flat timing across the hierarchy misses setup by 34.8 ps at SS, with hold
-  met in both modes (run f2, *Flat timing of the bank*).
+- In the changed quadrant, 14 merge-register inputs have more than 0.2 ns of
+  slew at SS (worst 0.342 ns), 4 at TT and 3 at FF (run
+  ``llc_quad_eco.s1``). Setup and hold are met at every corner on these
+  paths, which end inside the quadrant, so the miss is of the slew limit
+  alone and no port sees it.
+- The quadrant's utilization is 55.1% against the specification's 62%. Its
+  outline stays as frozen, so the bank's outline does not depend on it.
+- Flat timing of the bank meets with 8.2 ps of setup at SS and 5.2 ps of
+  hold at FF (run f7), less than the top's own timing reads through the
+  partitions' views, since flat timing counts the port budgets from the mean
+  over every register, the partitions' included. The scan outputs
+  ``scan_out[3]`` and ``scan_out[9]``, which the east quadrants drive across
+  the bank, are the tightest paths at the bank's pins.
 - The chip's M7 track phase is assumed equal to the bank's and is not yet
   confirmed.
 - The bump plan is the one of the IR analysis and not yet the chip's.
-- The quadrant's utilization is 55.1% against the specification's 62%. Its
-  outline stays as frozen, so the bank's outline does not depend on it.
 
-The closure runs of the top and the late change to the quadrant merge may
-change every figure here.
+The frozen bank before the late change (views of layouts q40 and b22) still
+stores the flipped bit again as data in a home-way partial write over a word
+with a single-bit error (*LLC bank interface*, section Partial writes over a
+correctable error). Its views are built by ``make handoff``; those of
+release 1.0 by ``make handoff-eco``.

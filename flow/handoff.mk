@@ -53,8 +53,14 @@ handoff:
 	$(MAKE) --no-print-directory bank-gds
 	$(MAKE) --no-print-directory $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 
-# from databases that their own rules have built
-handoff-eco: $(foreach level,$(HANDOFF_ECO_LEVELS),handoff-$(level))
+# The changed quadrant's stage starts from the frozen quadrant's database and
+# the top's from the frozen top's, so their flows come first.
+handoff-eco:
+	$(MAKE) --no-print-directory quad-gds quad-abstract tag-gds tag-abstract
+	$(MAKE) --no-print-directory bank-gds
+	$(MAKE) --no-print-directory quad-eco-gds quad-eco-abstract
+	$(MAKE) --no-print-directory bank-eco-gds
+	$(MAKE) --no-print-directory $(foreach level,$(HANDOFF_ECO_LEVELS),handoff-$(level))
 
 # $(call handoff_flow,LEVEL): the level's flow, on its own folder and with pinned threads
 handoff_flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \

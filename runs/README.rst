@@ -457,12 +457,12 @@ something.
      - ``llc_bank`` on e31's views
      - 125deae
      - b24, routed repair with 20 ps in hand
-     - +12.9 (sign-off S2_SETUP, ``llc_bank_eco.s2``)
+     - +12.9 (sign-off +20.7, ``llc_bank_eco.s2``)
      - 0
      - +13.2
      - not recorded
      - 0
-     - S2_PLACED
+     - 99,583
      - 86.7%
    * - ci
      - ``llc_bank``

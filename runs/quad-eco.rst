@@ -49,6 +49,11 @@ The resynthesized netlist has 10,270 cells and 2,393 registers, against
    * - nets removed
      - 1,142
 
+Layout e31 changed the same cells, with the drivers' sizes of the table
+below. Whole run ``llc_quad_eco.s1``
+measured ``cells_added`` 511, ``cells_removed`` 1,142, ``cells_resized`` and
+``cells_moved`` 0 and ``nets_rerouted`` 3,044, within the goals.
+
 Cause
 -----
 
@@ -637,11 +642,11 @@ the frozen views.
    * - Setup, function, SS
      - +11.9 ps
      - +12.0 ps
-     - S2_SETUP
+     - +20.7 ps
    * - Hold, function, FF
      - +10.3 ps
      - +10.3 ps
-     - S2_HOLD
+     - +10.3 ps
    * - Flat setup, function, SS
      - +8.1 ps (f4)
      - -4.5 ps (f5)
@@ -649,11 +654,11 @@ the frozen views.
    * - Cells added, removed, resized, moved
      - (start)
      - 17, 3, 7, 4
-     - S2_CELLS
+     - 60, 4, 51, 54
    * - Nets rerouted
      - (start)
      - 609
-     - S2_NETS
+     - 2,642
 
 Check run ``llc_bank_eco.c2`` on b23 (``--only frozen,goals,slack,
 electrical,routing,placement,clocks``) passed all but goals, which failed

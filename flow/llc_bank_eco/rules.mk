@@ -59,3 +59,11 @@ $(BANK_ECO)/llc_bank_final.def: $(BANK_ECO)/eco.sum
 $(BANK_ECO)/llc_bank_final.gds: $(BANK_ECO)/llc_bank_final.def $(QUAD_ECO)/llc_quad_final.gds $(TAG)/llc_tag_final.gds
 	$(BANK_ECO_FLOW) do-gds > $(BANK_ECO)/gds.log 2>&1 || { tail -20 $(BANK_ECO)/gds.log; exit 1; }
 	cp $(BANK_ECO_RESULTS)/6_final.gds $@
+
+# the routed picture of the bank on the changed quadrant
+.PHONY: bank-eco-route-image
+bank-eco-route-image: doc/images/llc_bank_eco_route.png
+doc/images/llc_bank_eco_route.png: $(BANK_ECO)/llc_bank_final.def flow/common/image.tcl
+	IMAGE_DEF=$< IMAGE_LEFS="$(BANK_LEFS)" IMAGE_PNG=$(BANK_ECO)/llc_bank_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -gui flow/common/image.tcl > $(BANK_ECO)/route_image.log 2>&1
+	convert $(BANK_ECO)/llc_bank_route.png -resize 640x -colors 32 +dither -strip $@
