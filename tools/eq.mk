@@ -37,7 +37,7 @@ tag-eq-mutant: tag-eq
 QUAD_ECO_EQ_ODB ?= $(QUAD_ECO_RESULTS)/6_final.odb
 .PHONY: quad-eco-eq quad-eco-eq-mutant
 quad-eco-eq:
-	@EQ_RTL="$(QUAD_ECO_RTL)" EQ_LIBS="$(EQ_KIT_LIBS) $(QUAD_LIBS)" \
+	@EQ_RTL="$(QUAD_ECO_RTL)" EQ_LIBS="$(EQ_KIT_LIBS) $(QUAD_LIBS)" EQ_SOURCE=$(QUAD_ECO)/eco.sum \
 	  tools/eq/check.sh llc_quad $(QUAD_ECO_EQ_ODB) $(QUAD_ECO)/synth/stages tools/eq/quad.yaml $(EQ)/llc_quad_eco
 
 quad-eco-eq-mutant: quad-eco-eq

@@ -12,10 +12,21 @@ fail() {
 echo "$top equivalence: $odb against the RTL"
 [ -f "$stages/ladder.txt" ] || fail "no synthesis stages in $stages"
 
-# A database older than the stages comes from an earlier synthesis, whose
-# netlist the stages no longer guide. The check then ends without an answer
-# or finds the RTL's later changes, so it is refused until the flow catches up.
-[ "$stages/ladder.txt" -nt "$odb" ] && fail "$odb is older than the synthesis in $stages"
+# A database built from another synthesis than the one whose stages guide the
+# check ends without an answer or finds the RTL's later changes, so it is
+# refused until the flow catches up. Which netlist the database was built from
+# is judged by content, never by dates, since a synthesis that runs again on
+# changed scripts may write the same netlist, and the layout then stands:
+# EQ_SOURCE is the flow's copy of its netlist (by default 1_2_yosys.v beside
+# the database) or a stamp that lists the netlist's sha256.
+netlist="$stages/../$top.v"
+source_record=${EQ_SOURCE:-$(dirname "$odb")/1_2_yosys.v}
+[ -f "$netlist" ] || fail "no synthesized netlist at $netlist"
+[ -f "$source_record" ] || fail "no record of the netlist that $odb was built from ($source_record)"
+netlist_sum=$(sha256sum < "$netlist" | cut -d' ' -f1)
+if ! cmp -s "$netlist" "$source_record" && ! grep -q "^$netlist_sum " "$source_record"; then
+  fail "$odb was built from another netlist than $netlist (record $source_record)"
+fi
 
 # eqcheck refuses paths through a symbolic link and inputs in its own folder
 mkdir -p "$out/in"
