@@ -162,5 +162,19 @@ sed 's/RECT  1\.392 -0\.009 1\.512 20\.009 ;/RECT  1.392 -0.009 ;/' $cases/suppl
 expect segments_unparsed 1 'cannot parse: RECT  1\.392 -0\.009 ;' \
   -- python3 scripts/segment_supply_pins.py "$out/supply_broken.lef" "$out/broken.lef" M5 5.4
 
+# equivalence inputs: the database must come from the synthesis whose stages guide the check
+mkdir -p "$out/eq/synth/stages" "$out/eq/results"
+echo 'stage read' > "$out/eq/synth/stages/ladder.txt"
+echo 'module llc_quad(); endmodule' > "$out/eq/synth/llc_quad.v"
+echo 'module llc_quad(input a); endmodule' > "$out/eq/results/1_2_yosys.v"
+: > "$out/eq/results/6_final.odb"
+eq_inputs() { EQ_RTL= EQ_LIBS= EQ_THREADS=1 bash tools/eq/check.sh llc_quad "$out/eq/results/6_final.odb" "$out/eq/synth/stages" job "$out/eq/out"; }
+expect eq_other_netlist 1 'equivalence: FAIL \(.*6_final\.odb was built from another netlist than' -- eq_inputs
+printf '%s  rtl/quad/llc_quad.sv\n' "$(sha256sum < "$out/eq/results/1_2_yosys.v" | cut -d' ' -f1)" > "$out/eq/eco.sum"
+expect eq_other_stamp 1 'equivalence: FAIL \(.*built from another netlist than .*record .*eco\.sum\)' \
+  -- env EQ_SOURCE="$out/eq/eco.sum" bash -c "$(declare -f eq_inputs); out=$out; eq_inputs"
+expect eq_no_record 1 'equivalence: FAIL \(no record of the netlist that' \
+  -- env EQ_SOURCE="$out/eq/absent.sum" bash -c "$(declare -f eq_inputs); out=$out; eq_inputs"
+
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
