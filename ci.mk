@@ -92,23 +92,44 @@ ci-bank: ci-quad ci-tag
 
 # Every level from a clean checkout to GDS, ECO stages included, then the
 # sign-off command at each level with its record, and flat timing on its data;
-# then the same for the quadrant's late change and the bank on it.
-# It runs outside CI; a level that fails does not stop the others.
+# then the same for the quadrant's late change and the bank on it. It runs
+# outside CI. The flows come first, in one make with the partitions side by
+# side; then the sign-off runs, SIGNOFF_JOBS at a time, each level once the
+# runs of the levels below it have ended (the top's check 'levels' reads
+# them). A level whose run fails or stops does not stop the others: its name
+# goes into $(SIGNOFF_OUT)/failed, and the target fails at the end.
 SIGNOFF_OUT := build/signoff
-.PHONY: signoff
+SIGNOFF_JOBS ?= 3
+SIGNOFF_RUNS := llc_quad llc_tag llc_bank llc_quad_eco llc_bank_eco
+.PHONY: signoff signoff-flows signoff-runs $(foreach level,$(SIGNOFF_RUNS),signoff-$(level)) signoff-flat signoff-flat-eco
 signoff:
-	$(MAKE) --no-print-directory quad-gds quad-abstract tag-gds tag-abstract
-	$(MAKE) --no-print-directory bank-gds
-	status=0; \
-	for level in llc_quad llc_tag llc_bank; do \
-	  signoff run signoff/$$level.toml --record --out $(SIGNOFF_OUT)/$$level || status=1; \
-	done; \
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
+	$(MAKE) --no-print-directory -j2 quad-gds quad-abstract tag-gds tag-abstract
+	$(MAKE) --no-print-directory -j2 bank-gds quad-eco-gds quad-eco-abstract
+	$(MAKE) --no-print-directory bank-eco-gds
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-runs
+	@if [ -s $(SIGNOFF_OUT)/failed ]; then echo "signoff: failed or not ended: $$(tr '\n' ' ' < $(SIGNOFF_OUT)/failed)"; exit 1; fi
+	@echo "signoff: every run ended; verdicts in $(SIGNOFF_OUT)/*/report.json"
+
+signoff-runs: signoff-flat signoff-flat-eco
+
+# $(call signoff_level,LEVEL)
+define signoff_level
+	signoff run signoff/$(1).toml --record --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 \
+	  || echo $(1) >> $(SIGNOFF_OUT)/failed
+	@tail -1 $(SIGNOFF_OUT)/$(1).log
+endef
+
+signoff-llc_quad signoff-llc_tag signoff-llc_quad_eco:
+	$(call signoff_level,$(patsubst signoff-%,%,$@))
+signoff-llc_bank: signoff-llc_quad signoff-llc_tag
+	$(call signoff_level,llc_bank)
+signoff-llc_bank_eco: signoff-llc_quad_eco signoff-llc_tag
+	$(call signoff_level,llc_bank_eco)
+
+signoff-flat: signoff-llc_bank
 	$(MAKE) --no-print-directory flat-timing FLAT_RUN=signoff FLAT_BANK_OUT=$(SIGNOFF_OUT)/llc_bank \
-	  FLAT_TAG_OUT=$(SIGNOFF_OUT)/llc_tag FLAT_QUAD_OUT=$(SIGNOFF_OUT)/llc_quad || status=1; \
-	$(MAKE) --no-print-directory quad-eco-gds quad-eco-abstract && $(MAKE) --no-print-directory bank-eco-gds || status=1; \
-	for level in llc_quad_eco llc_bank_eco; do \
-	  signoff run signoff/$$level.toml --record --out $(SIGNOFF_OUT)/$$level || status=1; \
-	done; \
+	  FLAT_TAG_OUT=$(SIGNOFF_OUT)/llc_tag FLAT_QUAD_OUT=$(SIGNOFF_OUT)/llc_quad || echo flat >> $(SIGNOFF_OUT)/failed
+signoff-flat-eco: signoff-llc_bank_eco
 	$(MAKE) --no-print-directory flat-timing FLAT_RUN=signoff_eco FLAT_BANK_OUT=$(SIGNOFF_OUT)/llc_bank_eco \
-	  FLAT_TAG_OUT=$(SIGNOFF_OUT)/llc_tag FLAT_QUAD_OUT=$(SIGNOFF_OUT)/llc_quad_eco || status=1; \
-	exit $$status
+	  FLAT_TAG_OUT=$(SIGNOFF_OUT)/llc_tag FLAT_QUAD_OUT=$(SIGNOFF_OUT)/llc_quad_eco || echo flat_eco >> $(SIGNOFF_OUT)/failed
