@@ -96,8 +96,10 @@ ci-bank: ci-quad ci-tag
 # outside CI. The flows come first, in one make with the partitions side by
 # side; then the sign-off runs, SIGNOFF_JOBS at a time, each level once the
 # runs of the levels below it have ended (the top's check 'levels' reads
-# them). A level whose run fails or stops does not stop the others: its name
-# goes into $(SIGNOFF_OUT)/failed, and the target fails at the end.
+# them). The two tops run one after the other, since a whole run of a top
+# of this size may need most of the machine's 47 GB. A level whose run fails or stops does
+# not stop the others: its name goes into $(SIGNOFF_OUT)/failed, and the
+# target fails at the end.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 3
 SIGNOFF_RUNS := llc_quad llc_tag llc_bank llc_quad_eco llc_bank_eco
@@ -124,7 +126,7 @@ signoff-llc_quad signoff-llc_tag signoff-llc_quad_eco:
 	$(call signoff_level,$(patsubst signoff-%,%,$@))
 signoff-llc_bank: signoff-llc_quad signoff-llc_tag
 	$(call signoff_level,llc_bank)
-signoff-llc_bank_eco: signoff-llc_quad_eco signoff-llc_tag
+signoff-llc_bank_eco: signoff-llc_quad_eco signoff-llc_tag signoff-llc_bank
 	$(call signoff_level,llc_bank_eco)
 
 signoff-flat: signoff-llc_bank
