@@ -94,14 +94,15 @@ ci-bank: ci-quad ci-tag
 # sign-off command at each level with its record, and flat timing on its data;
 # then the same for the quadrant's late change and the bank on it. It runs
 # outside CI. The flows come first, in one make with the partitions side by
-# side; then the sign-off runs, SIGNOFF_JOBS at a time, each level once the
-# runs of the levels below it have ended (the top's check 'levels' reads
-# them). The two tops run one after the other, since a whole run of a top
-# of this size may need most of the machine's 47 GB. A level whose run fails or stops does
-# not stop the others: its name goes into $(SIGNOFF_OUT)/failed, and the
-# target fails at the end.
+# side; then the sign-off runs, two at a time, each level once the runs of the
+# levels below it have ended (the top's check 'levels' reads them). Memory
+# sets the order: three partition runs side by side with a layout run had a
+# routing check killed by the kernel, and a top's whole run needs most of the
+# machine's 47 GB, so at most two partition runs overlap and each top runs
+# alone. A level whose run fails or stops does not stop the others: its name
+# goes into $(SIGNOFF_OUT)/failed, and the target fails at the end.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 2
 SIGNOFF_RUNS := llc_quad llc_tag llc_bank llc_quad_eco llc_bank_eco
 .PHONY: signoff signoff-flows signoff-runs $(foreach level,$(SIGNOFF_RUNS),signoff-$(level)) signoff-flat signoff-flat-eco
 signoff:
@@ -122,11 +123,13 @@ define signoff_level
 	@tail -1 $(SIGNOFF_OUT)/$(1).log
 endef
 
-signoff-llc_quad signoff-llc_tag signoff-llc_quad_eco:
+signoff-llc_quad signoff-llc_tag:
 	$(call signoff_level,$(patsubst signoff-%,%,$@))
-signoff-llc_bank: signoff-llc_quad signoff-llc_tag
+signoff-llc_quad_eco: signoff-llc_quad
+	$(call signoff_level,llc_quad_eco)
+signoff-llc_bank: signoff-llc_quad signoff-llc_tag signoff-llc_quad_eco
 	$(call signoff_level,llc_bank)
-signoff-llc_bank_eco: signoff-llc_quad_eco signoff-llc_tag signoff-llc_bank
+signoff-llc_bank_eco: signoff-llc_bank
 	$(call signoff_level,llc_bank_eco)
 
 signoff-flat: signoff-llc_bank
