@@ -18,6 +18,7 @@ module llc_bank_check (
   logic loaded;
   logic [3:0] quad_fresh;
   logic [3:0] quad_take;
+  logic [3:0] quad_took;
   logic [3:0] quad_write;
   logic near_take;
 
@@ -32,6 +33,7 @@ module llc_bank_check (
     end
     loaded <= ~wsrc_c8[1];
     quad_fresh <= {4{loaded}} | near_sel_c9[3:0];
+    quad_took <= quad_take;
   end
 
   // clk toggles in every step of the solver, so that two steps make one cycle
@@ -59,6 +61,7 @@ module llc_bank_check (
       for (int quad = 0; quad < 4; quad++) begin
 `ifdef WSRC
         // a quadrant writes its macros from the bus that it took in the cycle before
+        assert (!quad_write[quad] || quad_took[quad]);
         assert (!quad_write[quad] || quad_fresh[quad]);
 `endif
 `ifdef WSRC_LIVE
