@@ -102,12 +102,12 @@ bank-xcheck: $(SIM_CELLS)
 # Invariants behind the mutant survivors, proved by k-induction. The live tasks must fail and
 # the cover task must reach a committed operation, so that the assumptions leave the design running.
 FORMAL := build/formal
-.PHONY: formal-tag formal-bank
+.PHONY: formal-tag formal-bank formal-enable formal-fill
 
 $(FORMAL):
 	@mkdir -p $@
 
-formal-tag formal-bank: formal-%: | $(FORMAL)
+formal-tag formal-bank formal-enable formal-fill: formal-%: | $(FORMAL)
 	@cd tests/formal && sby -f -j 1 --prefix ../../$(FORMAL)/$* $*.sby > ../../$(FORMAL)/$*.log 2>&1; \
 	  status=$$?; grep -E 'DONE|summary: (successful|engine_0.*returned)' ../../$(FORMAL)/$*.log; \
 	  [ $$status -eq 0 ] && echo "formal-$*: PASS" || { echo "formal-$*: FAIL, see $(FORMAL)/$*.log"; exit 1; }
