@@ -14,3 +14,9 @@ endef
 ECO_ROUTED_REPAIR := tools/eco_routed.tcl
 # the same, with a setup margin, for the top on the changed quadrant
 ECO_ROUTED_MARGIN_REPAIR := tools/eco_routed_margin.tcl
+# With BANK_HOLD_MISSED_ONLY=1 the top's global-route stage and ECO mend hold
+# only at the ends under the margin (trial b26).
+BANK_HOLD_MISSED_ONLY ?= 0
+ifeq ($(BANK_HOLD_MISSED_ONLY),1)
+export BANK_HOLD_REPAIR := tools/hold_missed_only.tcl
+endif
