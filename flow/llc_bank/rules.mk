@@ -21,7 +21,11 @@ BANK_LEFS := $(foreach macro,$(BANK_MACROS),$(KIT)/lef/$(macro).lef) $(BANK_TAG_
 # The flow's stage targets name no order among themselves, so they run one at
 # a time even when make itself runs with jobs.
 BANK_FLOW := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/llc_bank/config.mk \
-  WORK_HOME=$(BANK) NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(BANK) NUM_CORES=$(NUM_CORES) $(if $(BANK_HOLD_REPAIR),PRE_GLOBAL_ROUTE_TCL=flow/llc_bank/grt_stage.tcl)
+
+# the ECO's script, and the hold repair's files where they differ from the default
+BANK_ECO_SCRIPT := $(if $(BANK_HOLD_REPAIR),flow/llc_bank/eco_hold.tcl,flow/llc_bank/eco.tcl)
+BANK_HOLD_FILES := $(if $(BANK_HOLD_REPAIR),$(BANK_HOLD_REPAIR) flow/llc_bank/grt_stage.tcl flow/llc_bank/eco_hold.tcl)
 
 .PHONY: bank-synth bank-floorplan bank-place bank-report bank-image bank-sources bank-early \
   bank-cts bank-grt bank-route bank-eco bank-gds bank-clock-report bank-final-report bank-run bank-route-image
@@ -72,7 +76,7 @@ $(BANK)/llc_bank_cts.def: $(BANK)/cts.sum $(BANK)/llc_bank_place.def
 	@cat $(BANK_REPORTS)/cts_summary.rpt
 
 $(BANK)/grt.sum: $(BANK)/cts.sum FORCE
-	$(call stamp,$@,$< flow/llc_bank/route.mk flow/llc_bank/pre_grt.tcl flow/llc_bank/post_grt.tcl,)
+	$(call stamp,$@,$< flow/llc_bank/route.mk flow/llc_bank/pre_grt.tcl flow/llc_bank/post_grt.tcl $(BANK_HOLD_FILES),)
 
 $(BANK)/llc_bank_grt.def: $(BANK)/grt.sum $(BANK)/llc_bank_cts.def
 	$(BANK_FLOW) do-5_1_grt
@@ -99,11 +103,12 @@ export REPEATER_CELL := BUFx12f_ASAP7_75t_SL
 
 $(BANK)/eco.sum: $(BANK)/llc_bank_route.def FORCE
 	$(call stamp,$@,$< flow/llc_bank/eco_session.tcl flow/llc_bank/eco.tcl $(ECO_ROUTED_REPAIR) flow/llc_bank/eco_slew.tcl \
-	  flow/llc_bank/eco_finish.tcl flow/llc_bank/pre_grt.tcl constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc,\
+	  flow/llc_bank/eco_finish.tcl flow/llc_bank/pre_grt.tcl constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc \
+	  $(BANK_HOLD_FILES),\
 	  $(SLEW_LIMIT_PS) $(REPEATER_SPACING) $(REPEATER_CELL))
 
 $(BANK)/llc_bank_final.def: $(BANK)/eco.sum $(BANK)/llc_bank_route.def
-	$(BANK_FLOW) run RUN_SCRIPT=flow/llc_bank/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(BANK)/eco.log 2>&1 \
+	$(BANK_FLOW) run RUN_SCRIPT=$(BANK_ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco > $(BANK)/eco.log 2>&1 \
 	  || { tail -20 $(BANK)/eco.log; exit 1; }
 	@grep '^eco: ' $(BANK)/eco.log
 	$(BANK_FLOW) run RUN_SCRIPT=$(ECO_ROUTED_REPAIR) RUN_LOG_NAME_STEM=6_0_eco_routed > $(BANK)/eco_routed.log 2>&1 \

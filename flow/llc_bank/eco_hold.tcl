@@ -1,0 +1,2 @@
+source $::env(BANK_HOLD_REPAIR)
+source flow/llc_bank/eco.tcl
