@@ -464,6 +464,18 @@ something.
      - 0
      - 99,583
      - 86.7%
+   * - b26
+     - ``llc_bank``
+     - 91a2bab (``BANK_HOLD_MISSED_ONLY=1``)
+     - b22's clock tree, hold mended only where it misses at global route
+       and in the ECO (trial)
+     - +10.2
+     - 0
+     - +9.3
+     - 269
+     - 0
+     - 86,515
+     - 86.4%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)
