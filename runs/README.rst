@@ -512,13 +512,17 @@ something.
      - the top's tree balanced to the partitions, its route, ECO stage, drop trials,
        segmented partition views, the synthesis stamp, the routed repair and
        sign-off runs s3, c8, c9, s4, c11 to c14 and s6 to s8, the repeaters
-       around the tag partition and the hold-buffer trial b21
+       around the tag partition and the hold-buffer trials b21 and b26
    * - *Flat timing of the bank*
      - flat timing runs f1 to f4 and the rebudget of the partitions' ports,
-       and f5 to f7 of the bank on the changed quadrant
+       and f5 to f7 of the bank on the changed quadrant; f8 and f9 of run cs1
    * - *Hand-off views*
      - run h1, the views of the three signed-off levels, and h2 and h3, those
        of the changed quadrant and the bank on it
+   * - *Sign-off from a clean clone*
+     - run cs1: every flow rebuilt from a fresh clone equal to the working
+       build, the five whole runs and flat timing f8 and f9 by one ``make
+       signoff``
    * - *Quadrant late change*
      - the quadrant's layout ECO, its own drivers for the merge registers, the
        held route, the clear sites and old paths of e15 and e16, the drivers
@@ -543,6 +547,8 @@ quadrant's late change has check runs ``llc_quad_eco.c1`` (e2) to
 OPEN on the pending slew), and the top on it the check runs
 ``llc_bank_eco.c1`` (bench), ``c2`` (b23) and ``c3`` (b24, parasitics), the
 whole run ``s1`` (b23, stopped during DRC) and ``s2`` (b25). The runs
-with ``--record`` wrote ``runs/signoff.csv``. The pictures of the routed
+with ``--record`` wrote ``runs/signoff.csv``. Run cs1 (*Sign-off from a
+clean clone*) repeated ``llc_quad``, ``llc_tag``, ``llc_bank``,
+``llc_quad_eco`` and ``llc_bank_eco`` by ``make signoff`` in a fresh clone. The pictures of the routed
 levels are ``doc/images/llc_quad_route.png`` (q40), ``llc_tag_route.png``
 (t11) and ``llc_bank_route.png`` (b22).

@@ -557,3 +557,10 @@ which stopped at met slack, left the top's buffers on that path slower than
 b23's repair had. b25 keeps 20 ps of setup in hand in the routed repair
 (``BANK_ECO_SETUP_MARGIN``), and meets flat in both modes at SS and FF
 (``runs/flat/f7_*.rpt``, with f5 and f6 beside it).
+
+Runs f8 and f9 are the flat timing of ``make signoff`` in a fresh clone
+(run cs1, *Sign-off from a clean clone*), on the data of its own whole
+runs: f8 of the frozen bank, f9 of the bank with the late change. Their
+reports differ from those of f4 and f7 only in the folders that they name:
+setup +8.1 ps at SS and hold +3.0 ps at FF in f8, setup +8.2 ps and hold
++5.2 ps in f9, both modes met at both corners.
