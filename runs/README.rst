@@ -511,7 +511,7 @@ something.
    * - *Top clock tree and routing*
      - the top's tree balanced to the partitions, its route, ECO stage, drop trials,
        segmented partition views, the synthesis stamp, the routed repair and
-       sign-off runs s3, c8, c9, s4, c11 to c14 and s6 to s8, the repeaters
+       sign-off runs s3, c8, c9, s4, c11 to c15 and s6 to s8, the repeaters
        around the tag partition and the hold-buffer trials b21 and b26
    * - *Flat timing of the bank*
      - flat timing runs f1 to f4 and the rebudget of the partitions' ports,
