@@ -5,7 +5,7 @@ Sign-off from a clean clone
 sign-off command at each level with ``--record``, and times the bank flat
 on the runs' data, first for the frozen bank and then for the bank with the
 quadrant's late change. Run cs1 is that target in a fresh clone of the
-repository, with ``../shared`` beside it and ``build/`` linked to an empty
+repository, beside the specification's locked files and with ``build/`` linked to an empty
 folder.
 
 Flows
