@@ -19,8 +19,10 @@ source flow/llc_bank/pre_grt.tcl
 # Area is cheap here next to the period: the repair's report at the default
 # price said that 1% of the period was worth 2.7% of area.
 set_opt_config -area_per_period 20
+# The router is bounded by iterations, not by wall time, so that the result
+# does not depend on the machine or its load.
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_time_limit 1500]
+  -droute_end_iter 64]
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -all_gains -more_rounds -skip_antennas \
   -setup_margin $::env(ECO_SETUP_MARGIN) -route_args $route_args
 
