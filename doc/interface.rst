@@ -330,8 +330,8 @@ A line that has been written is dirty and is written back only when an
 install evicts it. A clean line is dropped without a writeback. The bank has
 no flush, so a line stays dirty in the bank until it is evicted or a core
 reset drops it. The victim of an install is the lowest-numbered invalid way
-of the set that is not retired, or the pseudo-LRU victim among the ways that
-are not retired. The tree and the walk are defined in *LLC bank specification* (state
+of the set that is neither retired nor found uncorrectable by the install's
+own reads, or the pseudo-LRU victim among those ways. The tree and the walk are defined in *LLC bank specification* (state
 array and dirty bits, and misses, fills and writebacks). A testbench can
 check data without modelling the victim choice, since every writeback carries
 the latest data of its line and a line read again after its writeback comes
@@ -689,7 +689,9 @@ it held is lost with any dirty data. A later request for that line misses and
 is filled from memory into another way. The way stays retired, whether or not
 injection is still enabled, until a core reset. Up to eight (set, way) pairs
 can be retired, and a further uncorrectable entry is invalidated and logged
-but not retired.
+but not retired. Its line is then filled into another way, and while the
+injection stays enabled every later lookup or install of the set finds the
+entry again, adds one to ``TAG_UE`` and completes after its scrub.
 
 The exact counts under traffic to the injected set depend on the order in
 which lookups and scrubs issue. With one lookup of the set at a time they are

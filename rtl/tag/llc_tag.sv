@@ -108,6 +108,7 @@ module llc_tag #(
   logic         t0_hard;
   logic [15:0]  t0_found_error;
   logic [15:0]  t0_found_uncorrectable;
+  logic [15:0]  t0_avoid;
   logic         t0_array_read;
   logic [15:0]  retired_ways;
   logic         retire_full;
@@ -136,6 +137,7 @@ module llc_tag #(
   logic         t1_hard;
   logic [15:0]  t1_found_error;
   logic [15:0]  t1_found_uncorrectable;
+  logic [15:0]  t1_avoid;
   logic         t1_same_set;
   logic         t1_same_word;
   logic         t1_same_word2;
@@ -373,6 +375,7 @@ module llc_tag #(
     .t0_hard             (t0_hard),
     .t0_found_error      (t0_found_error),
     .t0_found_uncorrectable (t0_found_uncorrectable),
+    .t0_avoid            (t0_avoid),
     .t0_array_read       (t0_array_read),
     .sweep_busy          (sweep_busy)
   );
@@ -411,6 +414,7 @@ module llc_tag #(
     .t0_hard         (t0_hard),
     .t0_found_error  (t0_found_error),
     .t0_found_uncorrectable (t0_found_uncorrectable),
+    .t0_avoid            (t0_avoid),
     .squash          (squash),
     .row_write       (row_write),
     .t2_set          (t2_set),
@@ -453,6 +457,7 @@ module llc_tag #(
     .t1_hard         (t1_hard),
     .t1_found_error  (t1_found_error),
     .t1_found_uncorrectable (t1_found_uncorrectable),
+    .t1_avoid        (t1_avoid),
     .t1_same_set     (t1_same_set),
     .t1_row_from_t2  (t1_row_from_t2),
     .t1_row_from_hold (t1_row_from_hold),
@@ -548,6 +553,7 @@ module llc_tag #(
     .found_error        (t1_found_error),
     .found_uncorrectable (t1_found_uncorrectable),
     .retired            (retired),
+    .avoid              (t1_avoid),
     .retire_full        (retire_full),
     .state_data         (state_data),
     .forward_word       (t2_forward_word),

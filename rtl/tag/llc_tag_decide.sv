@@ -21,6 +21,7 @@ module llc_tag_decide (
   input  logic [15:0]  found_error,
   input  logic [15:0]  found_uncorrectable,
   input  logic [15:0]  retired,
+  input  logic [15:0]  avoid,
   input  logic         retire_full,
   input  logic [63:0]  state_data,
   input  logic [63:0]  forward_word,
@@ -169,10 +170,11 @@ module llc_tag_decide (
   assign write_home = write_hit & ~near_hit;
   assign write_squash = (write_near & (copy_pending | (~full & near_block))) | (write_home & ~full & home_blocked);
 
-  // install: invalid ways first, then the pseudo-lru victim among ways not retired
+  // install: invalid ways first, then the pseudo-lru victim, among ways neither retired nor
+  // found uncorrectable by the install's own reads
   assign place = live & install & ~hit;
   assign present = live & install & hit;
-  assign free_ways = ~valid_ways & ~retired;
+  assign free_ways = ~valid_ways & ~retired & ~avoid;
 
   always_comb begin
     free_first = '0;
@@ -206,7 +208,7 @@ module llc_tag_decide (
   llc_tag_plru u_plru (
     .plru      (plru),
     .touch     (touch),
-    .allowed   (~retired),
+    .allowed   (~retired & ~avoid),
     .plru_next (plru_next),
     .victim    (plru_victim),
     .recent    (recent)

@@ -47,6 +47,7 @@ module llc_tag_issue (
   output logic        t0_hard,
   output logic [15:0] t0_found_error,
   output logic [15:0] t0_found_uncorrectable,
+  output logic [15:0] t0_avoid,
   output logic        t0_array_read,
   output logic        sweep_busy
 );
@@ -58,6 +59,7 @@ module llc_tag_issue (
   logic        slot_valid;
   logic        slot_issued;
   logic        slot_scrubbed;
+  logic [15:0] slot_avoid;
   logic [4:0]  slot_fid;
   logic        take;
   logic        slot_valid_next;
@@ -107,6 +109,7 @@ module llc_tag_issue (
       slot_valid <= 1'b0;
       slot_issued <= 1'b0;
       slot_scrubbed <= 1'b0;
+      slot_avoid <= '0;
       inst_ready <= 1'b0;
     end
     else begin
@@ -126,6 +129,15 @@ module llc_tag_issue (
       end
       else if (install_update && install_tag_error) begin
         slot_scrubbed <= 1'b1;
+      end
+      // An uncorrectable way that the full retire table could not take is only invalidated,
+      // so the install's replay must not choose it again, or the woken request reads it
+      // through the same fault and misses without end.
+      if (take) begin
+        slot_avoid <= '0;
+      end
+      else if (scrub_go && scrub_owner[16]) begin
+        slot_avoid <= slot_avoid | t0_found_uncorrectable;
       end
     end
   end
@@ -204,6 +216,7 @@ module llc_tag_issue (
   assign t0_fill_id = slot_fid;
   assign t0_owner = scrub_owner;
   assign t0_hard = scrub_hard;
+  assign t0_avoid = install_go ? slot_avoid : 16'd0;
   assign t0_array_read = scrub_go | install_go | (lookup_issue & ~queue_op[1]);
 
   // the syndromes are classified a cycle after they were found, by the corrector applied to zero

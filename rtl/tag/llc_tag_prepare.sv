@@ -20,6 +20,7 @@ module llc_tag_prepare (
   input  logic        t0_hard,
   input  logic [15:0] t0_found_error,
   input  logic [15:0] t0_found_uncorrectable,
+  input  logic [15:0] t0_avoid,
   input  logic        squash,
   input  logic        row_write,
   input  logic [7:0]  t2_set,
@@ -62,6 +63,7 @@ module llc_tag_prepare (
   output logic        t1_hard,
   output logic [15:0] t1_found_error,
   output logic [15:0] t1_found_uncorrectable,
+  output logic [15:0] t1_avoid,
   output logic        t1_same_set,
   output logic        t1_row_from_t2,
   output logic        t1_row_from_hold,
@@ -135,6 +137,7 @@ module llc_tag_prepare (
     t1_hard <= t0_hard;
     t1_found_error <= t0_found_error;
     t1_found_uncorrectable <= t0_found_uncorrectable;
+    t1_avoid <= t0_avoid;
     t1_same_set <= same_set;
     t1_same_word <= t1_valid & (t0_set[7:1] == t1_set[7:1]);
     t1_same_word2 <= t2_forward & (t0_set[7:1] == t2_set[7:1]);
