@@ -19,6 +19,7 @@ module llc_axi_slave (
   output logic [31:0] axi_rdata,
   output logic [1:0]  axi_rresp,
   input  logic        core_up,
+  input  logic        core_sync_n,
   output logic        wreq,
   output logic [11:2] waddr,
   output logic [31:0] wdata,
@@ -35,6 +36,10 @@ module llc_axi_slave (
   // core registers are sampled here without synchronizers, because both clocks come from
   // one source with aligned rising edges and these are timed as single-cycle clk paths
   logic core_ready;
+
+  // The readies follow the synchronized core reset ahead of its tree as well as core_up,
+  // which the tree clears two clk cycles later, so that they are low before the core logic
+  // enters reset.
   logic aw_full;
   logic w_full;
   logic ar_full;
@@ -53,7 +58,7 @@ module llc_axi_slave (
       axi_bvalid <= 1'b0;
       axi_bresp <= 2'b00;
     end else begin
-      core_ready <= core_up;
+      core_ready <= core_up & core_sync_n;
       if (axi_bvalid & axi_bready) begin
         axi_bvalid <= 1'b0;
         aw_full <= 1'b0;

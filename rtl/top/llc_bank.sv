@@ -71,6 +71,7 @@ module llc_bank (
   logic [3:0]  rst_quad_n;
   logic        rst_buf_n;
   logic        rst_core_n;
+  logic        core_sync_n;
   logic        rst_axi_n;
 
   // request port to tag
@@ -245,8 +246,9 @@ module llc_bank (
     .rst_tag_n  (rst_tag_n),
     .rst_quad_n (rst_quad_n),
     .rst_buf_n  (rst_buf_n),
-    .rst_core_n (rst_core_n),
-    .rst_axi_n  (rst_axi_n)
+    .rst_core_n  (rst_core_n),
+    .rst_axi_n   (rst_axi_n),
+    .core_sync_n (core_sync_n)
   );
 
   // request port
@@ -765,6 +767,7 @@ module llc_bank (
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
     .core_up     (core_up),
+    .core_sync_n (core_sync_n),
     .wreq        (wreq),
     .waddr       (waddr),
     .wdata       (wdata),

@@ -8,10 +8,10 @@ module llc_reset (
   output logic [3:0] rst_quad_n,
   output logic       rst_buf_n,
   output logic       rst_core_n,
-  output logic       rst_axi_n
+  output logic       rst_axi_n,
+  output logic       core_sync_n
 );
 
-  logic core_sync_n;
   logic axi_sync_n;
   logic south_n;
   logic north_n;
