@@ -9,10 +9,9 @@ set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
 # shift mode
-# scan_en and scan_mode are held high through a whole shift: the chains shift,
-# the clock gates are open, the macro enables are low and the internal resets
-# follow the reset pins.
-set_case_analysis 1 [get_ports scan_en]
+# scan_mode is held high through a whole test, so the internal resets follow
+# the reset pins. scan_en is timed from its pin like any other input, to every
+# scan flip-flop, clock gate and macro enable of the bank.
 set_case_analysis 1 [get_ports scan_mode]
 
 # derates
@@ -32,9 +31,9 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 set budget 2000
 
-# core domain: request, response, memory ports, core reset and chains 0 to 46
+# core domain: request, response, memory ports, core reset, scan enable and chains 0 to 46
 set core_in [get_ports {req_valid req_addr[*] req_op[*] req_id[*] req_data[*] req_be[*] mrd_ready fill_valid fill_id[*]
-                        fill_last fill_data[*] fill_poison[*] wb_ready rst_n}]
+                        fill_last fill_data[*] fill_poison[*] wb_ready rst_n scan_en}]
 set core_out [get_ports {req_ready rsp_* mrd_valid mrd_addr[*] mrd_id[*] fill_ready wb_valid wb_addr[*] wb_last wb_data[*] wb_poison[*]}]
 for {set chain 0} {$chain < 47} {incr chain} {
   lappend core_in [get_ports "scan_in\[$chain\]"]

@@ -6,11 +6,6 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift mode
-# scan_en is held high through a whole shift: every flip-flop loads its SI,
-# every clock gate is open and the macro enables stay low.
-set_case_analysis 1 [get_ports scan_en]
-
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -58,7 +53,10 @@ set_output_delay {*}$outside -min 0 $read
 set_input_delay {*}$outside -max $budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# scan chains
+# scan chains and their enable, which is timed here from its pin to every
+# scan flip-flop, clock gate and macro enable
+set_input_delay {*}$outside -max $budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max $budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]

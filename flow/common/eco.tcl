@@ -75,15 +75,7 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers port buffers"
 
 # slew and capacitance
-# Where the function constraints hold scan_en low, no repair has seen the
-# slew of its tree, which sign-off checks all the same. It is free for this
-# repair alone.
-set file [open $::env(ECO_SDC)]
-set held [regexp {set_case_analysis\s+0\s+\[get_ports scan_en\]} [read $file]]
-close $file
-if {$held} { unset_case_analysis [get_ports scan_en] }
 repair_design -slew_margin 10 -cap_margin 10
-if {$held} { set_case_analysis 0 [get_ports scan_en] }
 report_slack slew
 
 # hold
