@@ -50,6 +50,7 @@ package llc_bank_env_pkg;
   class llc_shadow;
     bit valid[256][16];
     bit retired[256][16];
+    bit stuck[256][16];
     bit dirty[256][16];
     bit [37:0] tag[256][16];
     bit [15:1] tree[256];
@@ -86,6 +87,7 @@ package llc_bank_env_pkg;
         for (int w = 0; w < 16; w++) begin
           valid[s][w] = 0;
           retired[s][w] = 0;
+          stuck[s][w] = 0;
           dirty[s][w] = 0;
           tag[s][w] = '0;
         end
@@ -150,7 +152,8 @@ package llc_bank_env_pkg;
       for (int size = 8; size >= 1; size /= 2) begin
         bit upper = tree[set][node];
         bit usable = 0;
-        for (int w = low + (upper ? size : 0); w < low + (upper ? 2 * size : size); w++) usable |= !retired[set][w];
+        for (int w = low + (upper ? size : 0); w < low + (upper ? 2 * size : size); w++)
+          usable |= !retired[set][w] && !stuck[set][w];
         if (!usable) upper = !upper;
         node = 2 * node + int'(upper);
         if (upper) low += size;
@@ -175,7 +178,7 @@ package llc_bank_env_pkg;
 
     function int victim(int set);
       for (int w = 0; w < 16; w++)
-        if (!valid[set][w] && !retired[set][w]) return w;
+        if (!valid[set][w] && !retired[set][w] && !stuck[set][w]) return w;
       return plru_victim(set);
     endfunction
 
@@ -265,6 +268,13 @@ package llc_bank_env_pkg;
     function void lose(int set, int way);
       valid[set][way] = 0;
       if (near_valid[set] && near_home[set] == way) near_valid[set] = 0;
+    endfunction
+
+    // An entry that reads uncorrectable at every read and cannot be retired is found again by each install's
+    // own read, so installs pass it over while the flips last.
+    function void stick(int set, int way, bit on);
+      if (on) lose(set, way);
+      stuck[set][way] = on;
     endfunction
   endclass
 

@@ -241,6 +241,11 @@ module llc_bank_tb;
   longint ready_rise_cycle = 0;
   bit ready_seen = 0;
   int axi_low_cycles = 0;
+  longint fall_cycle = 0;
+  int open_at_fall = 0;
+  bit slave_held = 0;
+  longint held_cycle = 0;
+  bit slave_failed = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -252,6 +257,28 @@ module llc_bank_tb;
       core_high_cycles++;
     end
     core_quiet = (!rst_n && core_low_cycles > GRACE) || (rst_n && core_high_cycles <= SWEEP);
+
+    // With at most 14 requests open when rst_n falls, the queue keeps two entries free, so req_ready can
+    // only fall for the reset, and the AXI slave must be quiet from that cycle on.
+    if (!rst_n && core_low_cycles == 1) begin
+      fall_cycle = cycle;
+      open_at_fall = reference.outstanding();
+      slave_held = 0;
+      slave_failed = 0;
+    end
+    if (rst_n && core_high_cycles > SWEEP) begin
+      slave_held = 0;
+    end else if (!slave_held && req_ready === 1'b0 && open_at_fall < 15) begin
+      slave_held = 1;
+      held_cycle = cycle;
+    end
+    if (checks_on && slave_held && !slave_failed && axi_rst_n &&
+        {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0) begin
+      fail($sformatf("AXI awready %b wready %b arready %b bvalid %b rvalid %b %0d cycles after rst_n fell, with req_ready low",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, cycle - fall_cycle + 1));
+      slave_failed = 1;
+    end
+
     if (checks_on) begin
       if (core_quiet) begin
         if (req_ready !== 1'b0) fail("req_ready is not low during core reset or sweep");
@@ -1350,8 +1377,8 @@ module llc_bank_tb;
     check_events("state word");
 
     retire_table_full();
+    for (int k = 0; k < 16; k++) woken_replay_hits(k);
     retire_every_entry();
-    for (int k = 0; k < 16; k++) woken_replay_misses(k);
   endtask
 
   // Ways 1 to 8 of set 19 fill the retire table, so way 9 is invalidated without being retired and takes a
@@ -1398,10 +1425,10 @@ module llc_bank_tb;
     for (int i = 15; i >= 0; i--) quiet_read(line_of(1, set, i));
   endtask
 
-  // With the retire table full, a double-bit entry in way 0 of a new set is only invalidated, so the install
-  // of a miss goes there and its woken replay loses the line and misses again, until the flips are removed.
-  // Misses to other sets hold queue entries 0 to k-1, so that the request takes entry k.
-  task automatic woken_replay_misses(int k);
+  // With the retire table full, a double-bit entry in way 0 of an empty set is only invalidated, and it stays
+  // on until the request to the set has been answered. The install of its miss must pass way 0 over, so that
+  // the woken replay hits. Misses to other sets hold queue entries 0 to k-1, so that the request takes entry k.
+  task automatic woken_replay_hits(int k);
     bit [45:0] line = line_of(1, 210 + k, 0);
     bit [45:0] held[$];
     int ids[$];
@@ -1415,18 +1442,17 @@ module llc_bank_tb;
     end
     while (u_mem.mrd_log.size() < sent + k) @(negedge clk);
     reg_write(REG_INJ_TAG, inj_tag(1, 1, 210 + k, 0, (3 * k) % 46, (3 * k + 11) % 46));
-    u_mem.reread_allowed = 1;
     id = u_mesh.send(address_of(line), OP_READ, '0, '0);
-    idle(150);
-    reg_write(REG_INJ_TAG, 0);
-    while (!u_mesh.finished(id) && n < 1000) begin
+    while (!u_mesh.finished(id) && n < 3000) begin
       @(negedge clk);
       n++;
     end
-    if (!u_mesh.finished(id)) fail($sformatf("a request to line %h in queue entry %0d was not answered", line, k));
+    if (!u_mesh.finished(id))
+      finish_run($sformatf("a request to line %h in queue entry %0d has had no response for 3000 cycles", line, k));
+    reg_write(REG_INJ_TAG, 0);
+    if (u_mem.mrd_count(line) != 1) fail($sformatf("line %h was read from memory %0d times", line, u_mem.mrd_count(line)));
     foreach (held[i]) u_mem.hold_line.delete(held[i]);
     wait_all(ids);
-    u_mem.reread_allowed = 0;
     idle(12);
   endtask
 
@@ -1985,6 +2011,61 @@ module llc_bank_tb;
     // set 105, the last one, must take a line again, and all sixteen lines of the set must then hit.
     for (int i = 1; i < 16; i++) quiet_read(line_of(1, 105, i));
     for (int i = 0; i < 16; i++) quiet_read(line_of(1, 105, i));
+
+    stuck_entry_full_table();
+  endtask
+
+  // After a core reset, eight double-bit entries in sets 0 to 112 fill the retire table. A double-bit entry
+  // is then left on in a full set, so that every read of the set finds it again and only invalidates it.
+  // A miss to the set must be filled into another way, and later hits and misses to the set must complete.
+  task automatic stuck_entry_full_table();
+    bit [45:0] lost;
+    bit [31:0] ue;
+    int set = 200;
+    int way;
+    int bit0;
+
+    core_reset(20);
+    wait_sweep();
+    set_ctrl(1, 0);
+
+    // the retire table filled
+    latency_checks = 0;
+    for (int i = 0; i < 8; i++) begin
+      way = rng.below(16);
+      bit0 = rng.below(46);
+      reg_write(REG_INJ_TAG, inj_tag(1, 1, 16 * i, way, bit0, (bit0 + 1 + rng.below(45)) % 46));
+      shadow.retire(16 * i, way);
+      quiet_read(line_of(1, 16 * i, 0));
+    end
+    reg_write(REG_INJ_TAG, 0);
+    latency_checks = 1;
+    reg_expect(REG_TAG_UE, 8, '1, "TAG_UE after eight double-bit entries in sets 0 to 112");
+
+    // a full set, then a stuck double-bit entry in it
+    for (int i = 0; i < 16; i++) quiet_read(line_of(1, set, i));
+    way = rng.below(16);
+    bit0 = rng.below(46);
+    lost = shadow.line_at(set, way);
+    reg_write(REG_INJ_TAG, inj_tag(1, 1, set, way, bit0, (bit0 + 1 + rng.below(45)) % 46));
+    shadow.stick(set, way, 1);
+    latency_checks = 0;
+    quiet_read(line_of(1, set, 16));
+    reg_read(REG_TAG_UE, ue);
+    if (ue <= 8) fail($sformatf("TAG_UE reads %0d with a stuck double-bit entry in way %0d of set %0d", ue, way, set));
+
+    // hits and misses to the set with the entry still stuck
+    quiet_read(lost);
+    for (int i = 0; i < 17; i++) quiet_read(line_of(1, set, i));
+    quiet_read(line_of(1, set, 17));
+    reg_write(REG_INJ_TAG, 0);
+    shadow.stick(set, way, 0);
+    latency_checks = 1;
+
+    // the way takes a line again
+    quiet_read(line_of(1, set, 18));
+    if (shadow.find(line_of(1, set, 18)) != way) fail($sformatf("ecc_tag: line %h is not in way %0d", line_of(1, set, 18), way));
+    resident_hits(set);
   endtask
 
   // every line that the placement model holds in the set, read back to back, must hit
@@ -2280,6 +2361,7 @@ module llc_bank_tb;
     bit [11:0] events[$];
     int ids[$];
     longint done_cycle;
+    int early_count = 0;
 
     // reset values
     reg_expect(REG_ID, 32'h4C4C_4331, '1, "ID");
@@ -2414,6 +2496,94 @@ module llc_bank_tb;
     if (done_cycle < reset_rise_cycle + SWEEP)
       fail($sformatf("an AXI access was answered %0d cycles after the core reset ended", done_cycle - reset_rise_cycle));
     reg_expect(REG_THRESH, 6, 32'h1F, "THRESH written during the core reset");
+
+    // accesses presented as the core logic enters reset
+    for (int axi_edge = 0; axi_edge < 2; axi_edge++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int present = 2; present <= 7; present++) begin
+          bit early;
+          access_into_reset(axi_edge, kind, present, early);
+          early_count += early;
+        end
+    $display("axi: %0d of 36 accesses presented after rst_n fell were taken before req_ready fell", early_count);
+  endtask
+
+  // rst_n falls at a clk edge, which is an axi_clk edge or not, and stays low for 10 cycles. An access is
+  // presented in cycle 2 to 7 after the fall and held. The slave may take it before the core logic enters
+  // reset, which req_ready shows, or after the sweep, and it answers once with OKAY. Taken early, a write
+  // may be lost and a read returns the old value or the reset value.
+  task automatic access_into_reset(input bit axi_edge, input int kind, input int present, output bit early);
+    string what;
+    bit [31:0] old_value;
+    bit [31:0] data;
+    bit [31:0] thresh;
+    bit [1:0] resp;
+    bit ok;
+    longint taken;
+    longint answered;
+
+    what = $sformatf("%s presented in cycle %0d after rst_n fell %s an axi_clk edge",
+                     kind == 0 ? "THRESH write" : kind == 1 ? "CTRL read" : "STATUS read", present,
+                     axi_edge ? "at" : "between");
+    reg_write(REG_CTRL, 2);
+    reg_write(REG_THRESH, 32'(5'(-9)));
+    reg_read(REG_STATUS, old_value);
+    if (kind == 1) old_value = 2;
+    idle(4);
+
+    // the fall at edge 0
+    do @(posedge clk); while ((axi_clk === 1'b1) != axi_edge);
+    u_mesh.ignore_responses = 1;
+    rst_n <= 0;
+    fork
+      begin
+        repeat (10) @(posedge clk);
+        reference.core_reset();
+        shadow.reset();
+        rst_n <= 1;
+        reset_rise_cycle = cycle;
+        u_mesh.ignore_responses = 0;
+      end
+      begin
+        repeat (present) @(negedge clk);
+        case (kind)
+          0: u_axi.write(REG_THRESH, 7, 4'hF, 0, 0, resp, ok, 1);
+          1: u_axi.read(REG_CTRL, data, resp, ok, 1);
+          default: u_axi.read(REG_STATUS, data, resp, ok, 1);
+        endcase
+      end
+    join
+    shadow.cot_override = 0;
+    wait_sweep();
+    idle(20);
+
+    // taken and answered outside the reset and the sweep
+    taken = kind == 0 ? (u_axi.aw_cycle > u_axi.w_cycle ? u_axi.aw_cycle : u_axi.w_cycle) : u_axi.ar_cycle;
+    answered = kind == 0 ? u_axi.b_cycle : u_axi.r_cycle;
+    early = taken < held_cycle;
+    if (held_cycle < fall_cycle || !ready_seen) fail($sformatf("%s: req_ready did not fall and rise again", what));
+    if (!ok) begin
+      fail($sformatf("%s was not answered", what));
+    end else begin
+      if (resp != OKAY) fail($sformatf("%s answered %0d", what, resp));
+      if (!early && taken < ready_rise_cycle)
+        fail($sformatf("%s was taken %0d cycles after the fall, with req_ready low from cycle %0d", what,
+                       taken - fall_cycle + 1, held_cycle - fall_cycle + 1));
+      if (answered >= held_cycle && answered < ready_rise_cycle)
+        fail($sformatf("%s was answered %0d cycles after the fall, before the sweep ended", what, answered - fall_cycle + 1));
+    end
+
+    // effect
+    if (kind == 0) begin
+      reg_read(REG_THRESH, thresh);
+      if (thresh[4:0] != 7 && !(early && thresh[4:0] == 0))
+        fail($sformatf("%s: THRESH reads %0d after the sweep", what, $signed(thresh[4:0])));
+    end else begin
+      bit [31:0] mask = kind == 1 ? 32'h3 : 32'h1_01F1;
+      bit [31:0] reset_value = kind == 1 ? 32'h0 : 32'h1;
+      if ((data & mask) != reset_value && !(early && (data & mask) == (old_value & mask)))
+        fail($sformatf("%s returns %h", what, data));
+    end
   endtask
 
   // reuse counter, checked through STATUS after every request

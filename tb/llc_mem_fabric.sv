@@ -31,7 +31,6 @@ module llc_mem_fabric (
   bit hold_fills = 0;
   bit hold_line[bit [45:0]];
   bit hold_writebacks = 0;
-  bit reread_allowed = 0;
 
   llc_random rng;
   bit trace = $test$plusargs("trace");
@@ -182,9 +181,8 @@ module llc_mem_fabric (
           if (read_line[i] == mrd_addr) fail($sformatf("second memory read of line %h before its fill", mrd_addr));
         if (line_in_writeback(mrd_addr)) fail($sformatf("memory read of line %h while its writeback is pending", mrd_addr));
 
-        // a request that waited for the last read of this line must have been served by it, unless a tag
-        // error took the line away again
-        if (last_read.exists(mrd_addr) && !reread_allowed && reference.open_since(mrd_addr, last_read[mrd_addr]) > 0)
+        // a request that waited for the last read of this line must have been served by it
+        if (last_read.exists(mrd_addr) && reference.open_since(mrd_addr, last_read[mrd_addr]) > 0)
           fail($sformatf("line %h read from memory again while a request accepted before its read in cycle %0d is open",
                          mrd_addr, last_read[mrd_addr]));
         last_read[mrd_addr] = cycle;

@@ -32,6 +32,13 @@ module llc_reg_master (
   bit write_open = 0;
   bit read_open = 0;
 
+  // cycles of the last handshakes
+  longint aw_cycle;
+  longint w_cycle;
+  longint b_cycle;
+  longint ar_cycle;
+  longint r_cycle;
+
   initial begin
     axi_awvalid = 0;
     axi_awaddr = '0;
@@ -49,8 +56,10 @@ module llc_reg_master (
     do @(negedge clk); while (axi_clk !== 1'b1);
   endtask
 
+  // at_once drives the first cycle at the current falling clk edge, whatever the phase of axi_clk
   task automatic write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb,
-                       input int aw_delay, input int w_delay, output bit [1:0] resp, output bit ok);
+                       input int aw_delay, input int w_delay, output bit [1:0] resp, output bit ok,
+                       input bit at_once = 0);
     bit aw_done = 0;
     bit w_done = 0;
     int t = 0;
@@ -59,7 +68,7 @@ module llc_reg_master (
     resp = 2'b11;
     write_open = 1;
     forever begin
-      to_drive();
+      if (!at_once || t > 0) to_drive();
       if (!axi_rst_n || t > limit) begin
         if (t > limit) fail($sformatf("axi write to %h not answered", addr));
         break;
@@ -73,9 +82,16 @@ module llc_reg_master (
       axi_bready = b_at >= 0 && t >= b_at;
       @(posedge axi_clk);
       if (!axi_rst_n) break;
-      if (axi_awvalid && axi_awready === 1'b1) aw_done = 1;
-      if (axi_wvalid && axi_wready === 1'b1) w_done = 1;
+      if (axi_awvalid && axi_awready === 1'b1) begin
+        aw_done = 1;
+        aw_cycle = cycle;
+      end
+      if (axi_wvalid && axi_wready === 1'b1) begin
+        w_done = 1;
+        w_cycle = cycle;
+      end
       if (axi_bready && axi_bvalid === 1'b1) begin
+        b_cycle = cycle;
         resp = axi_bresp;
         ok = 1;
         break;
@@ -89,7 +105,8 @@ module llc_reg_master (
     write_open = 0;
   endtask
 
-  task automatic read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit ok);
+  task automatic read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit ok,
+                      input bit at_once = 0);
     bit ar_done = 0;
     int t = 0;
     int r_at = -1;
@@ -98,7 +115,7 @@ module llc_reg_master (
     data = '0;
     read_open = 1;
     forever begin
-      to_drive();
+      if (!at_once || t > 0) to_drive();
       if (!axi_rst_n || t > limit) begin
         if (t > limit) fail($sformatf("axi read of %h not answered", addr));
         break;
@@ -109,8 +126,12 @@ module llc_reg_master (
       axi_rready = r_at >= 0 && t >= r_at;
       @(posedge axi_clk);
       if (!axi_rst_n) break;
-      if (axi_arvalid && axi_arready === 1'b1) ar_done = 1;
+      if (axi_arvalid && axi_arready === 1'b1) begin
+        ar_done = 1;
+        ar_cycle = cycle;
+      end
       if (axi_rready && axi_rvalid === 1'b1) begin
+        r_cycle = cycle;
         data = axi_rdata;
         resp = axi_rresp;
         ok = 1;
