@@ -45,8 +45,7 @@ $(FLAT)/liberty/%.lib: $(FLAT_NLDM)/%.lib
 .PRECIOUS: $(FLAT)/liberty/%.lib $(FLAT_PLACED)/%/database.sum
 .PHONY: flat-timing flat-budget flat-test
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).rpt)
-	@for report in $^; do awk '/^(mode|corner):/ {printf "%s ", $$2} /^(setup|hold) / {printf " %s %s %s", $$1, $$2, $$3} \
-	  /^seconds:/ {printf "  %s s", $$2} /^peak_mb:/ {printf " %s MB", $$2} END {print ""}' $$report; done
+	$(call flat_verdict,$^ --sessions $(FLAT_SESSIONS))
 
 $(FLAT_DIR)/inputs.sum: $(FLAT_INPUTS) FORCE
 	@test -n "$(FLAT_BANK_OUT)" -a -n "$(FLAT_TAG_OUT)" -a -n "$(FLAT_QUAD_OUT)" || \
@@ -54,7 +53,13 @@ $(FLAT_DIR)/inputs.sum: $(FLAT_INPUTS) FORCE
 	$(call stamp,$@,$(flat_netlists) $(if $(filter none,$(FLAT_PARASITICS)),,$(sort $(call flat_spefs,SS) $(call flat_spefs,FF))) \
 	  constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc flow/common/flat_timing.tcl,$(FLAT_CLOCKS) $(FLAT_PARASITICS))
 
-# one session a mode and corner, since latencies and views mix with several corners loaded
+# verdict on negative setup or hold slack, against the pending rows
+FLAT_PENDING ?= signoff/pending
+flat_verdict = python3 scripts/flat_verdict.py $(1) --pending $(FLAT_PENDING)
+
+# One session a mode and corner, since latencies and views mix with several
+# corners loaded. A session that misses fails but keeps its report, which
+# flat-budget reads, and flat-timing judges every report again on each call.
 $(FLAT_DIR)/%.rpt: $(FLAT_DIR)/inputs.sum $(FLAT_SEQ_LIBS)
 	FLAT_TOP=llc_bank FLAT_PARTITIONS="$(FLAT_PARTITIONS)" FLAT_NETLISTS="$(flat_netlists)" \
 	FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
@@ -63,6 +68,7 @@ $(FLAT_DIR)/%.rpt: $(FLAT_DIR)/inputs.sum $(FLAT_SEQ_LIBS)
 	FLAT_REPORT=$@.new $(OPENROAD_EXE) -exit -no_init -threads 4 flow/common/flat_timing.tcl > $(basename $@).log 2>&1 \
 	  || { tail -5 $(basename $@).log; exit 1; }
 	mv $@.new $@
+	$(call flat_verdict,$@)
 
 # the partitions' port delays for their function constraints, from the slow corner
 flat-budget: $(FLAT_DIR)/func_SS.rpt

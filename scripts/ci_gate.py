@@ -21,8 +21,9 @@ Items and the pending keys that cover them (NAME may hold *, ITEM too):
   routing:drc, routing:unrouted
                                LEVEL:routing[:drc|:unrouted]
   supply:pins, supply:NET      LEVEL:supply[:pins|:NET]
-  floorplan:CHECK              LEVEL:floorplan[:CHECK], or check_floorplan alone, except
-                               for a target that could not be measured
+  floorplan:CHECK              LEVEL:floorplan[:CHECK], the level's short name and the
+                               check (quad_utilization for llc_quad), or check_floorplan
+                               alone, except for a target that could not be measured
 
 --timing takes the text of report_worst_slack, report_tns and report_checks.
 Both setup (max) and hold (min) must have a figure. --floorplan takes the
@@ -70,6 +71,8 @@ class Pending:
     def cover(self, level, check, item):
         for key, reason in self.rows:
             if key == "check_floorplan" and check == "floorplan":
+                return key, reason
+            if check == "floorplan" and key == f"{level.removeprefix('llc_')}_{item}":
                 return key, reason
             parts = key.split(":")
             if len(parts) < 2 or not fnmatch.fnmatchcase(level, parts[0]) or parts[1] != check:

@@ -116,6 +116,24 @@ expect gate_floorplan_pending 0 '^PENDING +floorplan:pin_strip .*listed: llc_qua
 floorplan llc_quad --def $cases/absent.def --config $cases/quad.mk > "$out/quad_missing.fp" 2>&1
 expect gate_floorplan_unmeasured 1 '^FAIL +floorplan:inputs  cannot read DEF' \
   -- python3 scripts/ci_gate.py llc_quad --floorplan "$out/quad_missing.fp" --pending $cases/pending_floorplan
+
+# frozen targets, where the quadrant's utilization miss is listed under quad_utilization
+floorplan llc_quad --def $cases/quad_pass.def --config $cases/quad.mk --frozen > "$out/quad_frozen.fp" 2>&1
+floorplan llc_quad --def $cases/quad_fail.def --config $cases/quad_fail.mk --frozen > "$out/quad_fail_frozen.fp" 2>&1
+printf 'quad_utilization  the macros leave too little room for cells\n' > "$out/pending_utilization"
+printf 'FAIL  utilization: 58.0%% (cells 1 + taps 0 + macros 57 um2 over core 100 um2 from CORE_AREA) against 64%% +/- 2 points at RTL freeze\ncheck_floorplan llc_tag: 0 passed, 1 failed\n' \
+  > "$out/tag_frozen.fp"
+expect gate_frozen 1 '^FAIL +floorplan:utilization  7\.2% .* against 62% \+/- 2 points at RTL freeze' \
+  '^ci_gate llc_quad: 14 passed, 0 pending, 1 failed$' \
+  -- python3 scripts/ci_gate.py llc_quad --floorplan "$out/quad_frozen.fp" --pending $cases/pending_hold
+expect gate_frozen_listed 0 '^PENDING +floorplan:utilization  7\.2% .*; listed: quad_utilization  the macros' \
+  '^ci_gate llc_quad: 14 passed, 1 pending, 0 failed$' \
+  -- python3 scripts/ci_gate.py llc_quad --floorplan "$out/quad_frozen.fp" --pending "$out/pending_utilization"
+expect gate_frozen_others 1 '^PENDING +floorplan:utilization  7\.8%' '^FAIL +floorplan:pin_strip' '^FAIL +floorplan:scan_ends' \
+  '^ci_gate llc_quad: 1 passed, 1 pending, 13 failed$' \
+  -- python3 scripts/ci_gate.py llc_quad --floorplan "$out/quad_fail_frozen.fp" --pending "$out/pending_utilization"
+expect gate_frozen_tag 1 '^FAIL +floorplan:utilization  58\.0% .* against 64%' \
+  -- python3 scripts/ci_gate.py llc_tag --floorplan "$out/tag_frozen.fp" --pending "$out/pending_utilization"
 expect gate_missing 1 '^FAIL +slack:report  cannot read' \
   -- python3 scripts/ci_gate.py llc_quad --timing $cases/absent.rpt --pending $cases/pending_setup
 expect gate_summary_pass 0 '^PASS +supply:VSS  VSS grid in one piece' '^ci_gate llc_quad: 7 passed, 0 pending, 0 failed$' \

@@ -6,7 +6,7 @@ SIM_CELLS := $(SIM)/asap7_cells.v
 SIM_MODELS := model/cells/ICGx2_ASAP7_75t_R.v $(wildcard model/macros/*.v)
 BANK_SIM_RTL := $(QUAD_RTL) $(filter-out $(QUAD_RTL),$(TAG_RTL)) $(filter-out $(QUAD_RTL) $(TAG_RTL),$(BANK_RTL))
 
-.PHONY: quad-scan tag-scan bank-scan quad-xcheck tag-xcheck bank-xcheck
+.PHONY: quad-scan tag-scan bank-scan quad-xcheck tag-xcheck bank-xcheck quad-eco-xcheck bank-eco-xcheck
 
 # The kit models the RVT cells only, so each threshold gets a renamed copy.
 # Their primitives are taken once, and the clock gate is our own model.
@@ -74,19 +74,20 @@ bank-scan: $(BANK_PLACED_NETLIST) $(TAG_PLACED_NETLIST) $(QUAD_PLACED_NETLIST) $
 
 # XCHECK_CASE names extra sources, such as a bind that forces an output unknown.
 # The synthesized netlists are not made here, since synthesis runs apart.
-# $(call xcheck,LEVEL,RTL,NETLISTS)
+# $(call xcheck,LEVEL,RTL,NETLISTS[,FOLDER]), with the logs in $(SIM)/FOLDER (default LEVEL)
 define xcheck
-	@mkdir -p $(SIM)/$(1)
-	@echo "$(1), RTL:"; \
+	@mkdir -p $(SIM)/$(or $(4),$(1))
+	@echo "$(or $(4),$(1)), RTL:"; \
 	( $(call simulate,$(1)_xcheck,tests/xcheck/xcheck_pkg.sv tests/xcheck/$(1)_xcheck.sv $(2) $(SIM_MODELS) \
-	  $(XCHECK_CASE),$(SIM)/$(1)/xcheck_rtl.log); $(call verdict,XCHECK,$(SIM)/$(1)/xcheck_rtl.log) ); \
+	  $(XCHECK_CASE),$(SIM)/$(or $(4),$(1))/xcheck_rtl.log); $(call verdict,XCHECK,$(SIM)/$(or $(4),$(1))/xcheck_rtl.log) ); \
 	rtl=$$?; \
-	echo "$(1), synthesized netlist:"; \
+	echo "$(or $(4),$(1)), synthesized netlist:"; \
 	( for netlist in $(3); do \
 	    [ -f $$netlist ] || { echo "XCHECK FAIL: no synthesized netlist $$netlist"; exit 1; }; \
 	  done; \
 	  $(call simulate_gates,$(1)_xcheck,tests/xcheck/xcheck_pkg.sv tests/xcheck/$(1)_xcheck.sv $(3) $(SIM_CELLS) \
-	    $(SIM_MODELS) $(XCHECK_CASE),$(SIM)/$(1)/xcheck_netlist.log); $(call verdict,XCHECK,$(SIM)/$(1)/xcheck_netlist.log) ); \
+	    $(SIM_MODELS) $(XCHECK_CASE),$(SIM)/$(or $(4),$(1))/xcheck_netlist.log); \
+	  $(call verdict,XCHECK,$(SIM)/$(or $(4),$(1))/xcheck_netlist.log) ); \
 	netlist=$$?; [ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]
 endef
 
@@ -98,6 +99,14 @@ tag-xcheck: $(SIM_CELLS)
 
 bank-xcheck: $(SIM_CELLS)
 	$(call xcheck,llc_bank,$(BANK_SIM_RTL),$(BANK)/synth/llc_bank.v $(TAG)/synth/llc_tag.v $(QUAD)/synth/llc_quad.v)
+
+# the late change: the patched sources and the changed quadrant's netlist
+quad-eco-xcheck: $(SIM_CELLS) eco-src
+	$(call xcheck,llc_quad,$(QUAD_ECO_RTL),$(QUAD_ECO)/synth/llc_quad.v,llc_quad_eco)
+
+bank-eco-xcheck: $(SIM_CELLS) eco-src
+	$(call xcheck,llc_bank,$(addprefix $(ECO_SRC)/,$(BANK_SIM_RTL)),$(BANK)/synth/llc_bank.v $(TAG)/synth/llc_tag.v \
+	  $(QUAD_ECO)/synth/llc_quad.v,llc_bank_eco)
 
 # Invariants behind the mutant survivors, proved by k-induction. The live tasks must fail and
 # the cover task must reach a committed operation, so that the assumptions leave the design running.

@@ -1,0 +1,5 @@
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty 30 [get_clocks clk]
+set_input_delay 100 -clock clk [get_ports d]
+set_output_delay 100 -clock clk [get_ports q]
+set_clock_uncertainty -hold 120 [get_clocks clk]
