@@ -49,10 +49,11 @@ define supply_check
 endef
 
 # $(call ci_level,LEVEL,PLACED DEF,LEFS,GATE INPUTS,FINAL DEF): early sign-off on the placement,
-# frozen floorplan targets, gate, threshold mix of the last DEF
+# then the frozen floorplan targets, the gate and the threshold mix on the last DEF, whose
+# utilization counts the hold buffers as the targets do
 define ci_level
 	signoff run signoff/$(1).toml --early $(2) --out $(CI_OUT)/$(1).early
-	python3 scripts/check_floorplan.py $(1) --def $(2) --lef $(KIT_LEFS) $(3) --config flow/$(1)/config.mk --frozen \
+	python3 scripts/check_floorplan.py $(1) --def $(5) --lef $(KIT_LEFS) $(3) --config flow/$(1)/config.mk --frozen \
 	  > build/$(1)/floorplan_check.txt || { cat build/$(1)/floorplan_check.txt; true; }
 	@cat build/$(1)/floorplan_check.txt
 	python3 scripts/ci_gate.py $(1) $(4) --floorplan build/$(1)/floorplan_check.txt --pending signoff/pending
