@@ -371,6 +371,25 @@ foreach instance $partitions {
   }
 }
 
+# scan enable: its worst paths from the bank's pin, and the delay from the pin
+# to the latest of them, which a tester allows between shift and capture
+set enable [get_ports -quiet scan_en]
+out "\n== scan enable"
+set late ""
+if {$enable ne ""} {
+  set late [worst [find_timing_paths -from $enable -path_delay max -group_path_count 1 -endpoint_path_count 1]]
+  set early [worst [find_timing_paths -from $enable -path_delay min -group_path_count 1 -endpoint_path_count 1]]
+}
+if {$late eq ""} {
+  out "not timed in this mode"
+} else {
+  set points [get_property $late points]
+  set delay [expr {([get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]) * 1e12}]
+  out [format "setup_ps: %.1f at %s" [expr {[$late slack] * 1e12}] [get_full_name [get_property $late endpoint]]]
+  out [format "hold_ps: %.1f at %s" [expr {[$early slack] * 1e12}] [get_full_name [get_property $early endpoint]]]
+  out [format "pin_to_end_ps: %.1f" $delay]
+}
+
 out "\n== session"
 out "seconds: [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]]"
 out "peak_mb: [peak_megabytes]"
