@@ -69,11 +69,13 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # scan
 # scan_en comes from a bank port, not a register: the bank's port budget (365 ps)
 # and about 90 ps of top wire leave half the period to the quadrant's enable tree.
-# The bank holds scan_en low in function, but the quadrant times its tree here
-# as well as in shift, as the tag partition does, so that the layout buffers it
-# and mends its hold like any other net.
 set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# scan_en is low throughout function, as in the bank's function constraints. It
+# only selects SI, opens the clock gates and holds the macro enables for shift,
+# which the shift constraints time, so its single-cycle paths into the clock
+# gates never occur in function.
+set_case_analysis 0 [get_ports scan_en]
 set_input_delay {*}$outside -max $budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]

@@ -75,6 +75,11 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # and about 90 ps of top wire leave half the period to the tag's enable tree.
 set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# scan_en is low throughout function, as in the bank's function constraints. It
+# only selects SI, opens the clock gates and holds the macro enables for shift,
+# which the shift constraints time, so its single-cycle paths into the clock
+# gates never occur in function.
+set_case_analysis 0 [get_ports scan_en]
 set_input_delay {*}$outside -max $budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]

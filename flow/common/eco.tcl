@@ -5,8 +5,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # extracted wires, read for each corner
+# A short at the router's last violations stops the extraction. The nets
+# there are routed again below, so until then their faults are let stand.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+if {[catch { extract_parasitics -ext_model_file $::env(RCX_RULES) } message]} {
+  puts "eco: extraction stopped ($message), extracted again with the router's faults let stand"
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+}
 set spef $::env(RESULTS_DIR)/eco.spef
 write_spef $spef
 foreach scene {slow fast} { read_spef -corner $scene $spef }

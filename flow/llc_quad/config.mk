@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = llc_quad
 
 # sources
 export VERILOG_FILES = $(QUAD_RTL)
-export SDC_FILE = constraints/llc_quad_func.sdc
+export SDC_FILE = constraints/llc_quad_layout.sdc
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/llc_quad.v
 
 # libraries

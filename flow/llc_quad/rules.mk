@@ -30,7 +30,7 @@ $(QUAD)/synth/llc_quad.v: $(QUAD)/synth.sum
 	@grep -E '^(cells|registers|area|worst slack)' $(QUAD)/synth/results.rpt
 
 $(QUAD)/floorplan.sum: $(QUAD)/synth/llc_quad.v FORCE
-	$(call stamp,$@,$< constraints/llc_quad_func.sdc flow/llc_quad/config.mk flow/llc_quad/floorplan.mk \
+	$(call stamp,$@,$< constraints/llc_quad_func.sdc constraints/llc_quad_layout.sdc flow/llc_quad/config.mk flow/llc_quad/floorplan.mk \
 	  flow/llc_quad/pins.tcl flow/llc_quad/macros.tcl flow/llc_quad/tapcell.tcl flow/llc_quad/pdn.tcl flow/llc_quad/post_pdn.tcl \
 	  flow/common/scan_swap.tcl flow/common/dont_use.tcl,$(NUM_CORES))
 
@@ -70,16 +70,17 @@ $(QUAD)/llc_quad_route.def: $(QUAD)/llc_quad_grt.def
 # flow's last stage writes the final database from it, and the threshold
 # swaps on input paths follow.
 $(QUAD)/eco.sum: $(QUAD)/llc_quad_route.def FORCE
-	$(call stamp,$@,$< flow/common/eco.tcl flow/llc_quad/vt_choose.tcl flow/llc_quad/vt_apply.tcl constraints/llc_quad_func.sdc,)
+	$(call stamp,$@,$< flow/common/eco.tcl flow/common/vt_choose.tcl flow/common/vt_apply.tcl constraints/llc_quad_func.sdc \
+	  constraints/llc_quad_layout.sdc,)
 
 $(QUAD)/llc_quad_final.def: $(QUAD)/eco.sum
-	$(QUAD_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=constraints/llc_quad_func.sdc > $(QUAD)/eco.log 2>&1 \
+	$(QUAD_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=constraints/llc_quad_layout.sdc > $(QUAD)/eco.log 2>&1 \
 	  || { tail -20 $(QUAD)/eco.log; exit 1; }
 	@grep '^eco: ' $(QUAD)/eco.log
 	cp $(QUAD_RESULTS)/6_1_fill.sdc $(QUAD_RESULTS)/6_final.sdc
 	$(QUAD_FLOW) do-6_report
-	$(QUAD_FLOW) run RUN_SCRIPT=flow/llc_quad/vt_choose.tcl RUN_LOG_NAME_STEM=vt_choose
-	$(QUAD_FLOW) run RUN_SCRIPT=flow/llc_quad/vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply
+	$(QUAD_FLOW) run RUN_SCRIPT=flow/common/vt_choose.tcl RUN_LOG_NAME_STEM=vt_choose VT_SDC=constraints/llc_quad_layout.sdc
+	$(QUAD_FLOW) run RUN_SCRIPT=flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply
 	cp $(QUAD_RESULTS)/6_final.def $@
 
 $(QUAD)/llc_quad_final.gds: $(QUAD)/llc_quad_final.def
@@ -88,7 +89,8 @@ $(QUAD)/llc_quad_final.gds: $(QUAD)/llc_quad_final.def
 
 # Views for the top from the routed database, on its extracted wires: the LEF,
 # and a timing view for each corner written in a session with that corner
-# alone. The typical view serves the sign-off command's typical corner.
+# alone, from the function constraints, which hold scan_en low. The typical
+# view serves the sign-off command's typical corner.
 QUAD_ABSTRACT = $(QUAD)/abstract
 QUAD_TYPICAL_LIBS := '$$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS)'
 quad-abstract: $(QUAD_ABSTRACT)/llc_quad.lef
@@ -97,7 +99,7 @@ $(QUAD_ABSTRACT)/llc_quad.lef: $(QUAD)/llc_quad_final.def flow/llc_quad/abstract
 	@mkdir -p $(QUAD_ABSTRACT)
 	for corner in slow typical fast; do \
 	  $(QUAD_FLOW) run RUN_SCRIPT=flow/llc_quad/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
-	    TYPICAL_LIB_FILES=$(QUAD_TYPICAL_LIBS) ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(QUAD_ABSTRACT) \
+	    QUAD_SDC=constraints/llc_quad_func.sdc TYPICAL_LIB_FILES=$(QUAD_TYPICAL_LIBS) ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(QUAD_ABSTRACT) \
 	    > $(QUAD_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
 	python3 scripts/segment_supply_pins.py $@ $@.segmented M5 $(SUPPLY_SEGMENT) && mv $@.segmented $@

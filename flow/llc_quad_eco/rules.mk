@@ -96,7 +96,7 @@ $(QUAD_ECO)/abstract/llc_quad.lef: $(QUAD_ECO)/llc_quad_final.def flow/llc_quad/
 	@mkdir -p $(dir $@)
 	for corner in slow typical fast; do \
 	  $(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner \
-	    TYPICAL_LIB_FILES=$(QUAD_TYPICAL_LIBS) ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(dir $@) \
+	    QUAD_SDC=constraints/llc_quad_func.sdc TYPICAL_LIB_FILES=$(QUAD_TYPICAL_LIBS) ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(dir $@) \
 	    > $(dir $@)$$corner.log 2>&1 || exit 1; \
 	done
 	python3 scripts/segment_supply_pins.py $@ $@.segmented M5 $(SUPPLY_SEGMENT) && mv $@.segmented $@

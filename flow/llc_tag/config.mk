@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = llc_tag
 
 # sources
 export VERILOG_FILES = $(TAG_RTL)
-export SDC_FILE = constraints/llc_tag_func.sdc
+export SDC_FILE = constraints/llc_tag_layout.sdc
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/llc_tag.v
 
 # libraries

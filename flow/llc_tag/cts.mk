@@ -10,6 +10,6 @@ export POST_CTS_TCL = flow/llc_tag/post_cts.tcl
 
 # repair behind the tree, in the hook, against port delays taken from it
 export SKIP_CTS_REPAIR_TIMING = 1
-export TAG_SDC = constraints/llc_tag_func.sdc
+export TAG_SDC = constraints/llc_tag_layout.sdc
 # 5 ps of hold in hand, which flat timing at the top takes back
 export HOLD_SLACK_MARGIN = 5

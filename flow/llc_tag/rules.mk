@@ -31,7 +31,7 @@ $(TAG)/synth/llc_tag.v: $(TAG)/synth.sum
 	@grep -E '^(cells|registers|area|worst slack)' $(TAG)/synth/results.rpt
 
 $(TAG)/floorplan.sum: $(TAG)/synth/llc_tag.v FORCE
-	$(call stamp,$@,$< constraints/llc_tag_func.sdc flow/llc_tag/config.mk flow/llc_tag/floorplan.mk \
+	$(call stamp,$@,$< constraints/llc_tag_func.sdc constraints/llc_tag_layout.sdc flow/llc_tag/config.mk flow/llc_tag/floorplan.mk \
 	  flow/llc_tag/pins.tcl flow/llc_tag/macros.tcl flow/llc_tag/tapcell.tcl flow/llc_tag/pdn.tcl \
 	  flow/llc_tag/pdn_links.tcl flow/common/scan_swap.tcl,$(NUM_CORES))
 
@@ -71,18 +71,22 @@ $(TAG)/llc_tag_route.def: $(TAG)/llc_tag_grt.def
 	$(call write_def,$(TAG_RESULTS)/5_route.odb,$@)
 
 # The ECO repairs hold on the routed database and reroutes what it changed,
-# and the flow's last stage then writes the final database, DEF and netlist
-# from it. Its constraints are those it wrote, with the port delays taken from
-# the routed tree.
+# the flow's last stage then writes the final database, DEF and netlist from
+# it, and the threshold swaps on input paths follow, as in the quadrant. Its
+# constraints are those it wrote, with the port delays taken from the routed
+# tree.
 $(TAG)/eco.sum: $(TAG)/llc_tag_route.def FORCE
-	$(call stamp,$@,$< flow/common/eco.tcl constraints/llc_tag_func.sdc,)
+	$(call stamp,$@,$< flow/common/eco.tcl flow/common/vt_choose.tcl flow/common/vt_apply.tcl constraints/llc_tag_func.sdc \
+	  constraints/llc_tag_layout.sdc,)
 
 $(TAG)/llc_tag_final.def: $(TAG)/eco.sum
-	$(TAG_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=constraints/llc_tag_func.sdc > $(TAG)/eco.log 2>&1 \
+	$(TAG_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=constraints/llc_tag_layout.sdc > $(TAG)/eco.log 2>&1 \
 	  || { tail -20 $(TAG)/eco.log; exit 1; }
 	@grep '^eco: ' $(TAG)/eco.log
 	cp $(TAG_RESULTS)/6_1_fill.sdc $(TAG_RESULTS)/6_final.sdc
 	$(TAG_FLOW) do-6_report
+	$(TAG_FLOW) run RUN_SCRIPT=flow/common/vt_choose.tcl RUN_LOG_NAME_STEM=vt_choose VT_SDC=constraints/llc_tag_layout.sdc
+	$(TAG_FLOW) run RUN_SCRIPT=flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply
 	cp $(TAG_RESULTS)/6_final.def $@
 
 $(TAG)/llc_tag_final.gds: $(TAG)/llc_tag_final.def

@@ -12,7 +12,7 @@ set spef $::env(RESULTS_DIR)/vt_choose.spef
 write_spef $spef
 foreach scene {slow fast} { read_spef -corner $scene $spef }
 set ::clock_tree_built 1
-source $::env(QUAD_SDC)
+source $::env(VT_SDC)
 set_propagated_clock [all_clocks]
 foreach scene {slow fast} { read_spef -corner $scene $spef }
 
