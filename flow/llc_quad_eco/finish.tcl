@@ -4,7 +4,11 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) { read_lef $lef }
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
 read_def $::env(RESULTS_DIR)/6_1_route.def
-read_sdc $::env(ECO_START_SDC)
+# The frozen constraints may name a register that the change removes as the
+# port budgets' reference, so the budgets are taken again on this database.
+set ::clock_tree_built 1
+source $::env(QUAD_SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # DEF keeps no dont_touch, so the spares that still sit on their tie cell get it back.

@@ -28,10 +28,10 @@ $(QUAD_ECO)/synth/llc_quad.v: $(QUAD_ECO)/synth.sum
 QUAD_ECO_REGISTERS := *.merge10_code?*
 QUAD_ECO_SPARE_REACH := 5
 QUAD_ECO_DRIVE_LENGTH := 35
-QUAD_ECO_KEEP_OUT := 195 55 214 76
+QUAD_ECO_KEEP_OUT := 195 25 214 76
 QUAD_ECO_MACRO_MARGIN := 3
 QUAD_ECO_SITE_REACH := 10
-QUAD_ECO_CROWDED := 195 40 214 76
+QUAD_ECO_CROWDED := 190 20 214 80
 QUAD_ECO_ROUTED_REACH := 60
 QUAD_ECO_IN_PLACE_REACH := 45
 QUAD_ECO_LARGEST_DRIVE := 6
@@ -40,7 +40,7 @@ QUAD_ECO_START := $(QUAD_RESULTS)/6_final.odb
 
 $(QUAD_ECO)/eco.sum: $(QUAD_ECO)/synth/llc_quad.v FORCE
 	$(call stamp,$@,$< $(QUAD)/synth/llc_quad.v $(QUAD_ECO_START) $(QUAD_RESULTS)/6_final.sdc \
-	  $(wildcard flow/llc_quad_eco/*.tcl flow/llc_quad_eco/*.py) flow/llc_quad/config.mk,\
+	  $(wildcard flow/llc_quad_eco/*.tcl flow/llc_quad_eco/*.py) flow/llc_quad/config.mk constraints/llc_quad_layout.sdc,\
 	  $(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH) $(QUAD_ECO_DRIVE_LENGTH) $(QUAD_ECO_KEEP_OUT) $(QUAD_ECO_MACRO_MARGIN) $(QUAD_ECO_SITE_REACH) $(QUAD_ECO_CROWDED) $(QUAD_ECO_ROUTED_REACH) $(QUAD_ECO_IN_PLACE_REACH) $(QUAD_ECO_LARGEST_DRIVE) $(QUAD_ECO_PASSES))
 
 # A pass places and routes the change, then lists the drivers whose routed
@@ -57,7 +57,7 @@ $(QUAD_ECO)/llc_quad_final.def: $(QUAD_ECO)/eco.sum
 	    SITE_REACH=$(QUAD_ECO_SITE_REACH) DRIVER_SIZES=$(QUAD_ECO)/driver_sizes.txt \
 	    > $(QUAD_ECO)/eco.log 2>&1 || { tail -20 $(QUAD_ECO)/eco.log; exit 1; }; \
 	  grep '^eco: ' $(QUAD_ECO)/eco.log | grep -v -E '^eco: (spare|added) '; \
-	  if ! $(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/route.tcl RUN_LOG_NAME_STEM=6_0_route ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc \
+	  if ! $(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/route.tcl RUN_LOG_NAME_STEM=6_0_route \
 	    CROWDED='$(QUAD_ECO_CROWDED)' > $(QUAD_ECO)/route.log 2>&1; then \
 	    grep '^eco: ' $(QUAD_ECO)/route.log; \
 	    test -d $(QUAD_ECO)/kept || exit 1; \
@@ -77,7 +77,7 @@ $(QUAD_ECO)/llc_quad_final.def: $(QUAD_ECO)/eco.sum
 	  grep '^eco: ' $(QUAD_ECO)/sizes.log; \
 	  if grep -q '^eco: 0 drivers need' $(QUAD_ECO)/sizes.log; then break; fi; \
 	done
-	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/finish.tcl RUN_LOG_NAME_STEM=6_1_fill ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc \
+	$(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/finish.tcl RUN_LOG_NAME_STEM=6_1_fill \
 	  IN_PLACE_REACH=$(QUAD_ECO_IN_PLACE_REACH) LARGEST_DRIVE=$(QUAD_ECO_LARGEST_DRIVE) \
 	  > $(QUAD_ECO)/finish.log 2>&1 || { tail -20 $(QUAD_ECO)/finish.log; exit 1; }
 	@grep '^eco: ' $(QUAD_ECO)/finish.log | grep -v '^eco: sized '
