@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = llc_bank
 
 # sources
 export VERILOG_FILES = $(BANK_RTL)
-export SDC_FILE = constraints/llc_bank_layout.sdc
+export SDC_FILE = constraints/llc_bank_func.sdc
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/llc_bank.v
 
 # libraries: kit macros and the partitions' views

@@ -10,5 +10,5 @@ export POST_CTS_TCL = flow/llc_bank/post_cts.tcl
 
 # repair behind the tree, in the hook, against port delays taken from it
 export SKIP_CTS_REPAIR_TIMING = 1
-export BANK_SDC = constraints/llc_bank_layout.sdc
+export BANK_SDC = constraints/llc_bank_func.sdc
 export HOLD_SLACK_MARGIN = 5

@@ -58,9 +58,11 @@ foreach inst [$block getInsts] {
 puts "eco: $swapped reset selects without the consensus term"
 
 # slew and capacitance
-# scan_mode is constant in both modes, so no repair has seen the slew of its
-# tree, which sign-off checks all the same. It is free for this repair alone.
-set held [get_ports scan_mode]
+# The layout's stages hold scan_en and scan_mode by case analysis, and the
+# session's shift scenes hold scan_mode, so no repair has seen the slew of
+# their trees, which sign-off checks all the same. They are free for this
+# repair alone. The shift scenes time scan_en, so its hold is mended below.
+set held [get_ports {scan_en scan_mode}]
 unset_case_analysis $held
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $held

@@ -50,7 +50,7 @@ $(BANK)/synth/llc_bank.v: $(BANK)/synth.sum
 
 $(BANK)/floorplan.sum: $(BANK)/synth/llc_bank.v FORCE
 	$(call stamp,$@,$< $(BANK_LEFS) $(BANK_TAG_SLOW) $(BANK_TAG_FAST) $(BANK_QUAD_SLOW) $(BANK_QUAD_FAST) \
-	  constraints/llc_bank_func.sdc constraints/llc_bank_layout.sdc flow/llc_bank/config.mk flow/llc_bank/floorplan.mk \
+	  constraints/llc_bank_func.sdc flow/llc_bank/config.mk flow/llc_bank/floorplan.mk \
 	  flow/llc_bank/floorplan.tcl flow/llc_bank/macros.tcl flow/llc_bank/pins.tcl flow/llc_bank/tapcell.tcl \
 	  flow/llc_bank/pdn.tcl flow/llc_bank/mesh_tracks.tcl flow/common/scan_swap.tcl flow/common/dont_use.tcl,$(NUM_CORES))
 
@@ -103,7 +103,7 @@ export REPEATER_CELL := BUFx12f_ASAP7_75t_SL
 
 $(BANK)/eco.sum: $(BANK)/llc_bank_route.def FORCE
 	$(call stamp,$@,$< flow/llc_bank/eco_session.tcl flow/llc_bank/eco.tcl $(ECO_ROUTED_REPAIR) flow/llc_bank/eco_slew.tcl \
-	  flow/llc_bank/eco_finish.tcl flow/llc_bank/pre_grt.tcl constraints/llc_bank_func.sdc constraints/llc_bank_layout.sdc constraints/llc_bank_shift.sdc \
+	  flow/llc_bank/eco_finish.tcl flow/llc_bank/pre_grt.tcl constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc \
 	  $(BANK_HOLD_FILES),\
 	  $(SLEW_LIMIT_PS) $(REPEATER_SPACING) $(REPEATER_CELL))
 

@@ -26,7 +26,7 @@ $(BANK_ECO)/eco.sum: $(BANK)/llc_bank_final.def $(QUAD_ECO)/abstract/llc_quad.le
 	$(call stamp,$@,$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/5_route.sdc $(QUAD_ECO)/abstract/llc_quad_slow.lib \
 	  $(QUAD_ECO)/abstract/llc_quad_fast.lib $(QUAD_ECO)/abstract/llc_quad.lef flow/llc_bank_eco/start.tcl flow/llc_bank_eco/eco.tcl \
 	  flow/llc_bank/eco_session.tcl flow/llc_bank/insertion.tcl flow/llc_bank/pre_grt.tcl $(ECO_ROUTED_MARGIN_REPAIR) \
-	  flow/llc_bank/eco_finish.tcl flow/llc_bank/final_report.tcl constraints/llc_bank_func.sdc constraints/llc_bank_layout.sdc constraints/llc_bank_shift.sdc,\
+	  flow/llc_bank/eco_finish.tcl flow/llc_bank/final_report.tcl constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc,\
 	  $(BANK_ECO_BALANCE_LATE) $(BANK_ECO_BALANCE_CELLS) $(BANK_ECO_BALANCE_HOLD) $(BANK_ECO_SETUP_MARGIN))
 
 $(BANK_ECO)/llc_bank_final.def: $(BANK_ECO)/eco.sum
