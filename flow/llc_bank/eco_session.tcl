@@ -19,7 +19,12 @@ set_mode func
 # extracted wires, read for every scene
 define_process_corner -ext_model_index 0 X
 proc extract_wires {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # Markers that a route leaves stop the extraction, so their faults are
+  # let stand; the steps that follow count the markers and route again.
+  if {[catch { extract_parasitics -ext_model_file $::env(RCX_RULES) } message]} {
+    puts "eco: extraction stopped ($message), extracted again with the router's faults let stand"
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  }
   set spef $::env(RESULTS_DIR)/eco.spef
   write_spef $spef
   read_spef $spef
@@ -115,8 +120,27 @@ proc reroute {before masters} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$options
   set file [open $::env(REPORTS_DIR)/eco_drc.rpt]
-  set markers [regexp -all {violation type:} [read $file]]
+  set text [read $file]
   close $file
+  set markers [regexp -all {violation type:} $text]
   puts "eco: $markers router markers"
+
+  # A large change can leave markers that the route's own passes do not
+  # clear. The nets at them lose their wires and are routed once more.
+  if {$markers} {
+    set destroyed 0
+    foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} continue
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$options
+    set file [open $::env(REPORTS_DIR)/eco_drc.rpt]
+    set markers [regexp -all {violation type:} [read $file]]
+    close $file
+    puts "eco: $destroyed nets at the markers routed again, $markers router markers"
+  }
   return $markers
 }
