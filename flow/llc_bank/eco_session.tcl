@@ -120,27 +120,9 @@ proc reroute {before masters} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$options
   set file [open $::env(REPORTS_DIR)/eco_drc.rpt]
-  set text [read $file]
+  set markers [regexp -all {violation type:} [read $file]]
   close $file
-  set markers [regexp -all {violation type:} $text]
   puts "eco: $markers router markers"
 
-  # A large change can leave markers that the route's own passes do not
-  # clear. The nets at them lose their wires and are routed once more.
-  if {$markers} {
-    set destroyed 0
-    foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} continue
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 {*}$options
-    set file [open $::env(REPORTS_DIR)/eco_drc.rpt]
-    set markers [regexp -all {violation type:} [read $file]]
-    close $file
-    puts "eco: $destroyed nets at the markers routed again, $markers router markers"
-  }
   return $markers
 }
