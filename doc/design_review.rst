@@ -12,8 +12,9 @@ specification. Tests are runs of the testbench, the pipeline and message
 models (``make model``) or flow runs. A row stays open until its test or run
 exists and passes. The closed rows rest on the bench run ``llc_bank.tb1``
 (all twelve runs pass, commit b438611) and on ``make model`` (both models
-pass). S5 remains a known weakness beyond the table's eight entries: a ninth
-doubly stuck entry can again loop as in the failing case.
+pass), except S5, whose fix for a full retire table rests on the bench runs
+``ecc_tag`` and ``order`` of the whole runs ``llc_quad.s8`` and
+``llc_tag.s12`` (commit 2c6bb53).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -278,6 +279,8 @@ doubly stuck entry can again loop as in the failing case.
      - Uncorrectable entries are retired in a table of eight (set, way). A
        retired way reads as invalid without a scrub and is never a victim
        until a core reset. A ninth such entry is invalidated and logged but
-       not retired.
-     - ``ecc_tag``
+       not retired, and an install keeps away from every way that its own
+       reads found uncorrectable, so the line goes into another way.
+     - ``ecc_tag`` (``stuck_entry_full_table``), ``order``
+       (``woken_replay_hits``)
      - closed

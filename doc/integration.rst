@@ -153,9 +153,10 @@ at its ports assume no delay outside it. The driver of every input is
      - none
      - at most 1,818 ps to the synchronizer, no hold check
 
-In ``func``, ``scan_en`` and ``scan_mode`` are held at 0. In ``shift`` both
-are held at 1, both clocks have a period of 10 ns, and every port, the
-resets included, has 2.0 ns outside the bank against its own clock.
+In ``func``, ``scan_en`` and ``scan_mode`` are held at 0. In ``shift``,
+``scan_mode`` is held at 1, both clocks have a period of 10 ns, and every
+port, the resets and ``scan_en`` included, has 2.0 ns outside the bank
+against its own clock.
 
 Clocks
 ------
@@ -390,8 +391,9 @@ Scan
 The bank has 48 scan chains, ``scan_in[k]`` feeding chain k and
 ``scan_out[k]`` ending it. ``scan_en`` selects the scan inputs, opens every
 clock gate and holds the SRAM enables low. ``scan_mode`` switches the
-internal resets to the reset pins. Both are 0 in ``func`` and 1 in
-``shift``. Chains 0 to 46 run on ``clk`` and chain 47 on ``axi_clk``. The
+internal resets to the reset pins. Both are 0 in ``func``; in ``shift``
+``scan_mode`` is 1 and ``scan_en`` is 1 while the chains shift. Chains 0 to
+46 run on ``clk`` and chain 47 on ``axi_clk``. The
 flip-flops are stitched by location after global placement, so the order
 within a chain changes with each layout. Every scan flip-flop of the kit has
 an inverted output alone, which feeds the next one's scan input, so the data

@@ -476,6 +476,39 @@ something.
      - 0
      - 86,515
      - 86.4%
+   * - q42
+     - ``llc_quad``
+     - 2c6bb53
+     - routed, ECO, threshold swaps
+     - +8.9 (sign-off, ``llc_quad.s8``)
+     - 0
+     - +0.0
+     - 0
+     - 0
+     - 22,079
+     - 55.0%
+   * - t14
+     - ``llc_tag``
+     - 2c6bb53
+     - routed, ECO, threshold swaps
+     - +15.8 (sign-off, ``llc_tag.s12``)
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 62,311
+     - 63.3%
+   * - b29
+     - ``llc_bank``
+     - ecf7ca0
+     - routed, ECO not converged
+     - -61.7 before the ECO, -312.1 after its first round
+     - -5,161 before the ECO
+     - not measured
+     - not counted
+     - 1,501 after the ECO's first round
+     - not counted
+     - not measured
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)
@@ -519,6 +552,10 @@ something.
    * - *Hand-off views*
      - run h1, the views of the three signed-off levels, and h2 and h3, those
        of the changed quadrant and the bank on it
+   * - *Port faults and the scan enable*
+     - layouts q41, q42, t13, t14, b27 to b29 and e32 on the mended RTL and
+       the new scan-enable constraints, whole runs ``llc_quad.s7`` and
+       ``s8``, ``llc_tag.s11`` and ``s12`` and ``llc_quad_eco.s2``
    * - *Sign-off from a clean clone*
      - run cs1: every flow rebuilt from a fresh clone equal to the working
        build, the five whole runs and flat timing f8 and f9 by one ``make

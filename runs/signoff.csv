@@ -34,45 +34,45 @@ llc_bank_eco,wire_length_um,2.35037e+06
 llc_quad,bench_cycles,6766
 llc_quad,bench_hit_latency_max,11
 llc_quad,bench_line_gbps,70.41
-llc_quad,cell_area_um2,3028.3
+llc_quad,cell_area_um2,2989.57
 llc_quad,core_area_um2,51836.7
 llc_quad,die_area_um2,51836.7
 llc_quad,excepted_endpoints,0
-llc_quad,exceptions,2
-llc_quad,hold_slack_ns,0.001983
+llc_quad,exceptions,1
+llc_quad,hold_slack_ns,3e-06
 llc_quad,period_ns,0.909
-llc_quad,power_mw,129.073
-llc_quad,setup_slack_ns,0.005064
+llc_quad,power_mw,129.101
+llc_quad,setup_slack_ns,0.008931
 llc_quad,synth_cells,11580
-llc_quad,timed_endpoints,17878
-llc_quad,wire_length_um,518196
+llc_quad,timed_endpoints,20872
+llc_quad,wire_length_um,513292
 llc_quad_eco,bench_cycles,6766
 llc_quad_eco,bench_hit_latency_max,11
 llc_quad_eco,bench_line_gbps,70.41
-llc_quad_eco,cell_area_um2,2827.19
+llc_quad_eco,cell_area_um2,2797.01
 llc_quad_eco,core_area_um2,51836.7
 llc_quad_eco,die_area_um2,51836.7
 llc_quad_eco,excepted_endpoints,0
-llc_quad_eco,exceptions,2
-llc_quad_eco,hold_slack_ns,0.000402
+llc_quad_eco,exceptions,1
+llc_quad_eco,hold_slack_ns,-0.00078
 llc_quad_eco,period_ns,0.909
-llc_quad_eco,power_mw,129.095
-llc_quad_eco,setup_slack_ns,0.004517
+llc_quad_eco,power_mw,129.121
+llc_quad_eco,setup_slack_ns,-0.016584
 llc_quad_eco,synth_cells,10250
-llc_quad_eco,timed_endpoints,15814
-llc_quad_eco,wire_length_um,540932
+llc_quad_eco,timed_endpoints,18288
+llc_quad_eco,wire_length_um,545142
 llc_tag,bench_cycles,6766
 llc_tag,bench_hit_latency_max,11
 llc_tag,bench_line_gbps,70.41
-llc_tag,cell_area_um2,11682.8
+llc_tag,cell_area_um2,11438
 llc_tag,core_area_um2,23008.6
 llc_tag,die_area_um2,31988.3
 llc_tag,excepted_endpoints,0
 llc_tag,exceptions,1
-llc_tag,hold_slack_ns,0.005248
+llc_tag,hold_slack_ns,0.004828
 llc_tag,period_ns,0.909
-llc_tag,power_mw,57.4853
-llc_tag,setup_slack_ns,0.002247
-llc_tag,synth_cells,44812
-llc_tag,timed_endpoints,96693
-llc_tag,wire_length_um,599062
+llc_tag,power_mw,57.2699
+llc_tag,setup_slack_ns,0.015814
+llc_tag,synth_cells,44816
+llc_tag,timed_endpoints,96867
+llc_tag,wire_length_um,614389
