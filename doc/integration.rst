@@ -399,6 +399,14 @@ within a chain changes with each layout. Every scan flip-flop of the kit has
 an inverted output alone, which feeds the next one's scan input, so the data
 is inverted at each stage of a chain.
 
+``scan_en`` must settle at every scan flip-flop, clock gate and SRAM enable
+between the last shift edge and the capture edge, and between the capture
+edge and the first shift edge. Shift signs it off with 2.0 ns outside the
+bank and a 10 ns period, so a tester that changes ``scan_en`` within 2.0 ns
+after a ``clk`` edge must allow one full period of 10 ns before the next
+capture or shift edge. Flat timing reports the delay from the pin to the
+latest end (section scan enable of each shift report).
+
 .. list-table:: Scan chains (stitching of e31, t11 and b25)
    :header-rows: 1
 
