@@ -476,6 +476,61 @@ something.
      - 0
      - 86,515
      - 86.4%
+   * - q41
+     - ``llc_quad``
+     - 21a87a6
+     - routed, ECO, threshold swaps
+     - -1.4 (sign-off, ``llc_quad.s7``)
+     - -1.4
+     - +5.9
+     - 0
+     - 0
+     - 21,014
+     - 54.8%
+   * - t13
+     - ``llc_tag``
+     - 21a87a6
+     - routed, ECO
+     - -1.6 (sign-off, ``llc_tag.s11``)
+     - -1.9
+     - +3.9
+     - 0
+     - 0
+     - not counted
+     - not measured
+   * - b27
+     - ``llc_bank``
+     - 21a87a6
+     - routed, ECO stopped in its first reroute
+     - -135.3 before the ECO
+     - -1,853 before the ECO
+     - -3.5
+     - 177
+     - not counted
+     - 93,347 at global route
+     - not measured
+   * - b28
+     - ``llc_bank``
+     - 2c6bb53
+     - routed, ECO stopped at its extraction
+     - -104.3 before the ECO
+     - -8,479 before the ECO
+     - +1.3
+     - 74,666 after repair_design
+     - 1,051 after the ECO's first round
+     - not counted
+     - not measured
+   * - e32
+     - ``llc_quad_eco``
+     - aaac08d
+     - three held-route passes, finish
+     - -16.6 (sign-off, ``llc_quad_eco.s2``)
+     - not counted
+     - -0.8
+     - 0
+     - 0
+     - 21,503
+     - not measured
    * - q42
      - ``llc_quad``
      - 2c6bb53
@@ -587,5 +642,5 @@ whole run ``s1`` (b23, stopped during DRC) and ``s2`` (b25). The runs
 with ``--record`` wrote ``runs/signoff.csv``. Run cs1 (*Sign-off from a
 clean clone*) repeated ``llc_quad``, ``llc_tag``, ``llc_bank``,
 ``llc_quad_eco`` and ``llc_bank_eco`` by ``make signoff`` in a fresh clone. The pictures of the routed
-levels are ``doc/images/llc_quad_route.png`` (q40), ``llc_tag_route.png``
-(t11) and ``llc_bank_route.png`` (b22).
+levels are ``doc/images/llc_quad_route.png`` (q42), ``llc_tag_route.png``
+(t14) and ``llc_bank_route.png`` (b22).
