@@ -16,6 +16,10 @@ source $::env(VT_SDC)
 set_propagated_clock [all_clocks]
 foreach scene {slow fast} { read_spef -corner $scene $spef }
 
+# VT_FROM names the thresholds that may be swapped, LVT (L) by default; the
+# tag partition's hold buffers on port paths are RVT (R)
+set from [expr {[info exists ::env(VT_FROM)] ? $::env(VT_FROM) : "L"}]
+set swappable "^((?:HB\\dxp67|BUF\\w+)_ASAP7_75t_)(?:[join $from |])\$"
 set margin [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]
 set swaps {}
 foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 2] {
@@ -24,7 +28,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_p
     if {[get_property [get_pins $pin] slack_max] >= 2} break
     if {[catch { get_cells -of_objects $point } cell] || $cell eq ""} continue
     set master [get_property $cell ref_name]
-    if {![regexp {^((?:HB\dxp67|BUF\w+)_ASAP7_75t_)L$} $master -> stem]} continue
+    if {![regexp $swappable $master -> stem]} continue
     set hold [get_property [get_pins $pin] slack_min]
     replace_cell $cell ${stem}SL
     if {[get_property [get_pins $pin] slack_min] < $margin} {

@@ -72,6 +72,13 @@ foreach entry $::macro_clock_pins {
   set centre [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
   set shift [expr {int(4.0 * [$block getDbUnitsPerMicron])}]
   set x [expr {$x < $centre ? $x - $shift : $x + $shift}]
+  # The die's top row draws its VSS current along the M2 rail from the
+  # straps beside the macro halo: a buffer legalized there (y = 252.45 um)
+  # read 0.857% of VSS drop in run llc_tag.s12. The buffers stay 5 um inside
+  # the core's top and bottom edges.
+  set core_box [$block getCoreArea]
+  set edge [expr {int(5.0 * [$block getDbUnitsPerMicron])}]
+  set y [expr {min(max($y, [$core_box yMin] + $edge), [$core_box yMax] - $edge)}]
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK

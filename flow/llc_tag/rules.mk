@@ -75,9 +75,11 @@ $(TAG)/llc_tag_route.def: $(TAG)/llc_tag_grt.def
 # it, and the threshold swaps on input paths follow, as in the quadrant. Its
 # constraints are those it wrote, with the port delays taken from the routed
 # tree.
+# the hold buffers of the port paths are RVT, so these may take SLVT too
+TAG_VT_FROM := R L
 $(TAG)/eco.sum: $(TAG)/llc_tag_route.def FORCE
 	$(call stamp,$@,$< flow/common/eco.tcl flow/common/vt_choose.tcl flow/common/vt_apply.tcl constraints/llc_tag_func.sdc \
-	  constraints/llc_tag_layout.sdc,)
+	  constraints/llc_tag_layout.sdc,$(TAG_VT_FROM))
 
 $(TAG)/llc_tag_final.def: $(TAG)/eco.sum
 	$(TAG_FLOW) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SDC=constraints/llc_tag_layout.sdc > $(TAG)/eco.log 2>&1 \
@@ -85,7 +87,8 @@ $(TAG)/llc_tag_final.def: $(TAG)/eco.sum
 	@grep '^eco: ' $(TAG)/eco.log
 	cp $(TAG_RESULTS)/6_1_fill.sdc $(TAG_RESULTS)/6_final.sdc
 	$(TAG_FLOW) do-6_report
-	$(TAG_FLOW) run RUN_SCRIPT=flow/common/vt_choose.tcl RUN_LOG_NAME_STEM=vt_choose VT_SDC=constraints/llc_tag_layout.sdc
+	$(TAG_FLOW) run RUN_SCRIPT=flow/common/vt_choose.tcl RUN_LOG_NAME_STEM=vt_choose VT_SDC=constraints/llc_tag_layout.sdc \
+	  VT_FROM='$(TAG_VT_FROM)'
 	$(TAG_FLOW) run RUN_SCRIPT=flow/common/vt_apply.tcl RUN_LOG_NAME_STEM=vt_apply
 	cp $(TAG_RESULTS)/6_final.def $@
 
