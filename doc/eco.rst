@@ -58,21 +58,38 @@ A register's own driver is placed beside the cell that drives its input. The
 frozen net there gains one input pin and a few microns of wire, and the long
 wire to the register hangs on the new driver alone. An inverter or buffer
 driver is sized by the distance to its register, one step of drive for each
-``QUAD_ECO_DRIVE_LENGTH``. A driver whose place falls in the keep-out box
-``QUAD_ECO_KEEP_OUT`` moves straight down to the box's lower edge, or up to
-its upper edge where its register lies above the box and no macro stands
-within ``QUAD_ECO_MACRO_MARGIN`` of the column. The held wiring leaves the box
-no horizontal track, so a wire that crossed it sideways went round the band's
-east end (156 um for 18 um in layout e16).
+``QUAD_ECO_DRIVE_LENGTH``, up to ``QUAD_ECO_LARGEST_DRIVE``. A driver whose
+place falls in the keep-out box ``QUAD_ECO_KEEP_OUT`` moves straight down to
+the box's lower edge, or up to its upper edge where its register lies above
+the box and no macro stands within ``QUAD_ECO_MACRO_MARGIN`` of the column.
+The held wiring leaves the box no horizontal track, so a wire that crossed it
+sideways went round the band's east end (156 um for 18 um in layout e16).
+
+A driver that leaves the box also leaves an isolator (``QUAD_ECO_ISOLATOR``)
+on a clear site beside the register that feeds it, inside the box, and takes
+its input from the isolator. The register's net then gains one pin and a
+short branch, and the wire down to the box's edge hangs on the isolator.
+Without it, the ``rd_code`` registers' ``QN`` carried that wire (48 um for
+``g_slice[7].u_slice.rd_code[8]``) and reached 0.216 ns of slew at the slow
+corner, which also slowed the port inverter behind it and cost 16.6 ps of
+output setup (layout e32, run ``llc_quad_eco.s2``). In layout e33 the box held
+297 such registers.
+
+A driver further than ``QUAD_ECO_REPEAT_LENGTH`` from its register gets a
+repeater (``QUAD_ECO_REPEATER``) halfway along the way, across first and then
+up or down, and each of the two is sized for its own half. Such a wire is
+limited by its own resistance: an ``INVx4`` 113 um from its register gave
+0.105 ns at its pin and 0.227 ns at the register (trial e33.1).
 
 Each new cell then takes the nearest free site, within
 ``QUAD_ECO_SITE_REACH`` of that place and outside the keep-out box, where the
 router can reach its pins without moving a wire of the frozen layout. Pins
 are reached from M2 through V1, so such a site has no held M1 or V1 within one
 M1 pitch (36 nm) of the cell, and at least two of the row's six M2 tracks are
-free over each signal pin, one pitch either side. All 511 new drivers of layout
-e31 found one, half of them within 0.27 um of their place and none further
-than 5.4 um (``flow/llc_quad_eco/sites.tcl``).
+free over each signal pin, one pitch either side. All 827 new cells of layout
+e33 found one, half of them within 0.54 um of their place and none further
+than 7.3 um (``flow/llc_quad_eco/sites.tcl``). Isolators and input link cells
+look for theirs inside the box too.
 
 .. list-table:: Settings of the stage
    :header-rows: 1
@@ -86,17 +103,27 @@ than 5.4 um (``flow/llc_quad_eco/sites.tcl``).
        new driver at most 4 um from its place (median 0.3 um), so a spare
        within 5 um loads that net no more than a new cell would.
    * - ``QUAD_ECO_DRIVE_LENGTH``
-     - 35 um
+     - 20 um
      - An ``INVx1`` at the slow corner gives about 11.5 ps of slew per fF,
-       so the 0.2 ns limit allows some 16 fF. Routed wire near the ports
-       carries about 0.3 fF per um, which gives 50 um, and 35 um leaves room
-       for detours.
+       so the 0.2 ns limit allows some 16 fF. The drivers of trial e33.1
+       came within 10 ps of that, or over it, at 21 to 35 um from their
+       registers, because their wires detour round the held wiring, while
+       none under 20 um passed 0.13 ns.
+   * - ``QUAD_ECO_REPEAT_LENGTH``
+     - 80 um
+     - In trial e33.1 the 25 drivers over 80 um from their registers reached
+       up to 0.227 ns, three of them over 0.19 ns, while the drivers sized
+       above ``INVx1`` under 80 um stayed under 0.17 ns
+   * - ``QUAD_ECO_ISOLATOR``, ``QUAD_ECO_REPEATER``
+     - ``BUFx2`` LVT
+     - 0.52 fF of input pin on the frozen net. It drives the 45 um down to the
+       box's edge, or half of a long wire
    * - ``QUAD_ECO_KEEP_OUT``
-     - 195 to 214 um by 55 to 76 um
-     - The port logic of slice 7 under the south-east corner of
+     - 195 to 214 um by 25 to 76 um
+     - The port logic of slices 4 to 7 under the south-east corner of
        ``u_way3.u_check``, where the east channel opens into the band and the
-       clock pin enters. The frozen layout there leaves no track for the 64
-       long wires of the slice, and with the drivers beside their registers
+       clock pin enters. The frozen layout there leaves no track for the long
+       wires of those slices, and with the drivers beside their registers
        the router left 35 to 91 violations in this box.
    * - ``QUAD_ECO_MACRO_MARGIN``
      - 3 um
@@ -123,10 +150,10 @@ than 5.4 um (``flow/llc_quad_eco/sites.tcl``).
        longest routed driver wire seen (237 um, trial e17)
    * - ``QUAD_ECO_SITE_REACH``
      - 10 um
-     - The longest shift to a clear site was 5.4 um in e31, and a shift
+     - The longest shift to a clear site was 7.3 um in e33, and a shift
        lengthens the frozen net that feeds the driver.
    * - ``QUAD_ECO_CROWDED``
-     - 195 to 214 um by 40 to 76 um
+     - 190 to 214 um by 20 to 80 um
      - The east end of the band, where the new drivers' wires of slices 4 to
        7 leave their registers. Global routing takes 30% off the M2 and M4
        tracks there and 40% off M3 and M5, so that those wires spread out of
@@ -148,8 +175,42 @@ clock gates go last, once the tree behind them has been swept, and a gate
 that still drives a clock stops the stage too. Removing one flip-flop from a
 chain changes the polarity of the chain behind it, because SDFH cells invert.
 
+Three hold buffers of input links are changed by ``QUAD_ECO_INPUT_LINKS``.
+The port budgets are counted from the register at the mean clock arrival,
+which moves once the ``raw9`` registers are gone, and the new wires beside the
+clock trunk and the east edge's port wires add capacitance there. On layout
+e32 that left ``scan_in[0]`` 12.7 ps short of setup into ``bus_poison[0]``
+(the port wire's capacitance rose from 6.7 to 15.2 fF), and ``scan_in[2]``
+into ``g_slice[6].u_slice.rd_code[44]`` and ``rst_n`` into
+``u_ctrl.reset_n`` missed hold at the fast corner by under 1 ps, with some
+9 ps of setup left at the slow corner. An added cell costs those links more
+setup than they have, so a buffer of the link is changed instead, each
+choice taken on the extracted trial e33.1 by trying the masters in place.
+
+.. list-table:: Input links
+   :header-rows: 1
+
+   * - Cell
+     - Link
+     - Change
+     - Setup (SS) and hold (FF) on trial e33.1
+   * - ``hold19879``
+     - ``scan_in[0]`` to ``bus_poison[0]``
+     - taken out
+     - -11.9 and +17.5 ps before, +12.8 and +8.4 ps after
+   * - ``hold13481``
+     - ``scan_in[2]`` to ``g_slice[6].u_slice.rd_code[44]``
+     - ``BUFx8`` LVT in place of ``HB1xp67`` RVT
+     - +8.8 and -0.5 ps before, +5.6 and +2.7 ps after
+   * - ``hold19878``
+     - ``rst_n`` to ``u_ctrl.reset_n``
+     - ``BUFx4`` LVT in place of ``HB1xp67`` LVT
+     - +9.0 and -0.4 ps before, +3.3 and +3.1 ps after
+
 Every cell that was placed before the change is locked around
-``detailed_placement``, so only new cells can move.
+``detailed_placement``, so only new cells can move. Isolators and the new
+input link cells are placed first, inside the box where their links are, and
+then the drivers and repeaters outside it.
 
 Routing
 ~~~~~~~
@@ -219,38 +280,38 @@ partial write for no function. The cost is 264 scan links rerouted.
 Bounds of the change
 --------------------
 
-The goals of the sign-off configuration (``signoff/llc_quad_eco.toml``) follow
-from the netlists and the stage, not from a run.
+The goals of the sign-off configuration (``signoff/llc_quad_eco.toml``) and
+its ``[frozen]`` except list are written by ``scripts/frozen_except.py``
+(``make quad-eco-except``). It works the change out on the frozen quadrant's
+routed DEF and both netlists as the stage makes it, and stops when the
+stage's ``eco_changes.rpt`` removes other cells.
 
-.. list-table:: Figures of the change
+.. list-table:: Figures of the change (layout e33)
    :header-rows: 1
 
    * - Figure
      - Bound
      - Derivation
    * - ``cells_added``
-     - 511
-     - 512 drivers, of which one is a spare inverter within reach of its
-       ``rd_code`` register and outside the keep-out box (``spare_4_2``)
+     - 827 to 828
+     - 512 drivers, 297 isolators, 17 repeaters and 2 input link cells, less
+       the one spare inverter within reach of a driver's place
+       (``spare_4_2``)
    * - ``cells_removed``
-     - 1,142
-     - 8 x 64 ``raw9`` registers, 8 clock gates and 8 x 64 inverters between
-       ``raw9`` and the merge registers make 1,032. The frozen layout has 110
-       more cells that drive only those: 50 buffers of the trees behind the 8
-       clock gates, 56 repair and hold buffers, and 4 inverters on ``raw9``
-       inputs
+     - 1,090
+     - 512 ``raw9`` registers, their 8 clock gates, the 28 buffers of the
+       trees behind the gates and 1 clock buffer ahead of them, 513 cells of
+       the merge registers' old data inputs, 25 repair and hold buffers that
+       fed only the removed registers, and 3 hold buffers of input links
    * - ``cells_resized``, ``cells_moved``
      - 0
      - every cell placed before the change is locked, and a spare keeps its
        cell
    * - ``nets_rerouted``
-     - at most 3,046
-     - The figure counts every net whose wires differ. The stage routes anew
-       the 1,902 nets whose pins changed (512 driver nets, 512 ``rd_code``
-       outputs that gained a driver, 264 closed scan links, 7 nets being
-       both, and 621 nets that lost pins, the spare's tie net among them) and
-       the 2 nets in the way of new pins, and the 1,142 removed nets lose
-       their wires. Every other net is held
+     - at most 3,315
+     - The figure counts every net whose wires differ: the 2,227 nets whose
+       pins change, new nets among them, and the 1,088 removed nets. Every
+       other net is held
 
 The ``[frozen]`` table keeps the ports, pin shapes, pin order, outline,
 placement and clock tree of the frozen quadrant's routed DEF, and lets off

@@ -68,13 +68,25 @@ load_ff = 5.0
 start = "build/llc_quad/llc_quad_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the cells that the change removes are let off placement and the clock tree, each group for the reason above it"
+# The except list and the goals cells_added, cells_removed and nets_rerouted
+# are generated from the frozen DEF and the new netlist by
+# scripts/frozen_except.py (make quad-eco-except).
 except = [
-  # the raw word registers and their clock gates, which the change takes out of the RTL
-  "g_slice*.u_slice.raw9*", "g_slice*.u_slice.u_icg_raw9.u_icg",
-  # the clock tree behind those gates, which drove nothing else
-  "clkbuf_*__05242_", "clkbuf_*__05243_", "clkbuf_*__05244_", "clkbuf_*__05245_", "clkbuf_*__05246_",
-  "clkbuf_*__05247_", "clkbuf_*__05248_", "clkbuf_*__05249_",
-  # the inverters between raw9 and the merge registers, whose registers now have drivers of their own
+  # registers that the resynthesized netlist no longer has (512)
+  "g_slice*.u_slice.raw9*$_DFF_P_",
+  # their clock gates (8)
+  "g_slice*.u_slice.u_icg_raw9.u_icg",
+  # the clock tree behind those gates, which drove nothing else (28)
+  "clkbuf_0__05242_", "clkbuf_0__05243_", "clkbuf_0__05245_", "clkbuf_0__05246_", "clkbuf_0__05247_",
+  "clkbuf_0__05248_", "clkbuf_0__05249_", "clkbuf_leaf_0__05242_", "clkbuf_leaf_0__05243_",
+  "clkbuf_leaf_0__05244_", "clkbuf_leaf_0__05245_", "clkbuf_leaf_0__05246_", "clkbuf_leaf_0__05247_",
+  "clkbuf_leaf_0__05248_", "clkbuf_leaf_0__05249_", "clkbuf_leaf_1__05242_", "clkbuf_leaf_1__05243_",
+  "clkbuf_leaf_1__05244_", "clkbuf_leaf_1__05245_", "clkbuf_leaf_1__05246_", "clkbuf_leaf_1__05247_",
+  "clkbuf_leaf_1__05248_", "clkbuf_leaf_1__05249_", "clkbuf_leaf_2__05243_", "clkbuf_leaf_2__05245_",
+  "clkbuf_leaf_2__05248_", "clkbuf_leaf_2__05249_", "clkbuf_leaf_3__05249_",
+  # clock buffers ahead of those gates, which drove nothing else (1)
+  "clkbuf_leaf_1_clk",
+  # the old data inputs of the merge registers, which take drivers of their own (513)
   "_21598_", "_21599_", "_21600_", "_21601_", "_21602_", "_21603_", "_21604_", "_21605_", "_21606_",
   "_21607_", "_21608_", "_21609_", "_21610_", "_21611_", "_21612_", "_21613_", "_21614_", "_21615_",
   "_21616_", "_21617_", "_21618_", "_21619_", "_21620_", "_21621_", "_21622_", "_21623_", "_21624_",
@@ -131,33 +143,31 @@ except = [
   "_22131_", "_22132_", "_22133_", "_22134_", "_22135_", "_22136_", "_22137_", "_22138_", "_22139_",
   "_22140_", "_22141_", "_22142_", "_22143_", "_22144_", "_22145_", "_22146_", "_22147_", "_22148_",
   "_22149_", "_22150_", "_22151_", "_22152_", "_22153_", "_22154_", "_22155_", "_22156_", "_22157_",
-  "_22158_", "_22159_", "_22160_", "_22161_", "_22162_", "_22163_", "_22164_", "_22165_",
-  # inverters, repair and hold buffers that drove only raw9 inputs and the enables of its clock gates
-  "_15110_", "_17867_", "_17916_", "_18321_", "hold20367", "hold20369", "hold20376", "hold20730",
-  "hold20734", "hold20738", "hold20739", "hold20746", "hold20747", "hold20750", "hold20751", "hold20752",
-  "hold20753", "hold20757", "hold20760", "hold20762", "hold20763", "hold20766", "hold20768", "hold20770",
-  "hold20773", "hold20776", "hold20779", "rebuffer1227", "rebuffer1539", "rebuffer1838", "rebuffer2298",
-  "rebuffer2311", "rebuffer2315", "rebuffer2355", "rebuffer2467", "rebuffer2515", "rebuffer2633",
-  "rebuffer2810", "rebuffer3631", "rebuffer3674", "rebuffer3677", "rebuffer3802", "rebuffer3832",
-  "rebuffer7629", "rebuffer8266", "rebuffer8286", "load_slew9786", "rebuffer11100", "rebuffer11145",
-  "rebuffer11280", "rebuffer11474", "rebuffer12652", "rebuffer12736", "rebuffer13987", "rebuffer15975",
-  "rebuffer17994", "rebuffer18051", "rebuffer18476", "rebuffer18477", "rebuffer18844",
+  "_22158_", "_22159_", "_22160_", "_22161_", "_22162_", "_22163_", "_22164_", "_22165_", "hold19105",
+  # logic, repair and hold buffers that fed only the removed registers and their gates' enables (25)
+  "hold13385", "load_slew9757", "rebuffer10281", "rebuffer10453", "rebuffer10455", "rebuffer10700",
+  "rebuffer10748", "rebuffer10758", "rebuffer10841", "rebuffer10984", "rebuffer1468", "rebuffer1672",
+  "rebuffer17134", "rebuffer1759", "rebuffer1765", "rebuffer18139", "rebuffer2318", "rebuffer2753",
+  "rebuffer2830", "rebuffer3233", "rebuffer3345", "rebuffer3401", "rebuffer3403", "rebuffer3420",
+  "rebuffer7764",
+  # a hold buffer of an input link that the stage takes out for setup (1)
+  "hold19879",
+  # hold buffers of input links that the stage replaces for hold (2)
+  "hold13481", "hold19878",
 ]
 
-# Each merge register gets an inverter of its own from its rd_code register,
-# and the one spare inverter within reach of an rd_code register and outside
-# the keep-out box serves one of them (spare_4_2). The change removes 520 registers and clock
-# gates of the RTL and the 512 inverters behind raw9, and the frozen layout
-# had 110 more cells that drove only those.
+# Each merge register gets a driver of its own, a driver moved out of the
+# keep-out box an isolator and a long one a repeater; a spare within reach may
+# stand in for a new cell. The removed cells are the groups of the except list.
 [[goal]]
 figure = "cells_added"
-min = 511
-max = 511
+min = 827
+max = 828
 
 [[goal]]
 figure = "cells_removed"
-min = 1142
-max = 1142
+min = 1090
+max = 1090
 
 # every cell that was placed before the change is locked
 [[goal]]
@@ -168,11 +178,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The figure counts every net whose wires differ. The stage routes anew the
-# 1,902 nets whose pins changed (512 driver nets, the rd_code outputs that
-# gained a driver, the closed scan links and the nets that lost pins) and the
-# 2 nets in the way of new pins, and the 1,142 removed nets lose their wires.
-# Every other net is held while those are routed.
+# Every net whose wires differ: the nets whose pins change, the new nets and
+# the removed ones. Every other net is held while those are routed.
 [[goal]]
 figure = "nets_rerouted"
-max = 3046
+max = 3315

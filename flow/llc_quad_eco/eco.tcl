@@ -258,8 +258,11 @@ if {[file exists $::env(DRIVER_SIZES)]} {
   foreach {register size} [read $file] { dict set routed_sizes $register $size }
   close $file
 }
+set repeat_length [expr {int($::env(REPEAT_LENGTH) * $dbu)}]
 set spares_used {}
 set cells_added {}
+set isolators {}
+set repeaters {}
 
 proc take_spare {match master x y} {
   global spares spare_reach
@@ -330,6 +333,8 @@ proc driver_master {master length} {
   if {![regexp {^(INV|BUF)x(\d+)(_ASAP7_75t_\w+)$} $master -> stem size flavour]} { return $master }
   set size [expr {max($size, 1 + $length / $drive_length)}]
   if {[dict exists $routed_sizes $current_register]} { set size [expr {max($size, [dict get $routed_sizes $current_register])}] }
+  set size [expr {min($size, $::env(LARGEST_DRIVE))}]
+  while {$size > 1 && [[ord::get_db] findMaster ${stem}x$size$flavour] eq "NULL"} { incr size -1 }
   return ${stem}x$size$flavour
 }
 
@@ -349,23 +354,57 @@ proc over_macro {x y margin} {
   return 0
 }
 
-proc own_driver {master output inputs x y} {
-  global keep_out macro_margin
-  set place [list $x $y]
-  foreach iterm [[lindex $inputs 1] getITerms] {
-    if {[$iterm isOutputSignal]} { set place [[$iterm getInst] getLocation] }
+proc driver_place {net x y} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
   }
-  lassign $place place_x place_y
+  return [list $x $y]
+}
+
+# A driver moved out of the box leaves an isolator beside the cell that drives
+# each of its inputs, so that the frozen net gains a short branch only. The
+# wire down to the box's edge would otherwise load that net: the rd_code
+# registers' QN reached 0.216 ns of slew under 48 um of it in layout e32.
+proc own_driver {master output inputs x y} {
+  global keep_out macro_margin isolators repeat_length
+  lassign [driver_place [lindex $inputs 1] $x $y] place_x place_y
   lassign $keep_out low_x low_y high_x high_y
   if {$place_x > $low_x && $place_x < $high_x && $place_y > $low_y && $place_y < $high_y} {
+    set isolated {}
+    foreach {pin net} $inputs {
+      set isolator [place_cell kind $::env(ISOLATOR) {*}[driver_place $net $x $y]]
+      lappend isolators [$isolator getName]
+      lappend isolated $pin [connect_cell $isolator Y [list A $net]]
+    }
+    set inputs $isolated
     if {$y >= $high_y && ![over_macro $place_x [expr {$high_y + $macro_margin}] $macro_margin]} {
       set place_y $high_y
     } else {
       set place_y $low_y
     }
   }
-  set master [driver_master [layout_master $master] [expr {abs($place_x - $x) + abs($place_y - $y)}]]
-  return [connect_cell [place_cell kind $master $place_x $place_y] $output $inputs]
+  set length [expr {abs($place_x - $x) + abs($place_y - $y)}]
+  if {$length <= $repeat_length} {
+    set master [driver_master [layout_master $master] $length]
+    return [connect_cell [place_cell kind $master $place_x $place_y] $output $inputs]
+  }
+
+  # A wire longer than REPEAT_LENGTH is split by a repeater halfway along its
+  # path, across first and then up or down, since its own resistance keeps the
+  # far end's slew over the limit whatever the driver's size.
+  set half [expr {$length / 2}]
+  set across [expr {abs($x - $place_x)}]
+  if {$half <= $across} {
+    set middle_x [expr {$place_x + ($x > $place_x ? $half : -$half)}]
+    set middle_y $place_y
+  } else {
+    set middle_x $x
+    set middle_y [expr {$place_y + ($y > $place_y ? 1 : -1) * ($half - $across)}]
+  }
+  set net [connect_cell [place_cell kind [driver_master [layout_master $master] $half] $place_x $place_y] $output $inputs]
+  set repeater [place_cell kind [driver_master $::env(REPEATER) [expr {$length - $half}]] $middle_x $middle_y]
+  lappend ::repeaters [$repeater getName]
+  return [connect_cell $repeater Y [list A $net]]
 }
 
 # the layout's net for a net of the new netlist, built where it is missing
@@ -405,13 +444,44 @@ foreach name $changed_registers {
   lassign [$inst getLocation] x y
   [$inst findITerm D] connect [layout_net [dict get [lindex [dict get $new_cells $name] 1] D] $x $y 1]
 }
+
+# input links
+# Each cell named in INPUT_LINKS leaves its link: with "none" its loads take
+# its input net, otherwise a new cell of the master named takes its pins.
+set replacements {}
+foreach {name master} $::env(INPUT_LINKS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: input link cell $name is not in the layout" }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] x y
+  lappend cells_removed $name
+  odb::dbInst_destroy $inst
+  if {$master eq "none"} {
+    foreach load [$output getITerms] {
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbNet_destroy $output
+    continue
+  }
+  set new [odb::dbInst_create $block [$db findMaster $master] eco_cell_[llength $cells_added]]
+  $new setLocation $x $y
+  $new setPlacementStatus PLACED
+  [$new findITerm A] connect $input
+  [$new findITerm Y] connect $output
+  lappend cells_added [$new getName]
+  lappend replacements [$new getName]
+}
+
 set sizes {}
 foreach name [concat $cells_added $spares_used] {
   dict incr sizes [[[$block findInst $name] getMaster] getName]
 }
 puts "eco: drivers [lsort -stride 2 -index 0 $sizes]"
 
-puts "eco: [llength $cells_added] cells added, [llength $spares_used] spares used, [llength $cells_removed] cells removed"
+puts "eco: [llength $cells_added] cells added ([llength $isolators] isolators, [llength $repeaters] repeaters,\
+  [llength $replacements] replacements), [llength $spares_used] spares used, [llength $cells_removed] cells removed"
 foreach name $spares_used { puts "eco: spare $name" }
 foreach name $cells_added { puts "eco: added $name" }
 
@@ -461,7 +531,12 @@ foreach name [dict keys $before] {
 source flow/llc_quad_eco/sites.tcl
 index_held_wiring
 index_sites $cells_added
-lassign [place_on_clear_sites $cells_added [expr {int($::env(SITE_REACH) * $dbu)}] $keep_out] shifts unclear
+set drivers [lmap name $cells_added { if {$name in $isolators || $name in $replacements} continue; set name }]
+set beside [lmap name [concat $isolators $replacements] { if {$name ni $cells_added} continue; set name }]
+lassign [place_on_clear_sites $beside [expr {int($::env(SITE_REACH) * $dbu)}] {0 0 0 0}] shifts unclear
+lassign [place_on_clear_sites $drivers [expr {int($::env(SITE_REACH) * $dbu)}] $keep_out] driver_shifts driver_unclear
+set shifts [lsort -integer [concat $shifts $driver_shifts]]
+lappend unclear {*}$driver_unclear
 puts "eco: [llength $shifts] new cells on clear sites (median shift [expr {[lindex $shifts [expr {[llength $shifts] / 2}]] / double($dbu)}] um,\
   largest [expr {[lindex $shifts end] / double($dbu)}] um), [llength $unclear] without"
 

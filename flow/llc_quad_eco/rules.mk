@@ -27,8 +27,11 @@ $(QUAD_ECO)/synth/llc_quad.v: $(QUAD_ECO)/synth.sum
 # settings are derived in *Quadrant late change*, section Layout change.
 QUAD_ECO_REGISTERS := *.merge10_code?*
 QUAD_ECO_SPARE_REACH := 5
-QUAD_ECO_DRIVE_LENGTH := 35
+QUAD_ECO_DRIVE_LENGTH := 20
+QUAD_ECO_REPEAT_LENGTH := 80
+QUAD_ECO_REPEATER := BUFx2_ASAP7_75t_L
 QUAD_ECO_KEEP_OUT := 195 25 214 76
+QUAD_ECO_ISOLATOR := BUFx2_ASAP7_75t_L
 QUAD_ECO_MACRO_MARGIN := 3
 QUAD_ECO_SITE_REACH := 10
 QUAD_ECO_CROWDED := 190 20 214 80
@@ -36,12 +39,13 @@ QUAD_ECO_ROUTED_REACH := 60
 QUAD_ECO_IN_PLACE_REACH := 45
 QUAD_ECO_LARGEST_DRIVE := 6
 QUAD_ECO_PASSES := 1 2 3
+QUAD_ECO_INPUT_LINKS := hold19879 none hold13481 BUFx8_ASAP7_75t_L hold19878 BUFx4_ASAP7_75t_L
 QUAD_ECO_START := $(QUAD_RESULTS)/6_final.odb
 
 $(QUAD_ECO)/eco.sum: $(QUAD_ECO)/synth/llc_quad.v FORCE
 	$(call stamp,$@,$< $(QUAD)/synth/llc_quad.v $(QUAD_ECO_START) $(QUAD_RESULTS)/6_final.sdc \
 	  $(wildcard flow/llc_quad_eco/*.tcl flow/llc_quad_eco/*.py) flow/llc_quad/config.mk constraints/llc_quad_layout.sdc,\
-	  $(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH) $(QUAD_ECO_DRIVE_LENGTH) $(QUAD_ECO_KEEP_OUT) $(QUAD_ECO_MACRO_MARGIN) $(QUAD_ECO_SITE_REACH) $(QUAD_ECO_CROWDED) $(QUAD_ECO_ROUTED_REACH) $(QUAD_ECO_IN_PLACE_REACH) $(QUAD_ECO_LARGEST_DRIVE) $(QUAD_ECO_PASSES))
+	  $(QUAD_ECO_REGISTERS) $(QUAD_ECO_SPARE_REACH) $(QUAD_ECO_DRIVE_LENGTH) $(QUAD_ECO_REPEAT_LENGTH) $(QUAD_ECO_REPEATER) $(QUAD_ECO_KEEP_OUT) $(QUAD_ECO_ISOLATOR) $(QUAD_ECO_MACRO_MARGIN) $(QUAD_ECO_SITE_REACH) $(QUAD_ECO_CROWDED) $(QUAD_ECO_ROUTED_REACH) $(QUAD_ECO_IN_PLACE_REACH) $(QUAD_ECO_LARGEST_DRIVE) $(QUAD_ECO_PASSES) $(QUAD_ECO_INPUT_LINKS))
 
 # A pass places and routes the change, then lists the drivers whose routed
 # wire calls for more drive than they have; the next pass starts again from
@@ -53,7 +57,9 @@ $(QUAD_ECO)/llc_quad_final.def: $(QUAD_ECO)/eco.sum
 	  $(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_START=$(QUAD_ECO_START) ECO_START_SDC=$(QUAD_RESULTS)/6_final.sdc ECO_NETLIST=$(QUAD_ECO)/synth/llc_quad.v \
 	    ECO_FROZEN_NETLIST=$(QUAD)/synth/llc_quad.v ECO_REGISTERS='$(QUAD_ECO_REGISTERS)' SPARE_REACH=$(QUAD_ECO_SPARE_REACH) \
-	    DRIVE_LENGTH=$(QUAD_ECO_DRIVE_LENGTH) KEEP_OUT='$(QUAD_ECO_KEEP_OUT)' MACRO_MARGIN=$(QUAD_ECO_MACRO_MARGIN) \
+	    DRIVE_LENGTH=$(QUAD_ECO_DRIVE_LENGTH) REPEAT_LENGTH=$(QUAD_ECO_REPEAT_LENGTH) REPEATER=$(QUAD_ECO_REPEATER) \
+	    LARGEST_DRIVE=$(QUAD_ECO_LARGEST_DRIVE) INPUT_LINKS='$(QUAD_ECO_INPUT_LINKS)' KEEP_OUT='$(QUAD_ECO_KEEP_OUT)' \
+	    ISOLATOR=$(QUAD_ECO_ISOLATOR) MACRO_MARGIN=$(QUAD_ECO_MACRO_MARGIN) \
 	    SITE_REACH=$(QUAD_ECO_SITE_REACH) DRIVER_SIZES=$(QUAD_ECO)/driver_sizes.txt \
 	    > $(QUAD_ECO)/eco.log 2>&1 || { tail -20 $(QUAD_ECO)/eco.log; exit 1; }; \
 	  grep '^eco: ' $(QUAD_ECO)/eco.log | grep -v -E '^eco: (spare|added) '; \
@@ -70,7 +76,7 @@ $(QUAD_ECO)/llc_quad_final.def: $(QUAD_ECO)/eco.sum
 	    $(QUAD_ECO_RESULTS)/6_1_route.def || exit 1; \
 	  mkdir -p $(QUAD_ECO)/kept; \
 	  cp $(QUAD_ECO_RESULTS)/6_0_eco.def $(QUAD_ECO_RESULTS)/6_0_eco_paths.txt $(QUAD_ECO_RESULTS)/6_1_route.def \
-	    $(QUAD_ECO_REPORTS)/eco_changes.rpt $(QUAD_ECO)/kept/; \
+	    $(QUAD_ECO_REPORTS)/eco_changes.rpt $(QUAD_ECO_REPORTS)/eco_drc.rpt $(QUAD_ECO)/kept/; \
 	  $(QUAD_ECO_FLOW) run RUN_SCRIPT=flow/llc_quad_eco/sizes.tcl RUN_LOG_NAME_STEM=6_1_sizes ROUTED_REACH=$(QUAD_ECO_ROUTED_REACH) \
 	    LARGEST_DRIVE=$(QUAD_ECO_LARGEST_DRIVE) DRIVER_SIZES=$(QUAD_ECO)/driver_sizes.txt \
 	    > $(QUAD_ECO)/sizes.log 2>&1 || { tail -20 $(QUAD_ECO)/sizes.log; exit 1; }; \
@@ -84,6 +90,17 @@ $(QUAD_ECO)/llc_quad_final.def: $(QUAD_ECO)/eco.sum
 	cp $(QUAD_ECO_RESULTS)/6_1_fill.sdc $(QUAD_ECO_RESULTS)/6_final.sdc
 	$(QUAD_ECO_FLOW) do-6_report > $(QUAD_ECO)/report.log 2>&1 || { tail -20 $(QUAD_ECO)/report.log; exit 1; }
 	cp $(QUAD_ECO_RESULTS)/6_final.def $@
+
+# The [frozen] except list and the goals of the change's sign-off, worked out
+# from the frozen DEF and the new netlist, and checked against the stage's
+# change report.
+.PHONY: quad-eco-except
+quad-eco-except: $(QUAD_ECO)/synth/llc_quad.v
+	python3 scripts/frozen_except.py $(QUAD)/llc_quad_final.def $(QUAD)/synth/llc_quad.v $< signoff/llc_quad_eco.toml \
+	  --lef $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(QUAD_LEFS) --registers '$(QUAD_ECO_REGISTERS)' \
+	  --keep-out $(QUAD_ECO_KEEP_OUT) --spare-reach $(QUAD_ECO_SPARE_REACH) --isolator $(QUAD_ECO_ISOLATOR) \
+	  --macro-margin $(QUAD_ECO_MACRO_MARGIN) --repeat-length $(QUAD_ECO_REPEAT_LENGTH) --repeater $(QUAD_ECO_REPEATER) \
+	  --input-links $(QUAD_ECO_INPUT_LINKS) --check $(QUAD_ECO_REPORTS)/eco_changes.rpt
 
 $(QUAD_ECO)/llc_quad_final.gds: $(QUAD_ECO)/llc_quad_final.def
 	$(QUAD_ECO_FLOW) do-gds > $(QUAD_ECO)/gds.log 2>&1 || { tail -20 $(QUAD_ECO)/gds.log; exit 1; }
