@@ -49,18 +49,18 @@ llc_quad,wire_length_um,513292
 llc_quad_eco,bench_cycles,6766
 llc_quad_eco,bench_hit_latency_max,11
 llc_quad_eco,bench_line_gbps,70.41
-llc_quad_eco,cell_area_um2,2797.01
+llc_quad_eco,cell_area_um2,2825.85
 llc_quad_eco,core_area_um2,51836.7
 llc_quad_eco,die_area_um2,51836.7
 llc_quad_eco,excepted_endpoints,0
 llc_quad_eco,exceptions,1
-llc_quad_eco,hold_slack_ns,-0.00078
+llc_quad_eco,hold_slack_ns,0.002983
 llc_quad_eco,period_ns,0.909
-llc_quad_eco,power_mw,129.121
-llc_quad_eco,setup_slack_ns,-0.016584
+llc_quad_eco,power_mw,129.129
+llc_quad_eco,setup_slack_ns,0.003217
 llc_quad_eco,synth_cells,10250
 llc_quad_eco,timed_endpoints,18288
-llc_quad_eco,wire_length_um,545142
+llc_quad_eco,wire_length_um,546262
 llc_tag,bench_cycles,6766
 llc_tag,bench_hit_latency_max,11
 llc_tag,bench_line_gbps,70.41
