@@ -1,3 +1,7 @@
+# The top's global-route stage and ECO mend hold only at the ends under the
+# margin: padding ends that already met it took 16,769 hold buffers at global
+# route in b22 and 2,307 for 25 ends in b29's ECO (runs/bank-route.rst, b26).
+BANK_HOLD_MISSED_ONLY ?= 1
 include tools/flow.mk
 
 NUM_CORES := 8

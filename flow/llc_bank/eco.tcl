@@ -138,10 +138,20 @@ proc trim_hold_cells {target} {
 # further. An aim of 40 ps changed 22,000 nets in the top b13, and the
 # router left 4,308 markers among them in the trunk beside the tag
 # partition.
-repair_timing -setup -setup_margin 20 -skip_last_gasp
+#
+# Threshold swaps go first: the kit's three flavours share every pin shape,
+# so a swap needs no new wire. In b29 and b30 the setup repair with every
+# move took the top from -61.7 and -79.1 ps, changed 16,227 and 11,567 nets
+# (3,405 resized cells, 1,238 of them smaller, and 1,448 buffers in b30), and
+# the reroute left over 1,500 markers in the trunk beside the tag partition.
+# What the swaps leave is repaired without making cells smaller, since a
+# smaller cell changes the wires of every net on it.
+repair_timing -setup -setup_margin 20 -skip_last_gasp -sequence vt_swap
+report_eco swapped
+repair_timing -setup -setup_margin 20 -skip_last_gasp -skip_size_down
 repair_hold 5
 trim_hold_cells 40
-repair_timing -setup -setup_margin 20 -skip_last_gasp
+repair_timing -setup -setup_margin 20 -skip_last_gasp -skip_size_down
 report_eco repaired
 
 # Port hold in shift
@@ -185,7 +195,11 @@ proc pad_shift_ports {round} {
 pad_shift_ports first
 report_eco shift
 
-reroute $before $masters
+# The rounds' changes reach into the strip beside the tag partition, where
+# the incremental route of b29 and b31 left 1,501 and 88 markers among the
+# wires that it held; the route stage, which routed every net from its guides,
+# left none. Each round routes the whole top again.
+reroute $before $masters 1
 extract_wires
 report_eco routed
 
@@ -220,7 +234,7 @@ foreach round {second} {
   repair_hold 1
   pad_shift_ports $round
   report_eco "$round resized"
-  set markers [reroute $before $masters]
+  set markers [reroute $before $masters 1]
   extract_wires
   report_eco "$round routed"
   set now [sta::max_slew_violation_count]

@@ -87,8 +87,14 @@ proc net_entries {block} {
 }
 
 # Only new and resized cells move, and every net whose pins changed loses
-# its wires and is routed again.
-proc reroute {before masters} {
+# its wires and is routed again. With full set, every signal net loses its
+# wires, and the whole top is routed again from a new global route, as the
+# route stage did. A session started from a routed database has no guides
+# for the nets that it did not route, and a detailed route of all nets on
+# those stayed above 45,000 markers in b31. The clock nets keep their wires,
+# which the router loads and routes round: rerouted with the rest, they left
+# hold 33.4 ps short at the fast corner in b31.
+proc reroute {before masters {full 0}} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -112,6 +118,18 @@ proc reroute {before masters} {
   puts "eco: $changed nets changed"
 
   global_route -end_incremental
+  if {$full} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+      if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "eco: wires of $cleared nets cleared for a full route"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
   set options {}
   foreach {variable option} {OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
                              VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
@@ -123,6 +141,5 @@ proc reroute {before masters} {
   set markers [regexp -all {violation type:} [read $file]]
   close $file
   puts "eco: $markers router markers"
-
   return $markers
 }
