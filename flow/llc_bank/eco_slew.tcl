@@ -7,6 +7,10 @@
 # path through the top's own rows, one every REPEATER_SPACING at most.
 set ::eco_start 6_0_eco.odb
 source flow/llc_bank/eco_session.tcl
+# Hold is mended as in the ECO. Padding every end that met the margin by
+# a few ps ran into the buffer cap (RSZ-0060) after 1,004 hold buffers on
+# b33, with three ends under the margin.
+if {[info exists ::env(BANK_HOLD_REPAIR)]} { source $::env(BANK_HOLD_REPAIR) }
 report_eco "repeaters before"
 set slews [sta::max_slew_violation_count]
 set worst [worst_slack -max -scene slow]
