@@ -101,6 +101,9 @@ ci-tag: tag-route $(SIM_CELLS)
 	  --signoff $(CI_OUT)/llc_tag.slack/report.json,$(TAG)/llc_tag_final.def)
 
 # The top reads the partitions' views and GDS, so it follows their flows.
+# The flow's final DEF leaves out the routing obstructions, which the stock
+# final report deletes before writing it, so the floorplan targets, the
+# reserved M7 tracks among them, are held on a DEF of the final database.
 # Its synthesis reads the views too, and its x check follows it.
 ci-bank: ci-quad ci-tag
 	$(MAKE) --no-print-directory quad-abstract tag-abstract
@@ -109,7 +112,8 @@ ci-bank: ci-quad ci-tag
 	$(MAKE) --no-print-directory bank-final-report bank-eq
 	$(call supply_check,$(BANK_FLOW),$(BANK_REPORTS),llc_bank)
 	cat $(BANK_REPORTS)/final_summary.rpt $(BANK_REPORTS)/supply_check.rpt > $(BANK)/ci_summary.rpt
-	$(call ci_level,llc_bank,$(BANK)/llc_bank_place.def,$(BANK_LEFS),--summary $(BANK)/ci_summary.rpt,$(BANK)/llc_bank_final.def)
+	$(call write_def,$(BANK_RESULTS)/6_final.odb,$(BANK)/llc_bank_final_db.def)
+	$(call ci_level,llc_bank,$(BANK)/llc_bank_place.def,$(BANK_LEFS),--summary $(BANK)/ci_summary.rpt,$(BANK)/llc_bank_final_db.def)
 
 # Every level from a clean checkout to GDS, ECO stages included, then the x
 # check of each level's synthesized netlist, the sign-off command at each
