@@ -564,6 +564,94 @@ something.
      - 1,501 after the ECO's first round
      - not counted
      - not measured
+   * - t15
+     - ``llc_tag``
+     - c31fc03 (clock stage only)
+     - routed, ECO, threshold swaps
+     - -1.2 (check run ``t15.a``)
+     - -1.2
+     - +4.1
+     - 0
+     - 0
+     - 61,882
+     - 63.2%
+   * - t16
+     - ``llc_tag``
+     - c31fc03
+     - routed, ECO, threshold swaps
+     - +9.6 (sign-off, ``llc_tag.s13``)
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 61,882
+     - 63.2%
+   * - e33
+     - ``llc_quad_eco``
+     - 97c4c8a
+     - held-route passes, finish
+     - +3.2 (sign-off, ``llc_quad_eco.s3``)
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 21,816
+     - 54.7%
+   * - b30
+     - ``llc_bank``
+     - c31fc03, hold mended at the ends under the margin (t14's views)
+     - routed, ECO (trial, stopped)
+     - -79.1 before the ECO, -221.0 after its first round
+     - -4,587 before the ECO
+     - -13.3 before the ECO
+     - 348
+     - 0 after the ECO's first round
+     - 85,662 at global route
+     - not measured
+   * - b31
+     - ``llc_bank``
+     - c31fc03, as b30 on t16's views
+     - routed, ECO with incremental reroute (stopped)
+     - -95.4 before the ECO, -100.1 after its first round
+     - -2,121 before the ECO
+     - -18.4 before the ECO
+     - 161
+     - 88 after the first round, 1,261 after the second
+     - 87,164 at global route
+     - not measured
+   * - b32
+     - ``llc_bank``
+     - c31fc03, global-route repair at a 20 ps aim and a price of 20 (trial)
+     - routed (stopped in the ECO)
+     - -119.3 before the ECO
+     - -1,988 before the ECO
+     - -22.2 before the ECO
+     - 205
+     - not counted
+     - 87,251 at global route
+     - not measured
+   * - b33
+     - ``llc_bank``
+     - 5526676, on b31's routed database (t16's views)
+     - ECO with full reroute, routed repair, repeaters, fill
+     - +7.94 (final report)
+     - 0
+     - +5.29
+     - 161
+     - 0
+     - 89,300
+     - 86.5%
+   * - b34
+     - ``llc_bank_eco``
+     - 5526676, b33 on e33's views
+     - clock balance, routed repair, fill
+     - +2.64 (final report)
+     - 0
+     - +5.28
+     - not recorded
+     - 0
+     - not counted
+     - 86.5%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)
@@ -608,9 +696,10 @@ something.
      - run h1, the views of the three signed-off levels, and h2 and h3, those
        of the changed quadrant and the bank on it
    * - *Port faults and the scan enable*
-     - layouts q41, q42, t13, t14, b27 to b29 and e32 on the mended RTL and
-       the new scan-enable constraints, whole runs ``llc_quad.s7`` and
-       ``s8``, ``llc_tag.s11`` and ``s12`` and ``llc_quad_eco.s2``
+     - layouts q41, q42, t13 to t16, b27 to b34, e32 and e33 on the mended
+       RTL and the new scan-enable constraints, the top ECO's full reroute,
+       whole runs ``llc_quad.s7`` and ``s8``, ``llc_tag.s11`` to ``s13``
+       and ``llc_quad_eco.s2`` and ``s3``
    * - *Sign-off from a clean clone*
      - run cs1: every flow rebuilt from a fresh clone equal to the working
        build, the five whole runs and flat timing f8 and f9 by one ``make
@@ -639,8 +728,13 @@ quadrant's late change has check runs ``llc_quad_eco.c1`` (e2) to
 OPEN on the pending slew), and the top on it the check runs
 ``llc_bank_eco.c1`` (bench), ``c2`` (b23) and ``c3`` (b24, parasitics), the
 whole run ``s1`` (b23, stopped during DRC) and ``s2`` (b25). The runs
-with ``--record`` wrote ``runs/signoff.csv``. Run cs1 (*Sign-off from a
+with ``--record`` wrote ``runs/signoff.csv``. On the mended RTL the whole
+runs are ``llc_quad.s7`` (q41) and ``s8`` (q42, SIGNOFF PASS),
+``llc_tag.s11`` (t13, stopped), ``s12`` (t14) and ``s13`` (t16, SIGNOFF
+PASS), ``llc_quad_eco.s2`` (e32) and ``s3`` (e33, SIGNOFF PASS), with
+check runs ``t15.a`` (tag partition) and ``e33.1`` to ``e33.4`` (changed
+quadrant). Run cs1 (*Sign-off from a
 clean clone*) repeated ``llc_quad``, ``llc_tag``, ``llc_bank``,
 ``llc_quad_eco`` and ``llc_bank_eco`` by ``make signoff`` in a fresh clone. The pictures of the routed
 levels are ``doc/images/llc_quad_route.png`` (q42), ``llc_tag_route.png``
-(t14) and ``llc_bank_route.png`` (b22).
+(t16) and ``llc_bank_route.png`` (b33).

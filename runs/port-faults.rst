@@ -1,5 +1,5 @@
-Port faults and the scan enable (q41 and q42, t13 and t14, b27 to b29, e32)
-===========================================================================
+Port faults and the scan enable (q41 and q42, t13 to t16, b27 to b34, e32 and e33)
+==================================================================================
 
 Two faults at the bank's ports were mended in the RTL, shift mode was made to
 time ``scan_en``, and every level was laid out again from the mended RTL and
@@ -136,3 +136,120 @@ routed repair step that follows reported its last violations mostly over
 b22's ECO changed 3,803 nets; why the ECOs of this round change four to
 six times as many is not known. The top has had no whole sign-off run, no
 flat timing and no scan shift through all 48 chains in this round.
+
+Third round: t15 and t16, e33, b30 to b33
+-----------------------------------------
+
+The tag partition's clock stage now keeps the macro clock buffers 5 um
+inside the core's top and bottom edges (``flow/llc_tag/post_cts.tcl``). In
+t15 the buffer of the north-west register-file column moved from the top row
+(y = 252.45 um) to y = 247.59 um, and the worst VSS drop fell from 0.857%
+to 0.350%. In the same check run (``t15.a``) t15 missed setup at SS by
+1.2 ps from ``scan_in[0]`` to ``u_command.q_rd[3]/SI``, behind five RVT hold buffers
+that the threshold swaps on input paths did not take, since they took LVT
+cells only. The tag partition's swaps now take RVT buffers too (``VT_FROM``
+in ``flow/common/vt_choose.tcl``; the quadrant keeps LVT alone, and its ECO
+stage rebuilt to the same DEF, byte for byte). In t16 two cells were swapped.
+
+.. list-table:: Tag partition, whole runs
+   :header-rows: 1
+
+   * - Layout
+     - Run
+     - Setup (SS)
+     - Hold (FF)
+     - Drop VDD, VSS
+     - Verdict
+   * - t14
+     - ``llc_tag.s12``
+     - +15.8 ps
+     - +4.8 ps
+     - 0.336%, 0.857%
+     - SIGNOFF FAIL (ir)
+   * - t16
+     - ``llc_tag.s13``
+     - +9.6 ps
+     - +4.1 ps
+     - 0.329%, 0.350%
+     - SIGNOFF PASS, 28 checks
+
+The late change on q42 (e33, commit 97c4c8a) mends e32's misses in the
+change's own stage: an isolating buffer beside each of the 297 ``rd_code``
+registers whose new driver leaves the keep-out box, a repeater on the 17
+drivers over 80 um from their registers, drivers sized one step for each
+20 um, and three hold buffers of input links taken out or replaced
+(*Quadrant late change*, Layout change). The ``[frozen]`` except list and
+the goals are now generated from q42's DEF and both netlists by
+``scripts/frozen_except.py`` (``make quad-eco-except``), which stops when
+the stage's change report removes other cells. Whole run
+``llc_quad_eco.s3``: SIGNOFF PASS, 29 checks, setup +3.2 ps, hold +3.0 ps,
+827 cells added, 1,090 removed, 129.1 mW. The scan shift through its three
+chains passes (``make quad-eco-scan``).
+
+The tops b30 to b33 find where the ECO's changes went wrong. b30 (on t14's
+views) mended hold only at the ends under the margin at global route and
+in the ECO, as trial b26 had, and the ECO's first repair took the threshold
+swaps first and made no cell smaller. It changed 1,781 nets against b29's
+16,227 and routed with no marker, but one net of bit 69 into
+``u_near.g_data[0]`` went round the strip beside the tag partition
+(a ``BUFx2`` repeater 372 ps into 23.5 fF), and the first round read
+-221.0 ps. b31, the same flow on t16's views, routed at -95.4 ps before the
+ECO; its first round changed 8,180 nets, and the incremental reroute left 88
+markers, and 1,261 after the second round, most of them within 30 um of
+(370, 270) um, where the global route already asks 135% of what detailed routing can
+fill. The write bus sources, the near way's outputs and the trunk's code
+registers cross there to ``u_quad3``'s pins. b32 gave the global route's
+repair a 20 ps aim and a higher price of area for period: it resized 45,773
+cells and routed at -119.3 ps, and was stopped.
+
+The route stage itself leaves no marker in that strip, since it routes
+every net from its guides. The ECO's rounds now do the same: every signal
+net loses its wires once the round's global routes are mended, a new
+global route of the whole top gives every net its guides, and the router
+routes them all (``reroute`` in ``flow/llc_bank/eco_session.tcl``, commit
+a372bca). A detailed route of all nets without the new global route stayed
+above 45,000 markers after five iterations, since a session started from a
+routed database has no guides for the nets it did not route. Rerouting the
+clock nets with the rest left hold 33.4 ps short at FF (TNS -4,028 ps), so
+the clock nets keep their wires, which the router loads and routes round.
+
+.. list-table:: ECO stage on b31's routed database, slow setup and fast hold (ECO session)
+   :header-rows: 1
+
+   * - Step
+     - Incremental reroute (b31)
+     - Full reroute, clocks rerouted (trial)
+     - Full reroute, clock wires held (b33)
+   * - routed, before the ECO
+     - -95.4 ps, -18.4 ps
+     - -95.4 ps, -18.4 ps
+     - -95.4 ps, -18.4 ps
+   * - first round (8,180 nets changed), routed
+     - -100.1 ps, +5.2 ps, 88 markers
+     - +6.1 ps, -33.4 ps, 0 markers
+     - +5.3 ps, -3.4 ps, 0 markers
+   * - second round, routed
+     - -18.4 ps, +2.3 ps, 1,261 markers (not kept)
+     - -25.2 ps, -17.4 ps, 0 markers (not kept)
+     - +4.4 ps, +3.8 ps, 0 markers (kept)
+
+A full route of the top took under five minutes of wall time on 8 threads
+in each round of b33 (283 s in the first), against 13 minutes in the route
+stage.
+
+The rest of b33's stage then ran as committed: the routed repair took the
+kept database from -14.8 ps (as the routed repair's session reads it) to
++0.5 ps with 0 markers and six slew pins, and the repeaters around the tag
+partition, kept with no slew miss, ended at +8.1 ps. The final report reads
+setup +7.94 ps at SS, hold +5.29 ps at FF, no router marker and no unrouted
+net, and CI's gate on the final database passes 32 of 32 items. The
+repeater step's hold repair had first stopped at the buffer cap (RSZ-0060)
+after 1,004 hold buffers for three ends under the margin, and now mends
+only those ends, as the ECO does (commit 5526676).
+
+The top on e33's views, b34, took b33's database through its own stage:
+final report setup +2.64 ps, hold +5.28 ps, no unrouted net.
+
+The top's whole run ``llc_bank.s9``, b34's whole run, flat timing of both
+banks and the scan shift through the top's 48 chains had not ended or
+started when this record was written.
