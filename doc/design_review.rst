@@ -105,9 +105,10 @@ pass), except S5, whose fix for a full retire table rests on the bench runs
        found again by the replay, until the queue filled and the port
        stopped.
      - serious
-     - The replay that follows its own scrub compares against the corrected
-       row held with its set. A further error on that set before the replay
-       is logged as a hard error.
+     - The scrub holds the corrected row with its set, and every operation
+       of that set compares against it until the squashed operation's replay
+       commits. A hard error is counted only when a replay after its own
+       scrub finds an error again.
      - ``ecc_tag`` (a single-bit error injected on every read of one set,
        with traffic to that set and others)
      - closed

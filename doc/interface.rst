@@ -272,10 +272,12 @@ A request is a read (``req_op`` = 0) or a write (``req_op`` = 1). Codes 2 and
 3 are unsupported and are answered with an opcode error. The mesh stop holds
 ``req_valid`` and the request stable from the cycle it raises ``req_valid``
 until the request is taken. ``req_ready`` is registered and does not depend on
-``req_valid``. It is low while the request queue is full or has one entry
-left (it counts the request that may be in flight), while
-the core domain is in reset, and during the 256-cycle tag sweep that follows
-a core reset.
+``req_valid``. It is high in a cycle only when, in the cycle before, the
+request queue's free entries exceed the number of the two previous cycles in
+which ``req_ready`` was high. With 15 requests waiting and none in flight it
+therefore takes a 16th, and all 16 entries can fill. It is low while the core
+domain is in reset and during the 256-cycle tag sweep that follows a core
+reset.
 
 Every accepted request gets exactly one response. A response is one cycle
 with ``rsp_valid`` high and ``rsp_id``, ``rsp_status`` and ``rsp_data``
@@ -448,7 +450,8 @@ Registers
      - RW
      - 0
      - [0] ``cot_override``, [1] ``cot_force``. While ``cot_override`` is 1,
-       copy-on-touch is ``cot_force``.
+       ``cot_on`` is ``cot_force``, and it keeps that value after the
+       override ends until the counter differs from the threshold.
    * - 0x008
      - ``THRESH``
      - RW
@@ -606,8 +609,9 @@ The reuse counter in ``STATUS[8:4]`` starts at 0 and saturates at -15 and
 +15. Each request steps it once, at its first committed lookup, by +2 for a
 near hit and by -1 otherwise. While copy-on-touch is off, a hit on the set's
 most recently used way also counts +2. Replays after a fill and opcode errors
-do not step it. ``cot_on`` is cleared when the counter is below ``THRESH``,
-set when it is above, and kept when they are equal, and it is 1 after reset.
+do not step it. While ``CTRL.cot_override`` is 0, ``cot_on`` is cleared
+when the counter is below ``THRESH``, set when it is above, and kept when
+they are equal. It is 1 after reset.
 A lookup sees every step of the lookups whose compare stage came five or more
 cycles before its own. The full rule is given in *LLC bank specification* under reuse
 counter.
@@ -621,10 +625,10 @@ Error logs
 The six error counts are 32 bits wide and saturate at 0xFFFFFFFF. Each error
 is counted once per word (home and near ways) or per tag entry, and once per
 read that finds it. A home-way read is any read of a home way, for a response,
-for a merge, for a victim, or for a clean near hit served from the home way. A
-near-way read is a near hit served from the near way, the merge read of a
-write to a near copy, or the read of a dirty near line for its writeback to
-its home way or to memory. A word that is read once for several purposes is
+for a merge, for a victim that is written back, or for a clean near hit
+served from the home way. A near-way read is a near hit served from the near
+way, the merge read of a write to a near copy, or the read of a dirty near
+line for its writeback to its home way or to memory. A word that is read once for several purposes is
 counted once. A poisoned word counts as uncorrectable.
 
 A tag error is counted in the compare stage that finds it, and not again by
@@ -647,9 +651,9 @@ the home way. ``EV_COPY`` counts committed copies, and ``EV_COPY_SKIP`` the
 read hits that would have copied but found a slot taken. ``EV_NEAR_WB`` counts
 dirty near lines written to their home way by a copy. ``EV_FILL`` counts
 committed installs, not dropped ones. ``EV_WB`` counts lines whose last
-writeback beat was taken. ``EV_REPLAY`` counts operations squashed in their
-compare stage (lookups, installs and scrubs), and not the operation behind one
-that is squashed with it. ``EV_STALL`` counts the ``clk`` cycles out of reset,
+writeback beat was taken. ``EV_REPLAY`` counts every operation squashed in
+its compare stage (lookups, installs and scrubs), the operation behind a
+squashed one included. ``EV_STALL`` counts the ``clk`` cycles out of reset,
 sweep included, with ``req_valid`` high and ``req_ready`` low. Opcode errors
 are counted in none of them.
 
@@ -678,7 +682,7 @@ bit ``bit0`` (and ``bit1`` when double is set) of the entry of ``way`` at the
 compare, as a stuck cell would, and the stored row is not changed. Bits 0 to
 37 are the tag, 38 the valid bit and 39 to 45 the check bits. Bits 46 and
 47 are outside the code, and a flip there has no effect. An index above 47
-flips nothing.
+flips nothing. With equal indices one bit is flipped.
 
 A single flip gives a correctable error at every lookup or install of the set.
 The operation is replayed after a scrub and completes with the correct data,
@@ -733,8 +737,10 @@ Requests that meet
 
 The table gives the outcome wherever two requests, or a request and a fill,
 writeback or reset, can meet on one line, set or resource. Latencies are for
-an otherwise idle bank with the line present, and "squashed" means that the
-request is replayed and answers later than cycle 11.
+an otherwise idle bank with the line present. A request that follows another
+to its line by one or two cycles answers 12 cycles after its own acceptance,
+and from three cycles on it answers in 11. "Squashed" means that the request
+is replayed and answers later than that.
 
 .. list-table:: Outcomes
    :header-rows: 1
@@ -745,8 +751,8 @@ request is replayed and answers later than cycle 11.
    * - Two reads of one line, back to back
      - Both hit with the same data. The second issues only after the first
        has left the compare stage, so it answers in cycle 13 after the first
-       acceptance, 12 cycles after its own. When the first read copies the line to the near
-       way, the second is a near hit served from the home way.
+       acceptance. When the first read copies the line to the near way, the
+       second is a near hit served from the home way.
    * - Two full-line writes of one line, back to back
      - Both answer, in cycles 11 and 13 after the first acceptance, and land
        in order. The line holds the second write's data.

@@ -240,11 +240,13 @@ Tag partition ``llc_tag``
      - 8
      - events for the counters: [0] lookup, [1] near hit served from the near
        way, [2] home hit, [3] miss, [4] copy, [5] copy skipped, [6] near
-       writeback, [7] replay (a squashed operation)
+       writeback, [7] replay (an operation squashed in T1, the operation
+       behind a squashed one included)
    * - ``c_tag_err``
      - 3
      - [0] corrected tag error, [1] uncorrectable tag entry, [2] hard error
-       (a second error on a set whose scrub replay is pending)
+       (the scrub was asked for by the replay of an operation after its own
+       scrub, which found an error again)
    * - ``c_err_way``
      - 4
      - way of the first erroneous entry, with ``c_set``

@@ -61,10 +61,9 @@ takes no parameter at instantiation and it has no identity of its own, since
 the top wires each quadrant's read and write strobes from the tag command.
 
 The parameter ``LANES`` is the number of (72,64) code words that the
-quadrant datapath and the near-way datapath correct and merge per cycle. Its
-legal values are 4 and 8, the divisors of 8 within the accepted range. The
-bank is built with 8, which moves one line per cycle. At 4 a line takes two
-cycles and the line rate is halved.
+quadrant datapath and the near-way datapath correct and merge per cycle. The
+RTL declares it as a local parameter, and the bank is built with ``LANES`` = 8
+only, which moves one line per cycle.
 
 Memories
 --------
@@ -261,18 +260,20 @@ a tag row or a step of the reset sweep.
 
 The request queue holds 16 requests with their write data and byte
 enables. Every accepted request holds an entry until it commits a hit or an
-opcode error. A request does not issue while an older request to the same
-line is in the queue or in T0 or T1, a waiting miss included, so requests to
-one line keep their order. A request that follows another to its line by
-one cycle therefore issues one cycle later and answers 12 cycles after its
-acceptance. Among the others the oldest ready request issues. A request that
-finds no older request to its line goes to issue in cycle 1 without waiting
-in the queue. Scrubs and installs issue ahead of lookups, and the sweep runs
-alone.
+opcode error. An operation issues when it enters T0. A request issues in
+cycle 2 without waiting in the queue unless an older request to its line is
+queued and has not passed its T2. It then waits until that request has left
+T1 with a hit or an opcode error, so a request behind a waiting miss waits
+until the miss has replayed and hit, and requests to one line keep their
+order. A request that follows another to its line by one or two cycles
+answers 12 cycles after its own acceptance, and from three cycles on it
+answers in 11. Among the waiting requests the oldest ready one issues, ahead
+of a new request. Scrubs and installs issue ahead of lookups, and the sweep
+runs alone.
 
 The cycles of an operation are counted from its request's acceptance (cycle
 0), and its compare stage T1 is always cycle 3 of its own count. The request
-is registered at the top in cycle 0 and enqueued or passed to issue in
+is registered at the top in cycle 0 and reaches the tag partition in
 cycle 1. In cycle 2 (T0) the tag row, the state word and the dirty bits of
 its set are read. In cycle 3 (T1) the tag compares all 16 entries, computes
 their syndromes, picks the hit way or the victim, updates the pseudo-LRU,
@@ -312,16 +313,16 @@ The pipeline has these bypasses:
   writes when the set matches. No operation is in T0 while a row is written,
   so no further bypass is needed.
 
-* Scrub replay. The replay of an operation squashed for a correctable tag
-  error compares against the corrected row, which is held with its set.
+* Held row. The operations of a scrubbed set compare against the corrected
+  row that the scrub holds, as described under ECC and poison.
 
 There is no data bypass. A read that would sample a line before an earlier
 write to it lands is squashed instead.
 
 The pipeline stalls in these cases:
 
-* The queue is full, or the core is in reset or sweeping. ``req_ready`` is
-  low.
+* The queue has too few free entries for the requests that may be in
+  flight, or the core is in reset or sweeping. ``req_ready`` is low.
 
 * A tag row write (install, scrub or sweep step) holds the tag macros in its
   T2, and the issue stage leaves that cycle empty.
@@ -430,8 +431,9 @@ is above, and left unchanged when the two are equal. It is evaluated every
 cycle, so a change of the threshold takes effect without a lookup. Its reset
 value is 1 and the threshold's is 0. The threshold is written over AXI4-Lite
 within -14 to +14, so that neither limit of the counter can lock the mode.
-While ``CTRL.cot_override`` is set, ``cot_on`` as seen by the tag is
-``CTRL.cot_force``.
+While ``CTRL.cot_override`` is 1, ``cot_on`` is ``CTRL.cot_force``, and it
+keeps that value after the override ends until the counter differs from the
+threshold.
 
 The counter follows "Non-Uniform Power Access in Large Caches with Low-Swing
 Wires", section 4.2. The bank adds the rule that only a request's first
@@ -473,8 +475,11 @@ row is written in T2, ``dirty[v]`` is cleared and v becomes the most
 recently used way. The commit frees the fill buffer entry and wakes the
 requests that wait for the line. Each of them replays, normally hits, and
 answers eight cycles after the replay's T1. A dropped install wakes the
-waiting requests in the same way. An install does not issue while a request
-woken by an earlier install can issue, so that the woken request replays
+waiting requests in the same way. A woken request reaches its T1 three cycles
+after the install's. A woken read or partial write meets the install's write
+of its way, is squashed once and answers 14 cycles after the install's T1,
+and a full-line write answers after 11. An install does not issue while a
+request woken by an earlier install can issue, so that the woken request replays
 before the next victim is chosen. Otherwise each later install could evict
 the line again before the replay, and the request could miss without bound.
 
@@ -494,10 +499,21 @@ takes it from the writeback buffer's register, and neither reads the macro.
 Such a line costs two port cycles, and the buffer can then follow the north
 ports at their own rate of one line per two cycles, 32 B / 0.909 ns =
 35.2 GB/s. The install rate has the same limit, since every install's tag row
-write leaves one issue cycle empty. The fill and the writeback bandwidth
-therefore each lie between 17.6 GB/s and 35.2 GB/s, depending on how often
-the registers serve, and the miss run measures them. Beyond that, the 16
-outstanding misses allow at most 16 x 64 B = 1,024 B per memory round trip.
+write leaves one issue cycle empty.
+
+The tag pipeline holds a stream of misses well below these limits, because
+an install waits for the replay of the request that the previous install
+woke, a woken read is squashed once, and an install is squashed when its
+victim read falls in the write cycle of an operation four issue cycles
+earlier to the same way. In a stream of read misses over 64 sets, with every
+ready high and a memory latency of 4 cycles, the woken read replays with its
+T1 six cycles after the install's, and the next install's T1 follows one
+cycle later. The stream therefore moves one line per 7 cycles,
+64 B / (7 x 0.909 ns) = 10.1 GB/s. Full-line write misses that evict dirty
+lines in one way move one line per 10 cycles, 64 B / (10 x 0.909 ns) =
+7.0 GB/s of fill and as much of writeback. No testbench run measures a miss
+rate. Beyond that, the 16 outstanding misses allow at most
+16 x 64 B = 1,024 B per memory round trip.
 
 ECC and poison
 --------------
@@ -531,9 +547,12 @@ from the 35 seven-bit values of weight three and ``7'h1F`` rotated left by
 0 to 3 bits. The compare uses the raw entries, and T1 computes the syndromes of
 all 16 entries beside it. Any error squashes the operation and issues a
 scrub of the set, which reads the row, corrects it and writes it in its T2.
-After a correctable error the replay of the squashed operation compares
-against the corrected row held with its set, so a stuck bit cannot loop. A
-further error on that set before the replay is logged as a hard error.
+The scrub also holds the corrected row with its set, one set at a time, and
+every operation of that set compares against the held row until the
+squashed operation's replay commits, so a stuck bit cannot loop. A hard
+error is counted only when an operation's replay after its own scrub finds an
+error again, which needs a scrub of another set to have taken the held row. A
+stuck bit from ``INJ_TAG`` therefore never counts in ``TAG_HARD``.
 
 A scrub that finds an uncorrectable entry invalidates it, logs it, clears the
 set's near entry when its home way is that entry, and retires the (set, way)
