@@ -383,8 +383,9 @@ if {$enable ne ""} {
 if {$late eq ""} {
   out "not timed in this mode"
 } else {
+  # a point's arrival comes in the constraints' unit (ps), a path's slack in seconds
   set points [get_property $late points]
-  set delay [expr {([get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]) * 1e12}]
+  set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
   out [format "setup_ps: %.1f at %s" [expr {[$late slack] * 1e12}] [get_full_name [get_property $late endpoint]]]
   out [format "hold_ps: %.1f at %s" [expr {[$early slack] * 1e12}] [get_full_name [get_property $early endpoint]]]
   out [format "pin_to_end_ps: %.1f" $delay]
