@@ -405,7 +405,9 @@ edge and the first shift edge. Shift signs it off with 2.0 ns outside the
 bank and a 10 ns period, so a tester that changes ``scan_en`` within 2.0 ns
 after a ``clk`` edge must allow one full period of 10 ns before the next
 capture or shift edge. Flat timing reports the delay from the pin to the
-latest end (section scan enable of each shift report).
+latest end (section scan enable of each shift report): 2,756 ps at SS and
+1,339 ps at FF on the top b33, with 5,045 ps of setup left in the shift
+period at SS (flat run f10).
 
 .. list-table:: Scan chains (stitching of e31, t11 and b25)
    :header-rows: 1

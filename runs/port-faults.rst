@@ -250,6 +250,35 @@ only those ends, as the ECO does (commit 5526676).
 The top on e33's views, b34, took b33's database through its own stage:
 final report setup +2.64 ps, hold +5.28 ps, no unrouted net.
 
-The top's whole run ``llc_bank.s9``, b34's whole run, flat timing of both
-banks and the scan shift through the top's 48 chains had not ended or
-started when this record was written.
+Flat timing f10 read the data of the whole runs ``llc_bank.s9`` (b33),
+``llc_tag.s13`` and ``llc_quad.s8`` (``make flat-timing FLAT_RUN=f10``), one
+session a mode and corner, and ``scripts/flat_verdict.py`` passed all eight
+items:
+
+.. list-table:: Flat timing f10 of b33
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+   * - func SS
+     - +1.5 ps
+     - +13.1 ps
+   * - func FF
+     - +157.2 ps
+     - +3.4 ps
+   * - shift SS
+     - +5,045.4 ps
+     - +13.1 ps
+   * - shift FF
+     - +6,530.7 ps
+     - +3.4 ps
+
+``scan_en`` reaches its latest end 2,756.2 ps after the pin at SS
+(``u_quad3/g_slice[3].u_slice.merge10_code[22]/SE``) and 1,339.0 ps at FF.
+The first form of that line multiplied an arrival in ps by 1e12 and printed
+2.8e15 ps; commit f368a33 mended it and f10 was run again for the figures
+above. The verdict script does not read that line.
+
+b34's whole run, flat timing of the bank on the changed quadrant and the
+scan shift through the top's 48 chains have not been run.
