@@ -280,5 +280,8 @@ The first form of that line multiplied an arrival in ps by 1e12 and printed
 2.8e15 ps; commit f368a33 mended it and f10 was run again for the figures
 above. The verdict script does not read that line.
 
-b34's whole run, flat timing of the bank on the changed quadrant and the
-scan shift through the top's 48 chains have not been run.
+Whole run ``llc_bank.s9`` on b33: SIGNOFF PASS, 29 checks, setup +6.8 ps,
+hold +4.4 ps, drop 1.06% VDD and 1.15% VSS at ``u_near.u_check.u_ram``,
+634.7 mW (DRC took 7,862 s). b34's whole run, flat timing of the bank on the
+changed quadrant and the scan shift through the top's 48 chains have not
+been run.

@@ -2,19 +2,19 @@ name,figure,value
 llc_bank,bench_cycles,6766
 llc_bank,bench_hit_latency_max,11
 llc_bank,bench_line_gbps,70.41
-llc_bank,cell_area_um2,13447.4
+llc_bank,cell_area_um2,12956.5
 llc_bank,core_area_um2,302958
 llc_bank,die_area_um2,302958
 llc_bank,excepted_endpoints,66
-llc_bank,exceptions,9
-llc_bank,hold_slack_ns,0.010316
+llc_bank,exceptions,8
+llc_bank,hold_slack_ns,0.00435
 llc_bank,max_delays_ns,2.727
 llc_bank,period_ns,0.909
-llc_bank,power_mw,634.254
-llc_bank,setup_slack_ns,0.011913
-llc_bank,synth_cells,48851
-llc_bank,timed_endpoints,70403
-llc_bank,wire_length_um,2.34969e+06
+llc_bank,power_mw,634.687
+llc_bank,setup_slack_ns,0.006764
+llc_bank,synth_cells,48762
+llc_bank,timed_endpoints,85397
+llc_bank,wire_length_um,2.39872e+06
 llc_bank_eco,bench_cycles,6766
 llc_bank_eco,bench_hit_latency_max,11
 llc_bank_eco,bench_line_gbps,70.41
