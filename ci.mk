@@ -116,29 +116,32 @@ ci-bank: ci-quad ci-tag
 	$(call ci_level,llc_bank,$(BANK)/llc_bank_place.def,$(BANK_LEFS),--summary $(BANK)/ci_summary.rpt,$(BANK)/llc_bank_final_db.def)
 
 # Every level from a clean checkout to GDS, ECO stages included, then the x
-# check of each level's synthesized netlist, the sign-off command at each
+# check of each level's synthesized netlist, the scan shift through each
+# level's chains, the sign-off command at each
 # level with its record, and flat timing on its data; then the same for the
 # quadrant's late change and the bank on it. It runs outside CI. The flows
-# come first, in one make with the partitions side by side, and the x checks
-# after them; then the sign-off runs, two at a time, each level once the runs
+# come first, in one make with the partitions side by side, and the x and
+# scan checks after them; then the sign-off runs, two at a time, each level once the runs
 # of the levels below it have ended (the top's check 'levels' reads them). Memory
 # sets the order: three partition runs side by side with a layout run had a
 # routing check killed by the kernel, and a top's whole run needs most of the
 # machine's 47 GB, so at most two partition runs overlap and each top runs
-# alone. A level whose run or x check fails or stops does not stop the others:
+# alone. A level whose run, x check or scan check fails or stops does not stop the others:
 # its name goes into $(SIGNOFF_OUT)/failed, and the target fails at the end.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 2
 SIGNOFF_RUNS := llc_quad llc_tag llc_bank llc_quad_eco llc_bank_eco
 SIGNOFF_XCHECKS := quad-xcheck tag-xcheck bank-xcheck quad-eco-xcheck bank-eco-xcheck
+SIGNOFF_SCANS := quad-scan tag-scan bank-scan quad-eco-scan bank-eco-scan
 .PHONY: signoff signoff-flows signoff-runs $(foreach level,$(SIGNOFF_RUNS),signoff-$(level)) signoff-flat signoff-flat-eco \
-  signoff-xcheck $(addprefix signoff-,$(SIGNOFF_XCHECKS))
+  signoff-xcheck $(addprefix signoff-,$(SIGNOFF_XCHECKS)) signoff-scan $(addprefix signoff-,$(SIGNOFF_SCANS))
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/failed
 	$(MAKE) --no-print-directory -j2 quad-gds quad-abstract tag-gds tag-abstract
 	$(MAKE) --no-print-directory -j2 bank-gds quad-eco-gds quad-eco-abstract
 	$(MAKE) --no-print-directory bank-eco-gds
 	$(MAKE) --no-print-directory signoff-xcheck
+	$(MAKE) --no-print-directory signoff-scan
 	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-runs
 	@if [ -s $(SIGNOFF_OUT)/failed ]; then echo "signoff: failed or not ended: $$(tr '\n' ' ' < $(SIGNOFF_OUT)/failed)"; exit 1; fi
 	@echo "signoff: every run ended; verdicts in $(SIGNOFF_OUT)/*/report.json"
@@ -151,6 +154,13 @@ $(addprefix signoff-,$(SIGNOFF_XCHECKS)): signoff-%:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory $* > $(SIGNOFF_OUT)/$*.log 2>&1 || echo $* >> $(SIGNOFF_OUT)/failed
 	@grep '^XCHECK' $(SIGNOFF_OUT)/$*.log || tail -5 $(SIGNOFF_OUT)/$*.log
+
+# scan shift through every chain of each level, the released bank's included
+signoff-scan: $(addprefix signoff-,$(SIGNOFF_SCANS))
+$(addprefix signoff-,$(SIGNOFF_SCANS)): signoff-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory $* > $(SIGNOFF_OUT)/$*.log 2>&1 || echo $* >> $(SIGNOFF_OUT)/failed
+	@grep '^SCAN' $(SIGNOFF_OUT)/$*.log || tail -5 $(SIGNOFF_OUT)/$*.log
 
 # $(call signoff_level,LEVEL)
 define signoff_level

@@ -67,3 +67,26 @@ doc/images/llc_bank_eco_route.png: $(BANK_ECO)/llc_bank_final.def flow/common/im
 	IMAGE_DEF=$< IMAGE_LEFS="$(BANK_LEFS)" IMAGE_PNG=$(BANK_ECO)/llc_bank_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -gui flow/common/image.tcl > $(BANK_ECO)/route_image.log 2>&1
 	convert $(BANK_ECO)/llc_bank_route.png -resize 640x -colors 32 +dither -strip $@
+
+# scan shift through the released bank's 48 chains: the top's and the changed
+# quadrant's routed netlists, with the tag partition's routed netlist, in a
+# simulation folder of their own
+BANK_ECO_NETLIST := $(BANK_ECO)/sim/llc_bank.v
+TAG_FINAL_NETLIST := $(BANK_ECO)/sim/llc_tag.v
+
+$(BANK_ECO_NETLIST): $(BANK_ECO)/llc_bank_final.def tests/scan/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_DB=$(BANK_ECO_RESULTS)/6_final.odb NETLIST_V=$@ $(OPENROAD_EXE) -exit -no_init -threads 4 tests/scan/write_netlist.tcl \
+	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+$(TAG_FINAL_NETLIST): $(TAG)/llc_tag_final.def tests/scan/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_DB=$(TAG_RESULTS)/6_final.odb NETLIST_V=$@ $(OPENROAD_EXE) -exit -no_init -threads 4 tests/scan/write_netlist.tcl \
+	  > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+
+.PHONY: bank-eco-scan bank-eco-scan-shift
+bank-eco-scan: $(BANK_ECO_NETLIST) $(TAG_FINAL_NETLIST) $(QUAD_ECO_NETLIST)
+	@$(MAKE) --no-print-directory SIM=$(BANK_ECO)/sim bank-eco-scan-shift
+
+bank-eco-scan-shift: $(SIM_CELLS)
+	$(call scan_check,llc_bank,48,$(BANK_ECO_NETLIST),$(TAG_FINAL_NETLIST) $(QUAD_ECO_NETLIST))
