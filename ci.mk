@@ -104,12 +104,13 @@ ci-tag: tag-route $(SIM_CELLS)
 # The flow's final DEF leaves out the routing obstructions, which the stock
 # final report deletes before writing it, so the floorplan targets, the
 # reserved M7 tracks among them, are held on a DEF of the final database.
-# Its synthesis reads the views too, and its x check follows it.
+# Its synthesis reads the views too, and its x check follows it. Its scan
+# shift runs the 48 chains through the partitions' placed netlists.
 ci-bank: ci-quad ci-tag
 	$(MAKE) --no-print-directory quad-abstract tag-abstract
 	$(MAKE) --no-print-directory bank-synth
 	$(MAKE) --no-print-directory bank-xcheck bank-eco
-	$(MAKE) --no-print-directory bank-final-report bank-eq
+	$(MAKE) --no-print-directory bank-final-report bank-eq bank-scan
 	$(call supply_check,$(BANK_FLOW),$(BANK_REPORTS),llc_bank)
 	cat $(BANK_REPORTS)/final_summary.rpt $(BANK_REPORTS)/supply_check.rpt > $(BANK)/ci_summary.rpt
 	$(call write_def,$(BANK_RESULTS)/6_final.odb,$(BANK)/llc_bank_final_db.def)
