@@ -14,3 +14,15 @@ if {$::env(CLOCK_DB) eq "6_final"} {
   estimate_parasitics -placement
 }
 source flow/llc_bank/clock_report.tcl
+
+# The worst setup and hold slack of the paths between the two clocks, which
+# bound how far apart the chip may bring their rising edges to the pins.
+set report [open $clock_out a]
+foreach {from to} {axi_clk clk clk axi_clk} {
+  foreach delay {max min} check {setup hold} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 1]
+    if {![llength $paths]} { error "clock report: no $check path from $from to $to" }
+    puts $report [format "%s to %s %s slack %.1f ps" $from $to $check [get_property [lindex $paths 0] slack]]
+  }
+}
+close $report
