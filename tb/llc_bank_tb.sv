@@ -258,8 +258,10 @@ module llc_bank_tb;
     end
     core_quiet = (!rst_n && core_low_cycles > GRACE) || (rst_n && core_high_cycles <= SWEEP);
 
-    // With at most 14 requests open when rst_n falls, the queue keeps two entries free, so req_ready can
-    // only fall for the reset, and the AXI slave must be quiet from that cycle on.
+    // The first cycle after the fall of rst_n with req_ready low is taken for the core's reset, and the
+    // AXI slave must be quiet from that cycle on. The rule is armed only with at most 14 requests open at
+    // the fall; with 14 held, req_ready can still fall for one cycle of flow control, and the rule would
+    // then fail a correct slave (a known weakness in the bench notes).
     if (!rst_n && core_low_cycles == 1) begin
       fall_cycle = cycle;
       open_at_fall = reference.outstanding();
