@@ -564,3 +564,11 @@ runs: f8 of the frozen bank, f9 of the bank with the late change. Their
 reports differ from those of f4 and f7 only in the folders that they name:
 setup +8.1 ps at SS and hold +3.0 ps at FF in f8, setup +8.2 ps and hold
 +5.2 ps in f9, both modes met at both corners.
+
+Runs f10 (the frozen bank b33, ``llc_bank.s9``) and f11 (the bank on the
+changed quadrant b34, ``llc_bank_eco.s3``) are on the mended RTL and are
+recorded in *Port faults and the scan enable*; their reports are
+``runs/flat/f10_*.rpt`` and ``runs/flat/f11_*.rpt``. f10 meets every
+session. f11 misses setup by 11.0 ps at SS on ``scan_out[3]`` and hold by
+8.6 ps at FF on 114 ``wb_data`` outputs, each listed in
+``signoff/pending``.

@@ -1,4 +1,4 @@
-Hand-off views (h1 to h3)
+Hand-off views (h1 to h4)
 =========================
 
 Run h1 built the hand-off views of the three signed-off levels with ``make
@@ -70,3 +70,38 @@ quadrant. The quadrant's views of h2 stand. The check passed:
    typical: median clock-to-output 696.9 ps, SPEF 104868 nets
    fast: median clock-to-output 559.3 ps, SPEF 104868 nets
    handoff llc_bank: pass
+
+Run h4 built the views of the layouts on the mended RTL with make
+handoff-llc_quad handoff-llc_tag handoff-llc_quad_eco (40 s) and make
+handoff-llc_bank and handoff-llc_bank_eco (2 min 20 s and 2 min 31 s,
+1.5 GB each) at commit 6152332, on the databases of q42, t16, b33, e33
+and b34 that the committed stages had built. Every check passed:
+
+.. code-block:: text
+
+   llc_quad: 1220 ports, 25411 nets                        (q42)
+   slow: median clock-to-output 552.7 ps, SPEF 24927 nets
+   fast: median clock-to-output 317.0 ps, SPEF 24927 nets
+   handoff llc_quad: pass
+   llc_tag: 1501 ports, 63790 nets                         (t16)
+   slow: median clock-to-output 352.9 ps, SPEF 63432 nets
+   fast: median clock-to-output 219.2 ps, SPEF 63432 nets
+   handoff llc_tag: pass
+   llc_bank: 2009 ports, 95146 nets                        (b33)
+   slow: median clock-to-output 948.2 ps, SPEF 94586 nets
+   fast: median clock-to-output 567.3 ps, SPEF 94586 nets
+   handoff llc_bank: pass
+   llc_quad: 1220 ports, 25149 nets                        (e33)
+   slow: median clock-to-output 581.8 ps, SPEF 24665 nets
+   fast: median clock-to-output 329.6 ps, SPEF 24665 nets
+   handoff llc_quad: pass
+   llc_bank: 2009 ports, 95168 nets                        (b34)
+   slow: median clock-to-output 948.1 ps, SPEF 94608 nets
+   fast: median clock-to-output 567.3 ps, SPEF 94608 nets
+   handoff llc_bank: pass
+
+The typical corner's lines, the outlines and the constraint lines are left
+out above. The bank's Liberty views of h4 give its
+``clk`` latency (rising clock tree paths, least input slew of the minimum
+path to greatest of the maximum path) as 618.1 to 758.9 ps at SS and 402.4
+to 507.3 ps at FF for b34.

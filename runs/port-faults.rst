@@ -282,6 +282,72 @@ above. The verdict script does not read that line.
 
 Whole run ``llc_bank.s9`` on b33: SIGNOFF PASS, 29 checks, setup +6.8 ps,
 hold +4.4 ps, drop 1.06% VDD and 1.15% VSS at ``u_near.u_check.u_ram``,
-634.7 mW (DRC took 7,862 s). b34's whole run, flat timing of the bank on the
-changed quadrant and the scan shift through the top's 48 chains have not
-been run.
+634.7 mW (DRC took 7,862 s).
+
+Whole run ``llc_bank_eco.s3`` on b34 (commit 19a6c45, 2 h 18 min, DRC
+8,245 s): SIGNOFF PASS, 30 checks, with ``llc_quad_eco.s3`` and
+``llc_tag.s13`` for its levels. Setup +11.2 ps at SS (``wb_ready`` to the
+writeback buffer's output clock gate), hold +4.3 ps at FF
+(``u_near.line_q[192]`` to a near-way SRAM's write data), output setup
++43.2 ps at SS on ``scan_out[3]``, output hold +48.2 ps at FF on
+``wb_data``, drop 1.06% VDD and 1.15% VSS at ``u_near.u_check.u_ram``,
+634.8 mW, 0 DRC violations.
+
+The scan shift through the 48 chains passes on the frozen bank (``make
+bank-scan``, placed netlists of b33, t16 and q42) and on the bank of the
+release (``make bank-eco-scan``, new, on the routed netlists of b34, t16
+and e33): 3,041 shift cycles each, the changed quadrants' chains 746, 708
+and 939 flip-flops long against 968, 968 and 969. With one chain's scan
+input tied to ``scan_en`` in a copy of b34's netlist the check failed on
+that chain alone. The five x checks (``make signoff-xcheck``) pass on the
+synthesized netlists of this round, and ``make signoff`` now runs the five
+scan checks after them.
+
+Flat timing f11 read the data of ``llc_bank_eco.s3``, ``llc_tag.s13`` and
+``llc_quad_eco.s3`` (``make flat-timing FLAT_RUN=f11``):
+
+.. list-table:: Flat timing f11 of b34
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+   * - func SS
+     - -11.0 ps, 1 endpoint (pending)
+     - +13.1 ps
+   * - func FF
+     - +153.3 ps
+     - -8.6 ps, 114 endpoints (pending)
+   * - shift SS
+     - +5,043.3 ps
+     - +13.1 ps
+   * - shift FF
+     - +6,532.1 ps
+     - -8.6 ps, 114 endpoints (pending)
+
+The setup miss is ``scan_out[3]``, from ``u_quad1``'s
+``g_slice[1].u_slice.rd_code[47]`` through the quadrant's ``scan_out[0]``:
+124 ps from the register's output to the quadrant's pin, then 278.6 ps of
+top wiring through six BUFx12f cells to the west pins, against a
+reference register of ``u_tag``. The top's whole run times the same path at
++43.2 ps through e33's Liberty view, and f10 on q42 at +31.4 ps.
+
+The hold misses are all ``wb_data`` outputs, against
+``u_quad0/u_way2.u_data67.u_ram/clk``, which ``at_mean_arrival`` (the
+sign-off command's constraint procedure that the SDC sources) chose as the
+reference of the port budgets in both FF sessions: its late arrival is
+480.9 ps with 11.5 ps of reconvergence credit, against 441.5 ps for the
+mean of the top's registers. In f10 the same procedure chose the register
+``u_trunk.g_bus[2].code_q[130]``, and hold met by 3.4 ps. The procedure's
+own comment says that macros are no sinks, but it tells them by the
+instance property ``is_macro``, which the flat session's timer reads as 0
+for the SRAM cells; a trial session that read the kit's LEF files first,
+with a hierarchical link, read 0 as well and gave the same report. Both FF
+rows are pending as a fault of the command ('tool:'), with the top's own
+output hold of +48.2 ps standing in; the SS setup row is pending with its
+figure and cause.
+
+Hand-off run h4 built the views of q42, t16, b33, e33 and b34 (*Hand-off
+views*), and ``make bank-clock-report`` on b34 now also gives the worst
+slack between the two clocks, which sets the window for ``axi_clk`` in the
+integration notes (39 ps late, 21 ps early).
