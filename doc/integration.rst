@@ -10,12 +10,12 @@ edges, feeds its supplies through bumps on its M9 straps, routes its mesh
 wiring over it on the reserved M7 tracks, and drives ``clk`` and ``axi_clk``
 with rising edges aligned at the pins.
 
-The bank of release 1.0 is built from the quadrant after its late change
-(layout e31, the merge takes the corrected word), the tag partition t11 and
-the top b25 on the changed quadrant's views, with the sign-off runs
-``llc_quad_eco.s1``, ``llc_tag.s10`` and ``llc_bank_eco.s2``. The frozen
-bank before the change (quadrant q40, top b22, runs ``llc_quad.s6`` and
-``llc_bank.s8``) has the same outline, pins, budgets and grid. Figures below
+The bank of release 1.1 is built from the quadrant after its late change
+(layout e33, the merge takes the corrected word), the tag partition t16 and
+the top b34 on the changed quadrant's views, with the sign-off runs
+``llc_quad_eco.s3``, ``llc_tag.s13`` and ``llc_bank_eco.s3``. The frozen
+bank before the change (quadrant q42, top b33, runs ``llc_quad.s8`` and
+``llc_bank.s9``) has the same outline, pins, budgets and grid. Figures below
 name their layout. Each slack figure counts the SRAMs' delays from their
 typical views with a 10% derate at every corner, so a figure on a path
 through an SRAM is an estimate, and so are the timing arcs of the Liberty
@@ -175,31 +175,37 @@ the alignment of the two pins. A delay of ``axi_clk`` at its pin against
 ``clk`` is taken from the setup slack of the paths from ``axi_clk`` to
 ``clk``, and an advance from their hold slack.
 
-.. list-table:: Paths between the clocks (layout b25, flow timer, extracted wires)
+.. list-table:: Paths between the clocks (layout b34, flow timer, extracted wires, ``make bank-clock-report``)
    :header-rows: 1
 
    * - Paths
      - Setup at SS (ps)
+     - Hold at SS (ps)
      - Hold at FF (ps)
    * - ``axi_clk`` to ``clk``
-     - +29.6
-     - +29.2
+     - +39.5
+     - +159.0
+     - +21.6
    * - ``clk`` to ``axi_clk``
-     - +325.8
-     - +66.5
+     - +309.7
+     - +49.0
+     - +58.5
 
-``axi_clk`` may therefore arrive at its pin up to 29 ps after ``clk`` or up
-to 29 ps before it.
+A delay of ``axi_clk`` also takes from the hold slack of the paths from
+``clk`` to ``axi_clk``, and an advance from their setup slack, so
+``axi_clk`` may arrive at its pin up to 39 ps after ``clk`` or up to 21 ps
+before it.
 
 Latency
 ~~~~~~~
 
 The clock trees start at the pins, ``clk`` at the centre of the south edge
 and ``axi_clk`` at the west edge. The latencies below are the arrivals at the
-top's registers on the extracted wires of layout b25, one corner a session
-(``make bank-clock-report`` on the top's folder).
+top's registers on the extracted wires of layout b34, one corner a session
+(``make bank-clock-report`` on the top's folder, with the changed
+quadrant's views).
 
-.. list-table:: Clock arrival at the top's registers (layout b25)
+.. list-table:: Clock arrival at the top's registers (layout b34)
    :header-rows: 1
 
    * - Clock and corner
@@ -209,33 +215,34 @@ top's registers on the extracted wires of layout b25, one corner a session
      - Skew (ps)
    * - ``clk``, SS
      - 14,806
-     - 681.0 to 746.3
-     - 702.4
-     - 65.3
+     - 703.6 to 804.5
+     - 732.9
+     - 100.8
    * - ``clk``, FF
      - 14,806
-     - 431.5 to 487.7
-     - 449.2
-     - 56.2
+     - 450.0 to 536.3
+     - 470.6
+     - 86.4
    * - ``axi_clk``, SS
      - 96
-     - 666.1 to 671.9
-     - 669.7
-     - 5.8
+     - 719.8 to 725.3
+     - 722.8
+     - 5.5
    * - ``axi_clk``, FF
      - 96
-     - 381.7 to 387.1
-     - 384.6
-     - 5.4
+     - 410.9 to 414.9
+     - 413.1
+     - 4.0
 
-The registers next to the functional ports are within 31.4 ps (SS) and
-29.1 ps (FF) of the ``clk`` mean. The partitions' registers, taken as the
+The registers next to the functional ports are within 27.1 ps (SS) and
+26.1 ps (FF) of the ``clk`` mean. The partitions' registers, taken as the
 arrival at a partition's clock pin plus its view's insertion, lie from
-21.6 ps before (``u_quad1``, whose last delay cell the top's late change
-took out for its scan outputs) to 8.4 ps after the ``clk`` mean at SS, and
-from 3.5 ps before to 21.8 ps after it at FF. The bank's own Liberty views
-give its ``clk`` latency as clock tree paths of 595.4 to 718.9 ps at SS and
-387.7 to 474.2 ps at FF.
+8.9 ps before (``u_quad3``) to 11.3 ps after (``u_quad2``) the ``clk`` mean
+at SS, and from 1.3 ps before (``u_quad0``) to 13.7 ps after (``u_tag``) it
+at FF. The bank's own Liberty views (hand-off run h4) give its ``clk``
+latency as clock tree paths of 618.1 to 758.9 ps at SS and 402.4 to
+507.3 ps at FF, from the least input slew of the minimum path to the
+greatest of the maximum path.
 
 Power grid
 ----------
@@ -336,18 +343,18 @@ so the figures are estimates (*LLC bank specification*, section Power plan).
      - Run (layout)
    * - ``llc_bank`` (top grid, bumps to the partitions' pins)
      - 2.25% (15.8 mV at 0.7 V)
-     - 1.07% ``VDD``, 1.16% ``VSS``
-     - ``llc_bank_eco.s2`` (b25)
+     - 1.06% ``VDD``, 1.15% ``VSS``
+     - ``llc_bank_eco.s3`` (b34)
    * - ``llc_quad``
      - 0.75% (5.3 mV)
-     - 0.61% ``VDD``, 0.56% ``VSS``
-     - ``llc_quad_eco.s1`` (e31)
+     - 0.60% ``VDD``
+     - ``llc_quad_eco.s3`` (e33)
    * - ``llc_tag``
      - 0.75% (5.3 mV)
-     - 0.36% on each rail
-     - ``llc_tag.s10`` (t11)
+     - 0.33% ``VDD``, 0.35% ``VSS``
+     - ``llc_tag.s13`` (t16)
 
-The bank drew 634.3 mW in run ``llc_bank_eco.s2``, each partition counted from
+The bank drew 634.8 mW in run ``llc_bank_eco.s3``, each partition counted from
 its own run, about 0.91 A at 0.7 V, and this is an estimate for the same
 reason.
 
@@ -405,11 +412,12 @@ edge and the first shift edge. Shift signs it off with 2.0 ns outside the
 bank and a 10 ns period, so a tester that changes ``scan_en`` within 2.0 ns
 after a ``clk`` edge must allow one full period of 10 ns before the next
 capture or shift edge. Flat timing reports the delay from the pin to the
-latest end (section scan enable of each shift report): 2,756 ps at SS and
-1,339 ps at FF on the top b33, with 5,045 ps of setup left in the shift
-period at SS (flat run f10).
+latest end (section scan enable of each shift report): 2,769 ps at SS and
+1,338 ps at FF in the bank of release 1.1 (flat run f11), with 5,043 ps of
+setup left in the shift period at SS, and 2,756 ps and 1,339 ps in the
+frozen bank b33 (flat run f10).
 
-.. list-table:: Scan chains (stitching of e31, t11 and b25)
+.. list-table:: Scan chains (stitching of e33, t16 and b34, traced by ``make bank-eco-scan``)
    :header-rows: 1
 
    * - Chains
@@ -419,15 +427,15 @@ period at SS (flat run f10).
    * - 0 to 2
      - ``u_quad0``
      - ``clk``
-     - 759, 732, 902
+     - 746, 708, 939
    * - 3 to 5, 6 to 8, 9 to 11
      - ``u_quad1``, ``u_quad2``, ``u_quad3``
      - ``clk``
-     - 759, 732, 902 in each
+     - 746, 708, 939 in each
    * - 12 to 31
      - ``u_tag``
      - ``clk``
-     - 924 (chains 12, 17, 22, 27) or 925
+     - 927 (chains 14, 16, 19, 21, 24, 26, 29, 31) or 926
    * - 32 to 46
      - top
      - ``clk``
@@ -437,11 +445,13 @@ period at SS (flat run f10).
      - ``axi_clk``
      - 96
 
-The bank holds 42,963 scan flip-flops, and the longest chain has 987. The
+The bank holds 42,995 scan flip-flops, and the longest chain has 987. The
 late change took 512 raw-word registers out of each quadrant and closed its
 chains around them. Each stage inverts, so a chain's polarity follows its
-new length: the first chain of a quadrant shifts inverted, the other two
-true (``make quad-eco-scan``).
+length: a chain of odd length shifts inverted, one of even length true.
+In the bank of release 1.1 the third chain of each quadrant, eight of the
+tag partition's and nine of the top's shift inverted, and the shift
+through all 48 chains passes (``make bank-eco-scan``).
 
 Hand-off views
 --------------
@@ -454,7 +464,7 @@ again only when the content of its inputs changes. ``make handoff-LEVEL``
 writes one level's views from the databases that are already built, and
 ``make handoff-eco`` those of the quadrant after its late change and of the
 bank on it (``build/handoff/llc_quad_eco/`` and ``llc_bank_eco/``), the
-views of release 1.0, once ``make quad-eco-gds quad-eco-abstract
+views of release 1.1, once ``make quad-eco-gds quad-eco-abstract
 bank-eco-gds`` has built them. None of the views is committed.
 
 .. list-table:: Views of a level (``LEVEL`` is ``llc_quad``, ``llc_tag`` or ``llc_bank``)
@@ -541,19 +551,25 @@ Known misses
 The misses of the sign-off stand on the project's pending list with their
 figures, and the rest are open points for chip integration.
 
-- In the changed quadrant, 14 merge-register inputs have more than 0.2 ns of
-  slew at SS (worst 0.342 ns), 4 at TT and 3 at FF (run
-  ``llc_quad_eco.s1``). Setup and hold are met at every corner on these
-  paths, which end inside the quadrant, so the miss is of the slew limit
-  alone and no port sees it.
-- The quadrant's utilization is 55.1% against the specification's 62%. Its
+- The quadrant's utilization is 55.0% against the specification's 62%. Its
   outline stays as frozen, so the bank's outline does not depend on it.
-- Flat timing of the bank meets with 8.2 ps of setup at SS and 5.2 ps of
-  hold at FF (run f7), less than the top's own timing reads through the
-  partitions' views, since flat timing counts the port budgets from the mean
-  over every register, the partitions' included. The scan outputs
-  ``scan_out[3]`` and ``scan_out[9]``, which the east quadrants drive across
-  the bank, are the tightest paths at the bank's pins.
+- Flat timing of the bank of release 1.1 (run f11) misses setup by 11.0 ps
+  at SS on ``scan_out[3]``, which the east quadrant ``u_quad1`` drives
+  across the bank from its ``scan_out[0]``: the top's own sign-off times
+  that path at +43.2 ps through the changed quadrant's Liberty view, which
+  gives the quadrant's output earlier than its netlist and parasitics do.
+  In function mode this port carries the last register of chain 3; shift
+  mode times the chains at 100 MHz, with a setup WNS of +5,043 ps at SS
+  in f11.
+- Flat timing f11 reads hold -8.6 ps at FF on 114 ``wb_data`` outputs, in
+  both modes, against the SRAM clock pin
+  ``u_quad0/u_way2.u_data67.u_ram/clk``, which the sign-off command's
+  constraint procedure takes as the reference of the port budgets in the
+  flat session although it states that macros are left out. The top's own
+  sign-off meets these outputs' hold by 48.2 ps at FF
+  (``llc_bank_eco.s3``), and f10 on the frozen bank, whose reference was
+  the register ``u_trunk.g_bus[2].code_q[130]``, met every session (setup
+  +1.5 ps at SS, hold +3.4 ps at FF).
 - The chip's M7 track phase is assumed equal to the bank's and is not yet
   confirmed.
 - The bump plan is the one of the IR analysis and not yet the chip's.
@@ -562,4 +578,4 @@ The frozen bank before the late change (views of layouts q40 and b22) still
 stores the flipped bit again as data in a home-way partial write over a word
 with a single-bit error (*LLC bank interface*, section Partial writes over a
 correctable error). Its views are built by ``make handoff``; those of
-release 1.0 by ``make handoff-eco``.
+release 1.1 by ``make handoff-eco``.
