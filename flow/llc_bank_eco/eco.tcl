@@ -133,6 +133,51 @@ foreach inst $partitions {
   puts [format "eco: %s delay cell %s, setup %.1f ps" $name [[lindex $best 0] getName] [lindex $best 1]]
 }
 
+# A partition named in BALANCE_EARLY loses the delay cell next to its pin,
+# so that its registers come earlier: flat timing reads its outputs that
+# cross the bank later than its Liberty view gives them (run f11: u_quad1's
+# scan_out[0] to scan_out[3], -11.0 ps flat at SS against +43.2 ps through the
+# view), while its inputs keep setup in hand. The cell stays if that would
+# leave a path through the partition under BALANCE_HOLD ps of hold.
+foreach name $::env(BALANCE_EARLY) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: BALANCE_EARLY names $name, which is no instance" }
+  set pin [$inst findITerm clk]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ${name}_clock_delay_* [[$driver getInst] getName]]} {
+    puts "eco: $name has no delay cell at its clock pin"
+    continue
+  }
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  set output [$pin getNet]
+  set cell [$buffer getName]
+  set net [$output getName]
+  set master [$buffer getMaster]
+  set location [$buffer getLocation]
+  set orient [$buffer getOrient]
+  lassign [balance_figures $name] setup hold
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $pin connect $input
+  lassign [balance_figures $name] trial_setup trial_hold
+  puts [format "eco: %s delay cell taken out: setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" \
+    $name $trial_setup $setup $trial_hold $hold]
+  if {$trial_hold >= $::env(BALANCE_HOLD)} continue
+  $pin disconnect
+  set buffer [odb::dbInst_create $block $master $cell]
+  set output [odb::dbNet_create $block $net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setOrient $orient
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  puts "eco: $name keeps its delay cell, for hold"
+}
+
 reroute $before $masters
 extract_wires
 report_eco balanced
