@@ -12,8 +12,8 @@ with rising edges aligned at the pins.
 
 The bank of release 1.1 is built from the quadrant after its late change
 (layout e33, the merge takes the corrected word), the tag partition t16 and
-the top b34 on the changed quadrant's views, with the sign-off runs
-``llc_quad_eco.s3``, ``llc_tag.s13`` and ``llc_bank_eco.s3``. The frozen
+the top b35 on the changed quadrant's views, with the sign-off runs
+``llc_quad_eco.s3``, ``llc_tag.s13`` and ``llc_bank_eco.s4``. The frozen
 bank before the change (quadrant q42, top b33, runs ``llc_quad.s8`` and
 ``llc_bank.s9``) has the same outline, pins, budgets and grid. Figures below
 name their layout. Each slack figure counts the SRAMs' delays from their
@@ -175,7 +175,7 @@ the alignment of the two pins. A delay of ``axi_clk`` at its pin against
 ``clk`` is taken from the setup slack of the paths from ``axi_clk`` to
 ``clk``, and an advance from their hold slack.
 
-.. list-table:: Paths between the clocks (layout b34, flow timer, extracted wires, ``make bank-clock-report``)
+.. list-table:: Paths between the clocks (layout b35, flow timer, extracted wires, ``make bank-clock-report``)
    :header-rows: 1
 
    * - Paths
@@ -183,12 +183,12 @@ the alignment of the two pins. A delay of ``axi_clk`` at its pin against
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - ``axi_clk`` to ``clk``
-     - +39.5
-     - +159.0
-     - +21.6
+     - +39.6
+     - +158.9
+     - +21.5
    * - ``clk`` to ``axi_clk``
-     - +309.7
-     - +49.0
+     - +309.5
+     - +49.1
      - +58.5
 
 A delay of ``axi_clk`` also takes from the hold slack of the paths from
@@ -201,11 +201,11 @@ Latency
 
 The clock trees start at the pins, ``clk`` at the centre of the south edge
 and ``axi_clk`` at the west edge. The latencies below are the arrivals at the
-top's registers on the extracted wires of layout b34, one corner a session
+top's registers on the extracted wires of layout b35, one corner a session
 (``make bank-clock-report`` on the top's folder, with the changed
 quadrant's views).
 
-.. list-table:: Clock arrival at the top's registers (layout b34)
+.. list-table:: Clock arrival at the top's registers (layout b35)
    :header-rows: 1
 
    * - Clock and corner
@@ -215,7 +215,7 @@ quadrant's views).
      - Skew (ps)
    * - ``clk``, SS
      - 14,806
-     - 703.6 to 804.5
+     - 703.6 to 804.4
      - 732.9
      - 100.8
    * - ``clk``, FF
@@ -237,11 +237,12 @@ quadrant's views).
 The registers next to the functional ports are within 27.1 ps (SS) and
 26.1 ps (FF) of the ``clk`` mean. The partitions' registers, taken as the
 arrival at a partition's clock pin plus its view's insertion, lie from
-8.9 ps before (``u_quad3``) to 11.3 ps after (``u_quad2``) the ``clk`` mean
-at SS, and from 1.3 ps before (``u_quad0``) to 13.7 ps after (``u_tag``) it
-at FF. The bank's own Liberty views (hand-off run h4) give its ``clk``
-latency as clock tree paths of 618.1 to 758.9 ps at SS and 402.4 to
-507.3 ps at FF, from the least input slew of the minimum path to the
+25.9 ps before (``u_quad1``, whose delay cell the top's stage on the changed
+quadrant took out for the scan output that it drives across the bank) to
+11.3 ps after (``u_quad2``) the ``clk`` mean at SS, and from 9.8 ps before
+(``u_quad1``) to 13.7 ps after (``u_tag``) it at FF. The bank's own Liberty
+views (hand-off run h5) give its ``clk`` latency as clock tree paths of
+616.7 to 758.9 ps at SS and 402.4 to 507.3 ps at FF, from the least input slew of the minimum path to the
 greatest of the maximum path.
 
 Power grid
@@ -344,7 +345,7 @@ so the figures are estimates (*LLC bank specification*, section Power plan).
    * - ``llc_bank`` (top grid, bumps to the partitions' pins)
      - 2.25% (15.8 mV at 0.7 V)
      - 1.06% ``VDD``, 1.15% ``VSS``
-     - ``llc_bank_eco.s3`` (b34)
+     - ``llc_bank_eco.s4`` (b35)
    * - ``llc_quad``
      - 0.75% (5.3 mV)
      - 0.60% ``VDD``
@@ -354,7 +355,7 @@ so the figures are estimates (*LLC bank specification*, section Power plan).
      - 0.33% ``VDD``, 0.35% ``VSS``
      - ``llc_tag.s13`` (t16)
 
-The bank drew 634.8 mW in run ``llc_bank_eco.s3``, each partition counted from
+The bank drew 634.8 mW in run ``llc_bank_eco.s4``, each partition counted from
 its own run, about 0.91 A at 0.7 V, and this is an estimate for the same
 reason.
 
@@ -412,12 +413,12 @@ edge and the first shift edge. Shift signs it off with 2.0 ns outside the
 bank and a 10 ns period, so a tester that changes ``scan_en`` within 2.0 ns
 after a ``clk`` edge must allow one full period of 10 ns before the next
 capture or shift edge. Flat timing reports the delay from the pin to the
-latest end (section scan enable of each shift report): 2,769 ps at SS and
-1,338 ps at FF in the bank of release 1.1 (flat run f11), with 5,043 ps of
+latest end (section scan enable of each shift report): 2,775 ps at SS and
+1,340 ps at FF in the bank of release 1.1 (flat run f12), with 5,037 ps of
 setup left in the shift period at SS, and 2,756 ps and 1,339 ps in the
 frozen bank b33 (flat run f10).
 
-.. list-table:: Scan chains (stitching of e33, t16 and b34, traced by ``make bank-eco-scan``)
+.. list-table:: Scan chains (stitching of e33, t16 and b35, traced by ``make bank-eco-scan``)
    :header-rows: 1
 
    * - Chains
@@ -553,23 +554,18 @@ figures, and the rest are open points for chip integration.
 
 - The quadrant's utilization is 55.0% against the specification's 62%. Its
   outline stays as frozen, so the bank's outline does not depend on it.
-- Flat timing of the bank of release 1.1 (run f11) misses setup by 11.0 ps
-  at SS on ``scan_out[3]``, which the east quadrant ``u_quad1`` drives
-  across the bank from its ``scan_out[0]``: the top's own sign-off times
-  that path at +43.2 ps through the changed quadrant's Liberty view, which
-  gives the quadrant's output earlier than its netlist and parasitics do.
-  In function mode this port carries the last register of chain 3; shift
-  mode times the chains at 100 MHz, with a setup WNS of +5,043 ps at SS
-  in f11.
-- Flat timing f11 reads hold -8.6 ps at FF on 114 ``wb_data`` outputs, in
-  both modes, against the SRAM clock pin
-  ``u_quad0/u_way2.u_data67.u_ram/clk``, which the sign-off command's
-  constraint procedure takes as the reference of the port budgets in the
-  flat session although it states that macros are left out. The top's own
-  sign-off meets these outputs' hold by 48.2 ps at FF
-  (``llc_bank_eco.s3``), and f10 on the frozen bank, whose reference was
-  the register ``u_trunk.g_bus[2].code_q[130]``, met every session (setup
-  +1.5 ps at SS, hold +3.4 ps at FF).
+- Flat timing of the bank of release 1.1 (run f12) meets every session,
+  with 0.4 ps of setup at SS and 3.3 ps of hold at FF. The scan outputs
+  that the east quadrants drive across the bank, ``scan_out[3]`` and
+  ``scan_out[9]``, keep 8.1 and 8.3 ps of setup there, against 43 ps and
+  more through the quadrant's Liberty view in the top's own sign-off.
+- In flat timing the port budgets count from the clock pin that the sign-off
+  command's constraint procedure finds nearest the mean arrival. In the
+  flat session it can take an SRAM's clock pin, though it states that
+  macros are left out: on the layout before b35 it took
+  ``u_quad0/u_way2.u_data67.u_ram/clk``, and 114 ``wb_data`` outputs then
+  read -8.6 ps of hold at FF, which the top's own sign-off met by 48.2 ps.
+  In f12 it takes a register of ``u_quad3``.
 - The chip's M7 track phase is assumed equal to the bank's and is not yet
   confirmed.
 - The bump plan is the one of the IR analysis and not yet the chip's.

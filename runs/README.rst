@@ -652,6 +652,17 @@ something.
      - 0
      - not counted
      - 86.5%
+   * - b35
+     - ``llc_bank_eco``
+     - 2dc383b, as b34 with ``u_quad1``'s clock delay cell taken out
+     - clock balance, routed repair, fill
+     - +8.07 (final report)
+     - 0
+     - +5.26
+     - not recorded
+     - 0
+     - not counted
+     - 86.5%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)
@@ -692,18 +703,18 @@ something.
    * - *Flat timing of the bank*
      - flat timing runs f1 to f4 and the rebudget of the partitions' ports,
        and f5 to f7 of the bank on the changed quadrant; f8 and f9 of run cs1;
-       f10 and f11 on the mended RTL
+       f10 to f12 on the mended RTL
    * - *Hand-off views*
      - run h1, the views of the three signed-off levels, and h2 and h3, those
        of the changed quadrant and the bank on it; h4, the views of every
-       layout on the mended RTL
+       layout on the mended RTL, and h5, those of b35
    * - *Port faults and the scan enable*
      - layouts q41, q42, t13 to t16, b27 to b34, e32 and e33 on the mended
        RTL and the new scan-enable constraints, the top ECO's full reroute,
        whole runs ``llc_quad.s7`` and ``s8``, ``llc_tag.s11`` to ``s13``,
        ``llc_quad_eco.s2`` and ``s3``, ``llc_bank.s9`` and
-       ``llc_bank_eco.s3``, flat timing f10 and f11, the scan shift of both
-       banks and hand-off run h4
+       ``llc_bank_eco.s3`` and ``s4``, layout b35, flat timing f10 to f12,
+       the scan shift of both banks and hand-off runs h4 and h5
    * - *Sign-off from a clean clone*
      - run cs1: every flow rebuilt from a fresh clone equal to the working
        build, the five whole runs and flat timing f8 and f9 by one ``make
@@ -736,8 +747,8 @@ with ``--record`` wrote ``runs/signoff.csv``. On the mended RTL the whole
 runs are ``llc_quad.s7`` (q41) and ``s8`` (q42, SIGNOFF PASS),
 ``llc_tag.s11`` (t13, stopped), ``s12`` (t14) and ``s13`` (t16, SIGNOFF
 PASS), ``llc_quad_eco.s2`` (e32) and ``s3`` (e33, SIGNOFF PASS),
-``llc_bank.s9`` (b33, SIGNOFF PASS) and ``llc_bank_eco.s3`` (b34, SIGNOFF
-PASS), with
+``llc_bank.s9`` (b33, SIGNOFF PASS), ``llc_bank_eco.s3`` (b34, SIGNOFF
+PASS) and ``s4`` (b35, SIGNOFF PASS), with
 check runs ``t15.a`` (tag partition) and ``e33.1`` to ``e33.4`` (changed
 quadrant). Run cs1 (*Sign-off from a
 clean clone*) repeated ``llc_quad``, ``llc_tag``, ``llc_bank``,

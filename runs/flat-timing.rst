@@ -570,5 +570,5 @@ changed quadrant b34, ``llc_bank_eco.s3``) are on the mended RTL and are
 recorded in *Port faults and the scan enable*; their reports are
 ``runs/flat/f10_*.rpt`` and ``runs/flat/f11_*.rpt``. f10 meets every
 session. f11 misses setup by 11.0 ps at SS on ``scan_out[3]`` and hold by
-8.6 ps at FF on 114 ``wb_data`` outputs, each listed in
-``signoff/pending``.
+8.6 ps at FF on 114 ``wb_data`` outputs. f12, on layout b35
+(``llc_bank_eco.s4``), meets every session (``runs/flat/f12_*.rpt``).

@@ -1,4 +1,4 @@
-Hand-off views (h1 to h4)
+Hand-off views (h1 to h5)
 =========================
 
 Run h1 built the hand-off views of the three signed-off levels with ``make
@@ -105,3 +105,19 @@ out above. The bank's Liberty views of h4 give its
 ``clk`` latency (rising clock tree paths, least input slew of the minimum
 path to greatest of the maximum path) as 618.1 to 758.9 ps at SS and 402.4
 to 507.3 ps at FF for b34.
+
+Run h5 wrote the bank's views again with ``make handoff-llc_bank_eco`` on
+layout b35 (commit 2dc383b), which replaced b34 as the top on the changed
+quadrant. The check passed:
+
+.. code-block:: text
+
+   llc_bank: 2009 ports, 95170 nets
+   outline 615.168 x 492.48 um
+   slow: median clock-to-output 948.1 ps, SPEF 94610 nets
+   typical: median clock-to-output 704.7 ps, SPEF 94610 nets
+   fast: median clock-to-output 567.3 ps, SPEF 94610 nets
+   handoff llc_bank: pass
+
+Its Liberty views give the ``clk`` latency as 616.7 to 758.9 ps at SS and
+402.4 to 507.3 ps at FF.

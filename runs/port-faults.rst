@@ -351,3 +351,53 @@ Hand-off run h4 built the views of q42, t16, b33, e33 and b34 (*Hand-off
 views*), and ``make bank-clock-report`` on b34 now also gives the worst
 slack between the two clocks, which sets the window for ``axi_clk`` in the
 integration notes (39 ps late, 21 ps early).
+
+Layout b35 (commit 2dc383b) answers f11's setup miss. The path from
+``u_quad1``'s last register of chain 3 to ``scan_out[3]`` reads 54 ps later
+flat than through the changed quadrant's Liberty view, and its top part
+(278.6 ps over about 570 um, six BUFx12f cells) leaves little to a repair.
+The quadrant's inputs had 37.1 ps of setup in f11 and its outputs 57.7 ps
+of hold at FF, so the stage now takes the BUFx4f delay cell at
+``u_quad1``'s clock pin out (``BANK_ECO_BALANCE_EARLY``), which brings its
+registers 20.1 ps earlier at SS and 11.3 ps earlier at FF (``make
+bank-clock-report``). In the stage the worst setup through ``u_quad1`` went
+from +1.3 to +7.9 ps and its worst hold from 53.8 to 43.2 ps; the routed
+repair ended with 0 markers, and the final report reads setup +8.07 ps at
+SS, hold +5.26 ps at FF, no unrouted net. The stage took 7 minutes.
+
+Whole run ``llc_bank_eco.s4`` on b35 (2 h 10 min, DRC 7,785 s): SIGNOFF
+PASS, 30 checks, with ``llc_quad_eco.s3`` and ``llc_tag.s13`` for its
+levels. Setup +11.1 ps at SS (``wb_ready`` to the writeback buffer's output clock gate), hold +4.3 ps at FF
+(``u_near.line_q[192]`` to a near-way SRAM's write data), drop 1.06% VDD and 1.15% VSS, 634.8 mW.
+
+Flat timing f12 on the data of ``llc_bank_eco.s4``, ``llc_tag.s13`` and
+``llc_quad_eco.s3`` passes all eight items, so the three pending rows of
+f11 are removed:
+
+.. list-table:: Flat timing f12 of b35
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS
+     - Hold WNS
+   * - func SS
+     - +0.4 ps
+     - +13.1 ps
+   * - func FF
+     - +157.6 ps
+     - +3.3 ps
+   * - shift SS
+     - +5,036.8 ps
+     - +13.1 ps
+   * - shift FF
+     - +6,529.4 ps
+     - +3.3 ps
+
+``scan_out[3]`` now reads +8.1 ps and ``scan_out[9]`` +8.3 ps, and
+``u_quad1``'s ``wr_data`` inputs +49.5 ps at SS. The port budgets' reference
+at FF is the register ``u_quad3/g_slice[3].u_slice.raw8[53]``, so the
+``wb_data`` outputs meet hold; nothing in the flat check keeps the
+reference off an SRAM clock pin. ``scan_en`` reaches its latest end
+2,775.2 ps after the pin at SS and 1,340.4 ps at FF. The scan shift through
+the 48 chains passes on b35 (``make bank-eco-scan``, the same chains as on
+b34), and hand-off run h5 wrote b35's views (*Hand-off views*).
