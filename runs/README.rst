@@ -754,4 +754,5 @@ quadrant). Run cs1 (*Sign-off from a
 clean clone*) repeated ``llc_quad``, ``llc_tag``, ``llc_bank``,
 ``llc_quad_eco`` and ``llc_bank_eco`` by ``make signoff`` in a fresh clone. The pictures of the routed
 levels are ``doc/images/llc_quad_route.png`` (q42), ``llc_tag_route.png``
-(t16) and ``llc_bank_route.png`` (b33).
+(t16), ``llc_bank_route.png`` (b33) and ``llc_bank_eco_route.png`` (b35,
+the top of release 1.1, ``make bank-eco-route-image``).

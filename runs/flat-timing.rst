@@ -542,6 +542,16 @@ top's sign-off parasitics of each layout.
      - +8.2 ps
      - +5.2 ps
      - the same path, +8.4 ps
+   * - f11
+     - b34 (``llc_bank_eco.s3``), mended RTL
+     - -11.0 ps, 1 endpoint
+     - -8.6 ps, 114 ``wb_data`` outputs
+     - ``u_quad1``'s ``rd_code[47]`` to ``scan_out[3]``
+   * - f12
+     - b35 (``llc_bank_eco.s4``), ``u_quad1``'s clock delay cell taken out
+     - +0.4 ps
+     - +3.3 ps
+     - ``scan_out[3]`` at +8.1 ps; the worst path ends inside a level
 
 Shift meets in every run at both corners (hold +13.7 ps at SS, +5.2 ps at
 FF in f7). The scan outputs that the quadrants drive across the bank read
