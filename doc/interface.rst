@@ -426,7 +426,9 @@ register that is being written returns the old or the new value.
 
 While the core domain is in reset or sweeping, the slave holds
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` low and gives no
-response. During an AXI reset it holds every ready and valid output low.
+response, except that a transaction that the core logic served before its
+reset may be answered in the first ``axi_clk`` cycle of the reset. During an
+AXI reset it holds every ready and valid output low.
 
 Registers
 ---------
