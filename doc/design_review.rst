@@ -280,8 +280,10 @@ pass), except S5, whose fix for a full retire table rests on the bench runs
      - Uncorrectable entries are retired in a table of eight (set, way). A
        retired way reads as invalid without a scrub and is never a victim
        until a core reset. A ninth such entry is invalidated and logged but
-       not retired, and an install keeps away from every way that its own
-       reads found uncorrectable, so the line goes into another way.
-     - ``ecc_tag`` (``stuck_entry_full_table``), ``order``
-       (``woken_replay_hits``)
+       not retired. An install keeps away from every way that its own reads
+       found uncorrectable and from every way that the scrub whose row it
+       compares against found uncorrectable, so the line goes into another
+       way while other requests to the set go on.
+     - ``ecc_tag`` (``stuck_entry_full_table``, ``stuck_entry_busy_set``),
+       ``order`` (``woken_replay_hits``)
      - closed

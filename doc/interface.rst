@@ -332,8 +332,9 @@ A line that has been written is dirty and is written back only when an
 install evicts it. A clean line is dropped without a writeback. The bank has
 no flush, so a line stays dirty in the bank until it is evicted or a core
 reset drops it. The victim of an install is the lowest-numbered invalid way
-of the set that is neither retired nor found uncorrectable by the install's
-own reads, or the pseudo-LRU victim among those ways. The tree and the walk are defined in *LLC bank specification* (state
+of the set that is neither retired nor found uncorrectable, by the install's
+own reads or by the scrub whose corrected row the install compares against,
+or the pseudo-LRU victim among those ways. The tree and the walk are defined in *LLC bank specification* (state
 array and dirty bits, and misses, fills and writebacks). A testbench can
 check data without modelling the victim choice, since every writeback carries
 the latest data of its line and a line read again after its writeback comes

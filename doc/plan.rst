@@ -465,9 +465,12 @@ every install that can be in flight. An install whose line is already present
 is dropped and its entry freed.
 
 Otherwise the victim is the lowest-numbered invalid way of the set that is
-neither retired nor found uncorrectable by the install's own reads, or, when
-every such way is valid, the pseudo-LRU victim among them. At a node whose
-marked half holds only such ways, the walk takes the other half. A valid victim v is written back when
+not excluded, or, when every way that is not excluded is valid, the
+pseudo-LRU victim among them. A way is excluded when it is retired, when the
+install's own reads found it uncorrectable, or when the install compares
+against the row of the set's latest scrub, held or from that scrub's T2, and
+that scrub found the way uncorrectable. At a node whose marked half holds
+only excluded ways, the walk takes the other half. A valid victim v is written back when
 ``dirty[v]`` is set or when its near copy is dirty, in which case the near
 line is the source. A near entry with home way v is cleared. The fill is
 written to v in cycle 10 over the write bus with its poison bits, the tag
@@ -560,8 +563,9 @@ in a table of eight entries. A retired way reads as invalid, its syndrome is
 ignored, and it is never chosen as a victim until a core reset. When the
 table is full, an uncorrectable entry is still invalidated and logged, but
 not retired. An install that finds such an entry is replayed after its scrub
-and then keeps away from that way, so a stuck entry cannot take the line
-again. The line that an invalidated entry held is lost, dirty data included,
+and then keeps away from that way, and so does an install that compares
+against the row of a scrub that found it, so a stuck entry cannot take the
+line again. The line that an invalidated entry held is lost, dirty data included,
 and a later request for it misses and reads memory.
 
 Every error is counted once per word (home and near ways) or per entry (tag)

@@ -2015,6 +2015,7 @@ module llc_bank_tb;
     for (int i = 0; i < 16; i++) quiet_read(line_of(1, 105, i));
 
     stuck_entry_full_table();
+    stuck_entry_busy_set();
   endtask
 
   // After a core reset, eight double-bit entries in sets 0 to 112 fill the retire table. A double-bit entry
@@ -2068,6 +2069,103 @@ module llc_bank_tb;
     quiet_read(line_of(1, set, 18));
     if (shadow.find(line_of(1, set, 18)) != way) fail($sformatf("ecc_tag: line %h is not in way %0d", line_of(1, set, 18), way));
     resident_hits(set);
+  endtask
+
+  // With the retire table full, a double-bit entry is left on in a full set of dirty lines, and a miss to
+  // the set is sent while reads of the set's other lines go on, one every second cycle in the first case.
+  // Those reads find the entry before the miss's install does, so the install takes its row from their
+  // scrub. The miss must be answered while the stream goes on, from one memory read. Its install must
+  // write a line of the set back, since only the stuck way is invalid, so the line did not land there.
+  // The cases vary the fill latency and the spacing of the stream.
+  task automatic stuck_entry_busy_set();
+    int latencies[6] = '{24, 1, 9, 17, 32, 40};
+    int spacings[3] = '{2, 1, 3};
+    int bit0;
+    int way;
+    int set;
+    int ids[$];
+    int n;
+    int next;
+    int wb_before;
+    bit written_back;
+    bit [45:0] miss_line;
+    bit [45:0] others[$];
+    bit [31:0] ue_before;
+    bit [31:0] ue;
+
+    core_reset(20);
+    wait_sweep();
+    set_ctrl(1, 0);
+
+    // the retire table filled
+    latency_checks = 0;
+    for (int i = 0; i < 8; i++) begin
+      way = rng.below(16);
+      bit0 = rng.below(46);
+      reg_write(REG_INJ_TAG, inj_tag(1, 1, 16 * i, way, bit0, (bit0 + 1 + rng.below(45)) % 46));
+      shadow.retire(16 * i, way);
+      quiet_read(line_of(1, 16 * i, 0));
+    end
+    reg_write(REG_INJ_TAG, 0);
+    reg_expect(REG_TAG_UE, 8, '1, "TAG_UE after eight double-bit entries in sets 0 to 112");
+
+    set = 113;
+    foreach (latencies[l])
+      foreach (spacings[g]) begin
+        // dirty line i of the set in way i, then way w stuck
+        for (int i = 0; i < 16; i++) quiet_write(line_of(2, set, i));
+        way = rng.below(16);
+        bit0 = rng.below(46);
+        others.delete();
+        for (int w = 0; w < 16; w++)
+          if (w != way) others.push_back(shadow.line_at(set, w));
+        reg_write(REG_INJ_TAG, inj_tag(1, 1, set, way, bit0, (bit0 + 1 + rng.below(45)) % 46));
+        shadow.stick(set, way, 1);
+        reg_read(REG_TAG_UE, ue_before);
+
+        // the miss, and the stream behind it until the miss is answered or 4000 cycles have passed
+        u_mem.fill_delay_min = latencies[l];
+        u_mem.fill_delay_max = latencies[l];
+        miss_line = line_of(2, set, 16);
+        ids.delete();
+        wb_before = u_mem.wb_log.size();
+        void'(shadow.access(miss_line, OP_READ));
+        ids.push_back(u_mesh.send(address_of(miss_line), OP_READ, '0, '0));
+        n = 0;
+        next = 0;
+        while (!u_mesh.finished(ids[0]) && n < 4000) begin
+          if (n % spacings[g] == 0 && u_mesh.queue.size() == 0) begin
+            void'(shadow.access(others[next], OP_READ));
+            ids.push_back(u_mesh.send(address_of(others[next]), OP_READ, '0, '0));
+            next = (next + 1) % others.size();
+          end
+          @(negedge clk);
+          n++;
+        end
+        if (!u_mesh.finished(ids[0]))
+          fail($sformatf("ecc_tag: miss to line %h with way %0d of set %0d stuck, fill latency %0d, a read every %0d cycles: no response in %0d cycles of reads to the set",
+                         miss_line, way, set, latencies[l], spacings[g], n));
+        wait_all(ids);
+        idle(12);
+        if (u_mem.mrd_count(miss_line) != 1)
+          fail($sformatf("ecc_tag: line %h read from memory %0d times with way %0d of set %0d stuck", miss_line,
+                         u_mem.mrd_count(miss_line), way, set));
+        reg_read(REG_TAG_UE, ue);
+        if (ue <= ue_before) fail($sformatf("TAG_UE reads %0d with a stuck double-bit entry in way %0d of set %0d", ue, way, set));
+        written_back = 0;
+        for (int i = wb_before; i < u_mem.wb_log.size(); i++)
+          written_back |= u_mem.wb_log[i][7:0] == 8'(set);
+        if (!written_back)
+          fail($sformatf("ecc_tag: the miss to line %h wrote no line of set %0d back, so it took the stuck way %0d",
+                         miss_line, set, way));
+
+        reg_write(REG_INJ_TAG, 0);
+        shadow.stick(set, way, 0);
+        set++;
+      end
+    u_mem.fill_delay_min = 6;
+    u_mem.fill_delay_max = 6;
+    latency_checks = 1;
   endtask
 
   // every line that the placement model holds in the set, read back to back, must hit

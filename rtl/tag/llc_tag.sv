@@ -115,6 +115,7 @@ module llc_tag #(
   logic         t1_row_from_t2;
   logic         t1_row_from_hold;
   logic         t1_row_from_macro;
+  logic         t1_row_from_scrub;
 
   // t1
   logic         t1_valid;
@@ -239,6 +240,7 @@ module llc_tag #(
   logic         hold_valid;
   logic [7:0]   hold_set;
   logic [735:0] hold_row;
+  logic [15:0]  hold_uncorrectable;
 
   assign scan_out = '0;
 
@@ -462,6 +464,7 @@ module llc_tag #(
     .t1_row_from_t2  (t1_row_from_t2),
     .t1_row_from_hold (t1_row_from_hold),
     .t1_row_from_macro (t1_row_from_macro),
+    .t1_row_from_scrub (t1_row_from_scrub),
     .t1_same_word    (t1_same_word),
     .t1_same_word2   (t1_same_word2),
     .t1_inject_ways  (t1_inject_ways),
@@ -553,7 +556,7 @@ module llc_tag #(
     .found_error        (t1_found_error),
     .found_uncorrectable (t1_found_uncorrectable),
     .retired            (retired),
-    .avoid              (t1_avoid),
+    .avoid              (t1_avoid | (hold_uncorrectable & {16{t1_row_from_scrub}})),
     .retire_full        (retire_full),
     .state_data         (state_data),
     .forward_word       (t2_forward_word),
@@ -730,9 +733,12 @@ module llc_tag #(
     .t2_row       (t2_row),
     .t2_owner     (t2_owner),
     .t2_source    (t2_source),
+    .t1_scrub     (t1_valid & ~t1_kill & t1_scrub),
+    .t1_found_uncorrectable (t1_found_uncorrectable),
     .hold_valid   (hold_valid),
     .hold_set     (hold_set),
-    .hold_row     (hold_row)
+    .hold_row     (hold_row),
+    .hold_uncorrectable (hold_uncorrectable)
   );
 
 endmodule

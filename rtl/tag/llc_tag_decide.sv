@@ -171,7 +171,7 @@ module llc_tag_decide (
   assign write_squash = (write_near & (copy_pending | (~full & near_block))) | (write_home & ~full & home_blocked);
 
   // install: invalid ways first, then the pseudo-lru victim, among ways neither retired nor
-  // found uncorrectable by the install's own reads
+  // found uncorrectable by the install's own reads or by the scrub whose row it reads
   assign place = live & install & ~hit;
   assign present = live & install & hit;
   assign free_ways = ~valid_ways & ~retired & ~avoid;

@@ -9,9 +9,12 @@ module llc_tag_hold (
   input  logic [735:0] t2_row,
   input  logic [16:0]  t2_owner,
   input  logic [16:0]  t2_source,
+  input  logic         t1_scrub,
+  input  logic [15:0]  t1_found_uncorrectable,
   output logic         hold_valid,
   output logic [7:0]   hold_set,
-  output logic [735:0] hold_row
+  output logic [735:0] hold_row,
+  output logic [15:0]  hold_uncorrectable
 );
 
   logic        row_clk;
@@ -47,6 +50,14 @@ module llc_tag_hold (
   always_ff @(posedge clk) begin
     if (t2_scrub) begin
       hold_set <= t2_set;
+    end
+  end
+
+  // The ways are taken as the scrub enters t2, a cycle before its row, so that an install that reads
+  // the row from t2 finds them too. Nothing issues while the scrub writes, so no older row is read in between.
+  always_ff @(posedge clk) begin
+    if (t1_scrub) begin
+      hold_uncorrectable <= t1_found_uncorrectable;
     end
   end
 

@@ -68,6 +68,7 @@ module llc_tag_prepare (
   output logic        t1_row_from_t2,
   output logic        t1_row_from_hold,
   output logic        t1_row_from_macro,
+  output logic        t1_row_from_scrub,
   output logic        t1_same_word,
   output logic        t1_same_word2,
   output logic [15:0] t1_inject_ways,
@@ -139,6 +140,9 @@ module llc_tag_prepare (
     t1_found_uncorrectable <= t0_found_uncorrectable;
     t1_avoid <= t0_avoid;
     t1_same_set <= same_set;
+    // an install reading the row of its set's latest scrub, held or from t2, which the scrub may have
+    // cleared of uncorrectable ways that only a read of the macro finds again
+    t1_row_from_scrub <= t0_install & (hold_match | (from_t2 & t1_scrub));
     t1_same_word <= t1_valid & (t0_set[7:1] == t1_set[7:1]);
     t1_same_word2 <= t2_forward & (t0_set[7:1] == t2_set[7:1]);
     t1_inject_ways <= (inject_enable && t0_set == inject_set) ? inject_ways : 16'd0;
