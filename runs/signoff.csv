@@ -64,15 +64,15 @@ llc_quad_eco,wire_length_um,546262
 llc_tag,bench_cycles,6766
 llc_tag,bench_hit_latency_max,11
 llc_tag,bench_line_gbps,70.41
-llc_tag,cell_area_um2,11392.8
+llc_tag,cell_area_um2,11506.4
 llc_tag,core_area_um2,23008.6
 llc_tag,die_area_um2,31988.3
 llc_tag,excepted_endpoints,0
 llc_tag,exceptions,1
-llc_tag,hold_slack_ns,0.004069
+llc_tag,hold_slack_ns,0.005027
 llc_tag,period_ns,0.909
-llc_tag,power_mw,57.3055
-llc_tag,setup_slack_ns,0.009611
-llc_tag,synth_cells,44816
-llc_tag,timed_endpoints,96867
-llc_tag,wire_length_um,626521
+llc_tag,power_mw,57.2088
+llc_tag,setup_slack_ns,0.001958
+llc_tag,synth_cells,46158
+llc_tag,timed_endpoints,96952
+llc_tag,wire_length_um,601214
