@@ -178,6 +178,99 @@ foreach name $::env(BALANCE_EARLY) {
   puts "eco: $name keeps its delay cell, for hold"
 }
 
+# A partition named in BALANCE_TAP (as name or name:stages) whose clock pin
+# is the only load of a tree buffer takes its clock from that buffer's input,
+# a stage earlier, and so on for the stages named. Flat
+# timing reads a quadrant's outputs about 16 ps later and its inputs about
+# 17 ps earlier than the top does through the quadrant's Liberty view (runs
+# f5, f6 and f12), so a quadrant whose output crosses the bank needs its
+# registers further ahead of the register mean than the view's setup would
+# choose: u_quad1's scan_out[0] runs 572 um to scan_out[3] and u_quad3's to
+# scan_out[9]. The routed repair then restores setup on the partition's inputs and hold on its
+# outputs, which this trades against each other through the view.
+foreach entry $::env(BALANCE_TAP) {
+  lassign [split $entry :] name stages
+  if {$stages eq ""} { set stages 1 }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: BALANCE_TAP names $name, which is no instance" }
+  set pin [$inst findITerm clk]
+  lassign [balance_figures $name] setup hold
+  set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set moved {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set output [$pin getNet]
+    set driver [$output getFirstOutput]
+    if {$driver eq "NULL" || [llength [$output getITerms]] != 2} {
+      puts "eco: $name shares its clock net with other loads, its tap stays"
+      break
+    }
+    set buffer [$driver getInst]
+    lappend moved [$buffer getName]
+    set input [[$buffer findITerm A] getNet]
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $pin connect $input
+  }
+
+  lassign [balance_figures $name] trial_setup trial_hold
+  puts [format "eco: %s clocked ahead of %s, %.1f ps earlier: setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" \
+    $name [join $moved {, }] [expr {$arrival - [get_property [get_pins $name/clk] arrival_max_rise]}] $trial_setup $setup \
+    $trial_hold $hold]
+}
+
+# The tree buffers that clock nothing but these partitions' pins take the cell
+# of BALANCE_TAP_CELLS, or keep their own, that brings the latest of those
+# pins earliest, each buffer from the partitions' pins up.
+set tap_pins {}
+foreach entry $::env(BALANCE_TAP) { lappend tap_pins [lindex [split $entry :] 0]/clk }
+proc tap_cone {buffer tap_pins} {
+  set pins {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set pin [$load getName]/[[$iterm getMTerm] getName]
+    if {$pin in $tap_pins} {
+      lappend pins $pin
+    } elseif {[string match BUF* [[$load getMaster] getName]]} {
+      set below [tap_cone $load $tap_pins]
+      if {![llength $below]} { return {} }
+      lappend pins {*}$below
+    } else {
+      return {}
+    }
+  }
+  return $pins
+}
+proc latest_arrival {pins} {
+  set latest -1e9
+  foreach pin $pins { set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}] }
+  return $latest
+}
+set tap_buffers {}
+foreach pin $tap_pins {
+  set net [[$block findInst [lindex [split $pin /] 0]] findITerm clk]
+  set net [$net getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || ![llength [set cone [tap_cone $buffer $tap_pins]]]} break
+    if {![dict exists $tap_buffers [$buffer getName]]} { dict set tap_buffers [$buffer getName] $cone }
+    set net [[$buffer findITerm A] getNet]
+  }
+}
+dict for {name cone} $tap_buffers {
+  set buffer [$block findInst $name]
+  set best [$buffer getMaster]
+  set earliest [latest_arrival $cone]
+  foreach master $::env(BALANCE_TAP_CELLS) {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set trial [latest_arrival $cone]
+    if {$trial < $earliest} { set best [$buffer getMaster]; set earliest $trial }
+  }
+  $buffer swapMaster $best
+  puts [format "eco: tree buffer %s as %s, clocking %s by %.1f ps" $name [$best getName] [join [lsort -unique $cone] {, }] $earliest]
+}
+
 reroute $before $masters
 extract_wires
 report_eco balanced

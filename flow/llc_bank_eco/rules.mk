@@ -17,6 +17,8 @@ BANK_ECO_BALANCE_LATE := 10
 BANK_ECO_BALANCE_CELLS := BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 BANK_ECO_BALANCE_HOLD := 10
 BANK_ECO_BALANCE_EARLY := u_quad1
+BANK_ECO_BALANCE_TAP := u_quad1 u_quad3
+BANK_ECO_BALANCE_TAP_CELLS := BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 BANK_ECO_SETUP_MARGIN := 20
 
 .PHONY: bank-eco-views bank-eco-gds
@@ -28,7 +30,8 @@ $(BANK_ECO)/eco.sum: $(BANK)/llc_bank_final.def $(QUAD_ECO)/abstract/llc_quad.le
 	  $(QUAD_ECO)/abstract/llc_quad_fast.lib $(QUAD_ECO)/abstract/llc_quad.lef flow/llc_bank_eco/start.tcl flow/llc_bank_eco/eco.tcl \
 	  flow/llc_bank/eco_session.tcl flow/llc_bank/insertion.tcl flow/llc_bank/pre_grt.tcl $(ECO_ROUTED_MARGIN_REPAIR) \
 	  flow/llc_bank/eco_finish.tcl flow/llc_bank/final_report.tcl constraints/llc_bank_func.sdc constraints/llc_bank_shift.sdc,\
-	  $(BANK_ECO_BALANCE_LATE) $(BANK_ECO_BALANCE_CELLS) $(BANK_ECO_BALANCE_HOLD) $(BANK_ECO_SETUP_MARGIN) $(BANK_ECO_BALANCE_EARLY))
+	  $(BANK_ECO_BALANCE_LATE) $(BANK_ECO_BALANCE_CELLS) $(BANK_ECO_BALANCE_HOLD) $(BANK_ECO_SETUP_MARGIN) $(BANK_ECO_BALANCE_EARLY) \
+	  $(BANK_ECO_BALANCE_TAP) $(BANK_ECO_BALANCE_TAP_CELLS))
 
 $(BANK_ECO)/llc_bank_final.def: $(BANK_ECO)/eco.sum
 	rm -rf $(BANK_ECO_RESULTS) $(BANK_ECO_REPORTS)
@@ -37,7 +40,8 @@ $(BANK_ECO)/llc_bank_final.def: $(BANK_ECO)/eco.sum
 	$(BANK_ECO_FLOW) run RUN_SCRIPT=flow/llc_bank_eco/start.tcl RUN_LOG_NAME_STEM=6_0_start > $(BANK_ECO)/start.log 2>&1 \
 	  || { tail -20 $(BANK_ECO)/start.log; exit 1; }
 	$(BANK_ECO_FLOW) run RUN_SCRIPT=flow/llc_bank_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco BALANCE_LATE=$(BANK_ECO_BALANCE_LATE) \
-	  BALANCE_CELLS='$(BANK_ECO_BALANCE_CELLS)' BALANCE_HOLD=$(BANK_ECO_BALANCE_HOLD) BALANCE_EARLY='$(BANK_ECO_BALANCE_EARLY)' \
+	  BALANCE_CELLS='$(BANK_ECO_BALANCE_CELLS)' BALANCE_HOLD=$(BANK_ECO_BALANCE_HOLD) BALANCE_EARLY='$(BANK_ECO_BALANCE_EARLY)' BALANCE_TAP='$(BANK_ECO_BALANCE_TAP)' \
+	  BALANCE_TAP_CELLS='$(BANK_ECO_BALANCE_TAP_CELLS)' \
 	  > $(BANK_ECO)/eco.log 2>&1 || { tail -20 $(BANK_ECO)/eco.log; exit 1; }
 	@grep '^eco: ' $(BANK_ECO)/eco.log
 	$(BANK_ECO_FLOW) run RUN_SCRIPT=$(ECO_ROUTED_MARGIN_REPAIR) RUN_LOG_NAME_STEM=6_0_eco_routed ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) \
