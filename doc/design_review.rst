@@ -13,8 +13,8 @@ models (``make model``) or flow runs. A row stays open until its test or run
 exists and passes. The closed rows rest on the bench run ``llc_bank.tb1``
 (all twelve runs pass, commit b438611) and on ``make model`` (both models
 pass), except S5, whose fix for a full retire table rests on the bench runs
-``ecc_tag`` and ``order`` of the whole runs ``llc_quad.s8`` and
-``llc_tag.s12`` (commit 2c6bb53).
+``ecc_tag`` and ``order`` of the whole runs ``llc_tag.s14`` (commit
+c40d236) and ``llc_quad_eco.s4`` (commit 63da2bb).
 
 .. list-table:: Findings
    :header-rows: 1

@@ -121,3 +121,30 @@ quadrant. The check passed:
 
 Its Liberty views give the ``clk`` latency as 616.7 to 758.9 ps at SS and
 402.4 to 507.3 ps at FF.
+
+Run h6 wrote the views of release 1.2 on the mended RTL of commit c40d236:
+the tag partition t17, the changed quadrant e33 and the top b41 (commit
+a7307e9), with ``make handoff-eco handoff-llc_tag``, and run h7 those of
+the frozen top b36 with ``make handoff-llc_bank``. Every check passed:
+
+.. code-block:: text
+
+   llc_tag: 1501 ports, 65405 nets                         (t17)
+   slow: median clock-to-output 363.4 ps, SPEF 65114 nets
+   fast: median clock-to-output 227.5 ps, SPEF 65114 nets
+   handoff llc_tag: pass
+   llc_quad: 1220 ports, 25149 nets                        (e33)
+   slow: median clock-to-output 581.8 ps, SPEF 24665 nets
+   fast: median clock-to-output 329.6 ps, SPEF 24665 nets
+   handoff llc_quad: pass
+   llc_bank: 2009 ports, 90775 nets                        (b41)
+   slow: median clock-to-output 1000.0 ps, SPEF 90208 nets
+   fast: median clock-to-output 607.9 ps, SPEF 90208 nets
+   handoff llc_bank: pass
+   llc_bank: 2009 ports, 90764 nets                        (b36, h7)
+   slow: median clock-to-output 1000.1 ps, SPEF 90197 nets
+   fast: median clock-to-output 607.9 ps, SPEF 90197 nets
+   handoff llc_bank: pass
+
+The typical corner's lines, the outlines and the constraint lines are left
+out above.
