@@ -10,12 +10,12 @@ edges, feeds its supplies through bumps on its M9 straps, routes its mesh
 wiring over it on the reserved M7 tracks, and drives ``clk`` and ``axi_clk``
 with rising edges aligned at the pins.
 
-The bank of release 1.1 is built from the quadrant after its late change
-(layout e33, the merge takes the corrected word), the tag partition t16 and
-the top b35 on the changed quadrant's views, with the sign-off runs
-``llc_quad_eco.s3``, ``llc_tag.s13`` and ``llc_bank_eco.s4``. The frozen
-bank before the change (quadrant q42, top b33, runs ``llc_quad.s8`` and
-``llc_bank.s9``) has the same outline, pins, budgets and grid. Figures below
+The bank of release 1.2 is built from the quadrant after its late change
+(layout e33, the merge takes the corrected word), the tag partition t17 and
+the top b41 on the changed quadrant's views, with the sign-off runs
+``llc_quad_eco.s4``, ``llc_tag.s14`` and ``llc_bank_eco.s5``. The frozen
+bank before the change (quadrant q42, top b36) has the same outline, pins,
+budgets and grid. Figures below
 name their layout. Each slack figure counts the SRAMs' delays from their
 typical views with a 10% derate at every corner, so a figure on a path
 through an SRAM is an estimate, and so are the timing arcs of the Liberty
@@ -175,7 +175,7 @@ the alignment of the two pins. A delay of ``axi_clk`` at its pin against
 ``clk`` is taken from the setup slack of the paths from ``axi_clk`` to
 ``clk``, and an advance from their hold slack.
 
-.. list-table:: Paths between the clocks (layout b35, flow timer, extracted wires, ``make bank-clock-report``)
+.. list-table:: Paths between the clocks (layout b41, flow timer, extracted wires, ``make bank-clock-report``)
    :header-rows: 1
 
    * - Paths
@@ -183,17 +183,17 @@ the alignment of the two pins. A delay of ``axi_clk`` at its pin against
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - ``axi_clk`` to ``clk``
-     - +39.6
-     - +158.9
-     - +21.5
+     - +23.1
+     - +173.7
+     - +9.1
    * - ``clk`` to ``axi_clk``
-     - +309.5
-     - +49.1
-     - +58.5
+     - +269.4
+     - +89.5
+     - +95.2
 
 A delay of ``axi_clk`` also takes from the hold slack of the paths from
 ``clk`` to ``axi_clk``, and an advance from their setup slack, so
-``axi_clk`` may arrive at its pin up to 39 ps after ``clk`` or up to 21 ps
+``axi_clk`` may arrive at its pin up to 23 ps after ``clk`` or up to 9 ps
 before it.
 
 Latency
@@ -201,11 +201,11 @@ Latency
 
 The clock trees start at the pins, ``clk`` at the centre of the south edge
 and ``axi_clk`` at the west edge. The latencies below are the arrivals at the
-top's registers on the extracted wires of layout b35, one corner a session
+top's registers on the extracted wires of layout b41, one corner a session
 (``make bank-clock-report`` on the top's folder, with the changed
 quadrant's views).
 
-.. list-table:: Clock arrival at the top's registers (layout b35)
+.. list-table:: Clock arrival at the top's registers (layout b41)
    :header-rows: 1
 
    * - Clock and corner
@@ -215,24 +215,24 @@ quadrant's views).
      - Skew (ps)
    * - ``clk``, SS
      - 14,806
-     - 703.6 to 804.4
-     - 732.9
-     - 100.8
+     - 755.2 to 810.4
+     - 771.4
+     - 55.1
    * - ``clk``, FF
      - 14,806
-     - 450.0 to 536.3
-     - 470.6
-     - 86.4
+     - 490.1 to 538.2
+     - 503.7
+     - 48.1
    * - ``axi_clk``, SS
      - 96
-     - 719.8 to 725.3
-     - 722.8
-     - 5.5
+     - 701.9 to 707.0
+     - 705.2
+     - 5.0
    * - ``axi_clk``, FF
      - 96
-     - 410.9 to 414.9
-     - 413.1
-     - 4.0
+     - 401.1 to 405.9
+     - 404.3
+     - 4.8
 
 The registers next to the functional ports are within 27.1 ps (SS) and
 26.1 ps (FF) of the ``clk`` mean. The partitions' registers, taken as the
@@ -344,18 +344,18 @@ so the figures are estimates (*LLC bank specification*, section Power plan).
      - Run (layout)
    * - ``llc_bank`` (top grid, bumps to the partitions' pins)
      - 2.25% (15.8 mV at 0.7 V)
-     - 1.06% ``VDD``, 1.15% ``VSS``
-     - ``llc_bank_eco.s4`` (b35)
+     - 1.06% ``VDD``, 1.16% ``VSS``
+     - ``llc_bank_eco.s5`` (b41)
    * - ``llc_quad``
      - 0.75% (5.3 mV)
      - 0.60% ``VDD``
-     - ``llc_quad_eco.s3`` (e33)
+     - ``llc_quad_eco.s4`` (e33)
    * - ``llc_tag``
      - 0.75% (5.3 mV)
-     - 0.33% ``VDD``, 0.35% ``VSS``
-     - ``llc_tag.s13`` (t16)
+     - 0.39% ``VDD``, 0.34% ``VSS``
+     - ``llc_tag.s14`` (t17)
 
-The bank drew 634.8 mW in run ``llc_bank_eco.s4``, each partition counted from
+The bank drew 634.2 mW in run ``llc_bank_eco.s5``, each partition counted from
 its own run, about 0.91 A at 0.7 V, and this is an estimate for the same
 reason.
 
@@ -413,12 +413,12 @@ edge and the first shift edge. Shift signs it off with 2.0 ns outside the
 bank and a 10 ns period, so a tester that changes ``scan_en`` within 2.0 ns
 after a ``clk`` edge must allow one full period of 10 ns before the next
 capture or shift edge. Flat timing reports the delay from the pin to the
-latest end (section scan enable of each shift report): 2,775 ps at SS and
-1,340 ps at FF in the bank of release 1.1 (flat run f12), with 5,037 ps of
+latest end (section scan enable of each shift report): 2,482 ps at SS and
+1,264 ps at FF in the bank of release 1.2 (flat run f13), with 5,299 ps of
 setup left in the shift period at SS, and 2,756 ps and 1,339 ps in the
 frozen bank b33 (flat run f10).
 
-.. list-table:: Scan chains (stitching of e33, t16 and b35, traced by ``make bank-eco-scan``)
+.. list-table:: Scan chains (stitching of e33, t17 and b41, traced by ``make bank-eco-scan``)
    :header-rows: 1
 
    * - Chains
@@ -436,7 +436,7 @@ frozen bank b33 (flat run f10).
    * - 12 to 31
      - ``u_tag``
      - ``clk``
-     - 927 (chains 14, 16, 19, 21, 24, 26, 29, 31) or 926
+     - 928 (chains 15, 19, 23, 27, 31) or 927
    * - 32 to 46
      - top
      - ``clk``
@@ -446,11 +446,11 @@ frozen bank b33 (flat run f10).
      - ``axi_clk``
      - 96
 
-The bank holds 42,995 scan flip-flops, and the longest chain has 987. The
+The bank holds 43,012 scan flip-flops, and the longest chain has 987. The
 late change took 512 raw-word registers out of each quadrant and closed its
 chains around them. Each stage inverts, so a chain's polarity follows its
 length: a chain of odd length shifts inverted, one of even length true.
-In the bank of release 1.1 the third chain of each quadrant, eight of the
+In the bank of release 1.2 the third chain of each quadrant, fifteen of the
 tag partition's and nine of the top's shift inverted, and the shift
 through all 48 chains passes (``make bank-eco-scan``).
 
@@ -465,7 +465,7 @@ again only when the content of its inputs changes. ``make handoff-LEVEL``
 writes one level's views from the databases that are already built, and
 ``make handoff-eco`` those of the quadrant after its late change and of the
 bank on it (``build/handoff/llc_quad_eco/`` and ``llc_bank_eco/``), the
-views of release 1.1, once ``make quad-eco-gds quad-eco-abstract
+views of release 1.2 with the tag partition's (``make handoff-llc_tag``), once ``make quad-eco-gds quad-eco-abstract
 bank-eco-gds`` has built them. None of the views is committed.
 
 .. list-table:: Views of a level (``LEVEL`` is ``llc_quad``, ``llc_tag`` or ``llc_bank``)
@@ -554,18 +554,20 @@ figures, and the rest are open points for chip integration.
 
 - The quadrant's utilization is 55.0% against the specification's 62%. Its
   outline stays as frozen, so the bank's outline does not depend on it.
-- Flat timing of the bank of release 1.1 (run f12) meets every session,
-  with 0.4 ps of setup at SS and 3.3 ps of hold at FF. The scan outputs
+- Flat timing of the bank of release 1.2 (run f13) meets every session,
+  with 5.1 ps of setup at SS and 1.7 ps of hold at FF. The scan outputs
   that the east quadrants drive across the bank, ``scan_out[3]`` and
-  ``scan_out[9]``, keep 8.1 and 8.3 ps of setup there, against 43 ps and
-  more through the quadrant's Liberty view in the top's own sign-off.
+  ``scan_out[9]``, keep 5.1 and 27.4 ps of setup there, against 21.3 and
+  35.5 ps through the quadrant's Liberty view in the top's flow timing of
+  b41, which clocks both quadrants a tree stage earlier for that reason.
 - In flat timing the port budgets count from the clock pin that the sign-off
   command's constraint procedure finds nearest the mean arrival. In the
   flat session it can take an SRAM's clock pin, though it states that
   macros are left out: on the layout before b35 it took
   ``u_quad0/u_way2.u_data67.u_ram/clk``, and 114 ``wb_data`` outputs then
   read -8.6 ps of hold at FF, which the top's own sign-off met by 48.2 ps.
-  In f12 it takes a register of ``u_quad3``.
+  In f12 it took a register of ``u_quad3``; the pin that f13 takes was
+  not read out.
 - The chip's M7 track phase is assumed equal to the bank's and is not yet
   confirmed.
 - The bump plan is the one of the IR analysis and not yet the chip's.
@@ -574,4 +576,4 @@ The frozen bank before the late change (views of layouts q40 and b22) still
 stores the flipped bit again as data in a home-way partial write over a word
 with a single-bit error (*LLC bank interface*, section Partial writes over a
 correctable error). Its views are built by ``make handoff``; those of
-release 1.1 by ``make handoff-eco``.
+release 1.2 by ``make handoff-eco handoff-llc_tag``.

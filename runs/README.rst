@@ -663,6 +663,84 @@ something.
      - 0
      - not counted
      - 86.5%
+   * - t17
+     - ``llc_tag``
+     - c40d236, the mended install
+     - routed, ECO, threshold swaps
+     - +2.0 (sign-off, ``llc_tag.s14``)
+     - 0
+     - +5.0
+     - 1 at global route
+     - 0
+     - 63,564
+     - 63.5%
+   * - b36
+     - ``llc_bank``
+     - c40d236, synthesis to ECO on t17's and q42's views
+     - ECO with full reroute, routed repair, repeaters, fill
+     - +3.69 (final report)
+     - 0
+     - +5.34
+     - 293 at global route
+     - 0
+     - 84,914 kit cells
+     - 86.3%
+   * - b37
+     - ``llc_bank_eco``
+     - c40d236, b36 on e33's views
+     - clock balance, routed repair, fill
+     - -4.13 (final report)
+     - -4.1
+     - +5.34
+     - as b36
+     - 0
+     - not counted
+     - 86.3%
+   * - b38
+     - ``llc_bank_eco``
+     - as b37, ``u_quad1`` and ``u_quad3`` past their leaf buffers (trial)
+     - clock balance, routed repair, fill
+     - +12.33 (final report)
+     - 0
+     - +3.89
+     - as b36
+     - 0
+     - not counted
+     - 86.3%
+   * - b39
+     - ``llc_bank_eco``
+     - as b38, the buffer that then drives each pin sized (trial)
+     - clock balance, routed repair, fill
+     - +13.55 (final report)
+     - 0
+     - +5.34
+     - as b36
+     - 0
+     - not counted
+     - 86.3%
+   * - b40
+     - ``llc_bank_eco``
+     - as b39, ``u_quad1`` two stages up (trial)
+     - clock balance, routed repair, fill
+     - +8.94 (final report)
+     - 0
+     - +5.38
+     - as b36
+     - 0
+     - not counted
+     - 86.3%
+   * - b41
+     - ``llc_bank_eco``
+     - a7307e9, as b38 with the four tree buffers that clock only the two
+       quadrants sized
+     - clock balance, routed repair, fill
+     - +21.26 (final report)
+     - 0
+     - +5.34
+     - as b36
+     - 0
+     - 84,925 kit cells
+     - 86.3%
    * - ci
      - ``llc_bank``
      - 9239acc (clean-clone CI)
@@ -715,6 +793,12 @@ something.
        ``llc_quad_eco.s2`` and ``s3``, ``llc_bank.s9`` and
        ``llc_bank_eco.s3`` and ``s4``, layout b35, flat timing f10 to f12,
        the scan shift of both banks and hand-off runs h4 and h5
+   * - *Stuck entry in a busy set*
+     - the mend of the install behind a busy set's scrub, layouts t17 and
+       b36 to b41, the early clock of the east quadrants (``BALANCE_TAP``),
+       whole runs ``llc_tag.s14``, ``llc_quad.s9``, ``llc_quad_eco.s4`` and
+       ``llc_bank_eco.s5``, flat timing p38, p41 and f13, hand-off runs h6
+       and h7
    * - *Sign-off from a clean clone*
      - run cs1: every flow rebuilt from a fresh clone equal to the working
        build, the five whole runs and flat timing f8 and f9 by one ``make
@@ -750,9 +834,13 @@ PASS), ``llc_quad_eco.s2`` (e32) and ``s3`` (e33, SIGNOFF PASS),
 ``llc_bank.s9`` (b33, SIGNOFF PASS), ``llc_bank_eco.s3`` (b34, SIGNOFF
 PASS) and ``s4`` (b35, SIGNOFF PASS), with
 check runs ``t15.a`` (tag partition) and ``e33.1`` to ``e33.4`` (changed
-quadrant). Run cs1 (*Sign-off from a
+quadrant). After the mend of the busy set the whole runs are
+``llc_tag.s14`` (t17, SIGNOFF PASS), ``llc_quad.s9`` (q42, SIGNOFF PASS),
+``llc_quad_eco.s4`` (e33, SIGNOFF PASS) and ``llc_bank_eco.s5`` (b41, SIGNOFF PASS), with the check runs
+``llc_tag.rtl1`` (lock, design and bench) and ``b38.p`` and ``b41.p``
+(parasitics for the flat trials p38 and p41). Run cs1 (*Sign-off from a
 clean clone*) repeated ``llc_quad``, ``llc_tag``, ``llc_bank``,
 ``llc_quad_eco`` and ``llc_bank_eco`` by ``make signoff`` in a fresh clone. The pictures of the routed
 levels are ``doc/images/llc_quad_route.png`` (q42), ``llc_tag_route.png``
-(t16), ``llc_bank_route.png`` (b33) and ``llc_bank_eco_route.png`` (b35,
-the top of release 1.1, ``make bank-eco-route-image``).
+(t17), ``llc_bank_route.png`` (b33) and ``llc_bank_eco_route.png`` (b41,
+the top of release 1.2, ``make bank-eco-route-image``).

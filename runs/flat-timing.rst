@@ -552,6 +552,21 @@ top's sign-off parasitics of each layout.
      - +0.4 ps
      - +3.3 ps
      - ``scan_out[3]`` at +8.1 ps; the worst path ends inside a level
+   * - p38
+     - b38 (``b38.p``, parasitics only)
+     - -1.2 ps, 1 endpoint
+     - +1.6 ps
+     - ``u_quad1`` to ``scan_out[3]``
+   * - p41
+     - b41 (``b41.p``, parasitics only)
+     - +5.1 ps
+     - +1.7 ps
+     - the same path
+   * - f13
+     - b41 (``llc_bank_eco.s5``)
+     - +5.1 ps
+     - +1.7 ps
+     - the same path; the worst hold path ends inside a level
 
 Shift meets in every run at both corners (hold +13.7 ps at SS, +5.2 ps at
 FF in f7). The scan outputs that the quadrants drive across the bank read
@@ -581,4 +596,7 @@ recorded in *Port faults and the scan enable*; their reports are
 ``runs/flat/f10_*.rpt`` and ``runs/flat/f11_*.rpt``. f10 meets every
 session. f11 misses setup by 11.0 ps at SS on ``scan_out[3]`` and hold by
 8.6 ps at FF on 114 ``wb_data`` outputs. f12, on layout b35
-(``llc_bank_eco.s4``), meets every session (``runs/flat/f12_*.rpt``).
+(``llc_bank_eco.s4``), meets every session (``runs/flat/f12_*.rpt``). p38, p41 and f13 are on the RTL with the mend of the busy set and are
+recorded in *Stuck entry in a busy set*. f13, on layout b41
+(``llc_bank_eco.s5``, ``llc_tag.s14``, ``llc_quad_eco.s4``), meets every
+session (``runs/flat/f13_*.rpt``).

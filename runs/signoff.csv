@@ -18,19 +18,19 @@ llc_bank,wire_length_um,2.39872e+06
 llc_bank_eco,bench_cycles,6766
 llc_bank_eco,bench_hit_latency_max,11
 llc_bank_eco,bench_line_gbps,70.41
-llc_bank_eco,cell_area_um2,12960.4
+llc_bank_eco,cell_area_um2,12488
 llc_bank_eco,core_area_um2,302958
 llc_bank_eco,die_area_um2,302958
 llc_bank_eco,excepted_endpoints,66
 llc_bank_eco,exceptions,8
-llc_bank_eco,hold_slack_ns,0.004347
+llc_bank_eco,hold_slack_ns,0.001843
 llc_bank_eco,max_delays_ns,2.727
 llc_bank_eco,period_ns,0.909
-llc_bank_eco,power_mw,634.8
-llc_bank_eco,setup_slack_ns,0.011095
-llc_bank_eco,synth_cells,48762
+llc_bank_eco,power_mw,634.154
+llc_bank_eco,setup_slack_ns,0.018314
+llc_bank_eco,synth_cells,48667
 llc_bank_eco,timed_endpoints,85397
-llc_bank_eco,wire_length_um,2.39913e+06
+llc_bank_eco,wire_length_um,2.37028e+06
 llc_quad,bench_cycles,6766
 llc_quad,bench_hit_latency_max,11
 llc_quad,bench_line_gbps,70.41
